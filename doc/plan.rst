@@ -1,0 +1,403 @@
+Barathea-XCM plan
+=================
+
+Barathea-XCM is the exchange context manager of a four-port Fibre Channel
+storage target. It is built in IHP SG13G2 with the kit's single-port SRAMs
+and runs at 125 MHz. Four identical partitions (``xcm_part``) each own the
+exchanges whose key hashes to them. The top (``xcm_top``) holds the port
+queues, the request and response crossbars, the expiry merge, the register
+ring, the TAP and the BIST sequencer. The partition is hardened once and
+placed four times, and the design is signed off at both levels.
+
+What is visible at the ports, with every encoding, is given in the
+interface document. This plan describes how it is built.
+
+Partition
+---------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Storage
+   * - Operation sequencer and partition arbiter
+     - ``part_ctrl``
+     - flops
+   * - Key hash
+     - ``part_hash``
+     -
+   * - Cuckoo table, two ways of 256 buckets of two slots
+     - ``cuckoo_table``
+     - four ``RM_IHPSG13_1P_256x64_c2_bm_bist``, one per way and slot
+   * - Stash, 16 entries
+     - ``cuckoo_stash``
+     - flops
+   * - Displacement walker
+     - ``cuckoo_walker``
+     - flops
+   * - Free-handle map with find-first
+     - ``handle_alloc``
+     - 512 flops
+   * - Handle state and generation
+     - ``handle_state``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+   * - Pipelined min-heap of 511 deadlines
+     - ``timer_heap``
+     - levels 0 to 6 in flops, level 7 in ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
+       level 8 in ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - March engine and per-macro compare
+     - ``part_bist``
+     -
+
+Every SRAM is used through a wrapper (``sram_256x64``, ``sram_512x16``,
+``sram_64x64``) that ties ``A_DLY`` high, clocks the BIST port from the
+core clock and registers the read data in a flop beside the pins. The
+kit's read access is about 5.3 ns at the slow corner (6.6 ns for the
+512x16), so nothing but that register follows a macro output.
+
+Memory words
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - Table slot (64 bits)
+     - 39:0
+     - key
+   * -
+     - 48:40
+     - handle
+   * -
+     - 53:49
+     - generation
+   * -
+     - 54
+     - valid
+   * -
+     - 55
+     - parity, so that bits 55:0 have even parity
+   * -
+     - 63:56
+     - zero
+   * - Handle state (16 bits)
+     - 15
+     - open
+   * -
+     - 14:10
+     - generation ``g``
+   * -
+     - 9:5
+     - node count ``c``
+   * -
+     - 4:0
+     - oldest-node bound ``b``
+   * - Heap node (32 bits)
+     - 31:16
+     - deadline
+   * -
+     - 15:7
+     - handle
+   * -
+     - 6:2
+     - generation
+   * -
+     - 1:0
+     - zero
+
+A heap word at levels 7 and 8 holds a sibling pair, the even position in
+bits 31:0 and the odd one in bits 63:32. Level 8 uses 128 of the 256 words
+of its macro. A table word with bad parity is treated as empty and sets
+the sticky parity error.
+
+Operation slot
+~~~~~~~~~~~~~~
+
+The partition accepts one operation every two cycles. This slot is set by
+the single-port SRAMs, because every operation reads and writes each memory
+it touches once. A phase flop, cleared by reset, marks the slot's even
+edge. Every SRAM reads on an even edge and writes on an odd edge. An
+operation that is issued at even edge E moves through these stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - before E
+     - Request held in the input register, bucket indices computed and
+       registered (``part_hash``).
+   * - E
+     - Issue. The four table memories are read at the two buckets. The
+       stash is searched.
+   * - E+1
+     - Table read data and the stash match registered.
+   * - E+2
+     - Slot compare registered: hit, slot, handle and generation, and the
+       first free slot. The handle-state memory is read at the hit handle,
+       the lowest free handle for an open, or the popped node's handle.
+   * - E+3
+     - Results of the two operations ahead merged in (forwarding).
+       Handle-state data registered. A lookup's response is registered.
+   * - E+4
+     - Decision registered: status, new table word, new stash entry, new
+       handle-state word and the heap node. The heap operation enters the
+       heap. The response of an open, close or refresh is registered.
+   * - E+5
+     - Table, stash and handle-state writes.
+
+An operation's writes land at E+5, after the reads of the next two
+operations at E+2 and E+4. Those operations therefore take the pending
+table word, stash entry and handle-state word of the operations ahead of
+them by forwarding, compared on bucket and slot, on stash entry and on
+handle. Every operation then behaves as if the operations ahead had
+finished before it started.
+
+Each slot carries one of four kinds of operation, chosen by ``part_ctrl`` in
+this order: a pop requested by the merge, when the heap allows it; a walker
+move, when the stash holds more than eight entries and the previous slot
+was not a walker move; a request; and a walker move in a slot that no
+request needs.
+
+Heap
+~~~~
+
+The heap is a binary min-heap of 511 positions over nine levels. Level
+``L`` holds positions ``2^L - 1`` to ``2^(L+1) - 2``. Levels 0 to 6
+(127 nodes) are flops. Level 7 (128 nodes in 64 words) and level 8 (256
+nodes in 128 words) are SRAMs, with a sibling pair in each word. Which
+positions hold a node is kept in flops: for each position of levels 0 to 6
+the count of free positions in its subtree, and for each position of levels
+7 and 8 an occupancy bit (384 bits). Reset and the clear after BIST empty
+the heap.
+
+Invariant. Every node is no later than its children, and every empty
+position has only empty positions below it.
+
+Insert. The node enters at the root and descends one level a slot. At an
+occupied position the earlier of the two nodes stays and the later one
+descends. It descends into a child subtree that has a free position, the
+even child first. At an empty position it is written and the insert ends.
+The free counts along its path are decremented as it passes.
+
+Pop. The root is removed and a hole descends one level a slot. At each
+level the two children are compared and the earlier one is moved up into
+the hole, which moves down to the child's position. When the hole's
+children are both empty, the hole's position becomes empty and the pop
+ends. The free counts of the subtrees that the hole enters are incremented
+as it passes.
+
+Each level is read and written once per heap operation. At levels 7 and 8
+the word is read on the even edge, and the sibling compare, the compare
+with the descending node and the select run from the read register to the
+write inputs of the next level's word in one cycle. An operation one level
+ahead writes a level in the slot before the next operation reads it, and
+the reader takes the pending word by forwarding.
+
+A pop compares two children at the level below the one it is at. If the
+operation one slot ahead is still changing that level, the compare would
+use a pair that is about to change (review finding 3). The heap therefore
+takes a pop only after a slot with no heap operation, and pops run at most
+one every four cycles. The merge waits for each pop's event before it asks
+for another, and requests fill the slots between.
+
+A pop never races an insert for the root. A pop takes only a due root,
+whose deadline is at or before ``now``, and every insert's deadline is
+``now`` plus a timeout of at least one tick.
+
+Handle state and generations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handle state holds the open bit, the generation ``g``, the count ``c``
+of the handle's nodes in the heap and the bound ``b`` on the generation of
+its oldest node. A node in the heap is live only if its handle is open and
+its generation equals ``g``. A close or refresh advances ``g``, and the
+old node stays in the heap, to be dropped at the root without an event.
+
+The generation must never come round to a node still in the heap, or a
+live exchange would expire early (review finding 1). A count alone is not
+enough, because a refresh to an earlier deadline lets newer nodes leave
+before older ones. The rule, stated with its invariants in the interface
+document, refuses a refresh when ``(g + 1 - b) mod 32`` would exceed 30
+while the count is non-zero. The bound is raised by one when a node with
+generation ``b`` pops and others remain. A closed handle returns to the
+free map only when its count is zero. The reference model checks the rule
+at every advance of a generation.
+
+Capacity
+~~~~~~~~
+
+Stale nodes hold heap positions until they reach the root (review finding
+2). The heap therefore holds at most 511 live and stale nodes together. An
+insert into a full heap is refused with ``HEAP_FULL`` and changes nothing.
+An open with a zero timeout arms no deadline, so all 512 handles can be
+open at once.
+
+Deadline window
+~~~~~~~~~~~~~~~
+
+Deadlines are 16 bits compared modulo 2^16, and a timeout is at most
+16,383 ticks. A stalled expiry link keeps a due root in the heap while
+``now`` advances (review finding 9). The partition keeps its root marked as
+due, and refuses an insert whose deadline lies 2^15 ticks or more after a
+due root, so that all nodes of a partition stay within 2^15 ticks of each
+other and the modulo compare stays true.
+
+Stash and walker
+~~~~~~~~~~~~~~~~
+
+An open that finds both buckets full puts the entry in the stash at once
+and answers. The stash holds 16 entries in flops and is searched on every
+operation. The walker moves stash entries into the table. A move reads the
+entry's two buckets. If a slot is free the entry is written there and its
+stash entry is freed. Otherwise it evicts the entry of one slot, alternating
+the way from move to move, and writes the evicted entry into the same stash
+entry on the same edge as the table write, so that every key is always in
+the table or in the stash. A walk ends after 16 moves. The walker then sets
+the sticky walk error and starts its next walk at the next stash entry.
+An open is refused with ``FULL`` when the stash is full or no handle is
+free.
+
+Free-handle map
+~~~~~~~~~~~~~~~
+
+The 512 free bits are kept in flops as 16 groups of 32. A group summary
+gives the first group with a free bit, and a find-first within that group
+gives the handle. The result is registered, so an open takes the lowest
+handle that was free two cycles before its decision, corrected by
+forwarding from the operations ahead.
+
+Reset and clearing
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears every flop of the partition. The partition then writes
+zero to all 256 words of each table memory and all 512 words of the
+handle-state memory, in parallel, one word a cycle, and only then raises
+``req_ready``. SRAM contents are random at power-up and hold the March
+background after BIST, so nothing in an SRAM is trusted until it has been
+written (review finding 8). The heap's SRAM words need no clearing, since
+the occupancy bits say which positions hold a node.
+
+Memory BIST
+~~~~~~~~~~~
+
+``part_bist`` runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0``) with two backgrounds over 512 addresses. All seven
+macros run at once from one address sequence, and each macro is enabled
+only at addresses below its depth. A run takes about 10,300 cycles. Each
+macro's read data is compared with the expected background from its read
+register, and a failure is sticky.
+
+The partition drains before BIST takes the memories: ``req_ready`` falls,
+the operations in flight finish and their responses leave. ``A_MEN`` and
+``A_BIST_MEN`` stay low for a cycle on either side of each change of
+``A_BIST_EN``, as the datasheet requires, and the wrapper asserts it. When
+BIST ends the partition clears its memories and flops as after reset.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+   * - Port input and output registers, partition select, request queues
+       by partition (two entries each), response queue
+     - ``port_queue`` (four)
+   * - 4x4 request crossbar, round-robin per partition
+     - ``req_xbar``
+   * - 4x4 response crossbar, round-robin per port
+     - ``rsp_xbar``
+   * - Tick counter, four-way earliest-deadline merge, pop requests, expiry
+       output
+     - ``expiry_merge``
+   * - Register ring node (``ring_clk``) and register file (``clk``)
+     - ``reg_ring``, ``reg_file``
+   * - IEEE 1149.1 TAP with BYPASS, IDCODE and BIST instructions
+     - ``jtag_tap``
+   * - BIST sequencer
+     - ``bist_seq``
+
+A port's request is registered, its partition is computed, and it waits in
+the queue for that partition, so that a busy partition blocks only requests
+for itself. The request crossbar grants each partition to one port's queue
+head, round-robin, and registers the request at the partition's input. The
+response crossbar returns each partition's response to the port that sent
+the request, round-robin between partitions for each port.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``ring_clk`` ring node
+     - ``clk`` register file
+     - Request and acknowledge levels through ``sync_2ff``, four-phase,
+       with the address and data held stable while the request is high.
+   * - ``clk`` register file
+     - ``ring_clk`` ring node
+     - Acknowledge level through ``sync_2ff``, with read data held stable.
+       The core's reset state crosses through ``sync_2ff`` too.
+   * - ``tck`` TAP
+     - ``clk`` BIST sequencer
+     - Start request level through ``sync_2ff``. The sequencer starts on a
+       rising level only after it has seen the level low since its reset.
+   * - ``clk`` BIST sequencer
+     - ``tck`` TAP
+     - Running and done levels through ``sync_2ff``. Results and cycle count
+       are held stable while the run is not in progress, and captured only
+       then.
+
+Latency and throughput
+----------------------
+
+A lookup answers within 12 cycles of its request at the block's ports
+without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Port input register
+     - 1
+   * - Queue and partition select
+     - 1
+   * - Request crossbar and wire
+     - 1
+   * - Partition input and hash
+     - 1
+   * - Slot alignment
+     - 0 or 1
+   * - SRAM read
+     - 1
+   * - Compare with stash result
+     - 1
+   * - Forwarding from the operations ahead
+     - 1
+   * - Partition output
+     - 1
+   * - Response crossbar and wire
+     - 1
+   * - Port output register
+     - 1
+   * - Total
+     - 10 or 11
+
+Each partition accepts one operation every two cycles. With port ``p``'s
+n-th request steered to partition ``(n + p) mod 4``, no port waits behind
+another partition, and the block sustains two operations a cycle. With
+random keys a port's head request blocks it when its partition's queue is
+full, and the block sustains about 1.8 operations a cycle (review finding
+4). Both figures are measured by the testbench.
