@@ -200,8 +200,8 @@ Response word
        ``EXISTS``.
    * - 18:10
      - handle
-     - Local handle in that partition. Zero unless status is ``OK`` or
-       ``EXISTS``.
+     - Local handle in that partition, 0 to ``EXCHANGES`` - 1 (0 to 255 as
+       built). Zero unless status is ``OK`` or ``EXISTS``.
    * - 9:5
      - generation
      - Zero unless status is ``OK`` or ``EXISTS``.
@@ -387,7 +387,8 @@ Heap capacity
 A partition's heap holds at most 511 nodes, live and stale together. A node
 becomes stale when its exchange is closed or refreshed, and stays in the
 heap until it is the due root. An open or refresh with a zero timeout
-inserts no node, so all 512 handles of a partition can be open at once.
+inserts no node, so every handle of a partition can be open at once even
+while its heap is full.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -687,8 +688,9 @@ Partition ``xcm_part``
 ----------------------
 
 The partition is hardened once and placed four times. It has one
-parameter, ``EXCHANGES`` (default 512, range 256 to 512), which is never
-overridden at an instance. All signals are synchronous to ``clk`` except
+parameter, ``EXCHANGES`` (range 256 to 512), which is never overridden at an
+instance. It sets the number of handles of the partition. Its default is
+256, the value that the first synthesis chose (see the plan). All signals are synchronous to ``clk`` except
 ``rst_n``, which is the core reset after the top's release synchronizer.
 
 .. list-table::

@@ -111,8 +111,9 @@ Memory words
      - 1:0
      - zero
 
-A heap word at levels 7 and 8 holds a sibling pair, the even position in
-bits 31:0 and the odd one in bits 63:32. Level 8 uses 128 of the 256 words
+A heap word at levels 7 and 8 holds a sibling pair, the left child
+(position ``2n + 1`` of parent ``n``) in bits 31:0 and the right child in
+bits 63:32. Level 8 uses 128 of the 256 words
 of its macro. A table word with bad parity is treated as empty and sets
 the sticky parity error.
 

@@ -1,0 +1,139 @@
+Barathea-XCM design review
+==========================
+
+The architecture plan was reviewed against the requirements before any
+design work, by reviewers who had no part in it. Each finding below gives
+the failing case, its severity, the change made or the reason for none, and
+the testbench run or flow run that covers it. Runs of the testbench are
+named by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Open and close churn on one handle, or 128 refreshes of one
+       exchange, bring the generation round to that of a node still in the
+       heap, which then pops as live and expires a live exchange early.
+     - high
+     - The handle state holds the generation, the node count and a lower
+       bound on the oldest node's generation. A refresh that would bring the
+       generation within one of the bound is refused with ``GEN_LIMIT``, and
+       a closed handle returns to the free map only at count zero.
+     - ``test=review``: 128 open and close pairs on one handle and 128
+       refreshes with shrinking timeouts inside one timeout, against the
+       reference model, which asserts the rule at every advance.
+   * - 2
+     - 512 opens with timeouts, 256 exchanges each refreshed once, or 511
+       open and close pairs inside one timeout fill the 511 heap positions.
+     - high
+     - No change to the scheme. The capacity rule is stated: live and stale
+       nodes together are at most 511, an insert into a full heap is
+       refused with ``HEAP_FULL`` and changes nothing, and an open with a
+       zero timeout arms no deadline.
+     - ``test=capacity``: each of the three loads, with the stated
+       statuses, and 512 opens with zero timeouts.
+   * - 3
+     - Back-to-back pops chain several compares into one cycle, so that with
+       nine nodes due on one tick down one path one node fires twice and
+       another never.
+     - high
+     - The heap takes a pop only after a slot with no heap operation, so
+       pops run at most one every four cycles.
+     - ``test=review``: nine nodes due on one tick down one path. The heap's
+       own unit test runs random insert and pop stress against a
+       reference heap.
+   * - 4
+     - With random keys and two-entry queues, head-of-line blocking gives
+       about 450 operations per 1000 cycles per partition, not 500.
+     - medium
+     - Throughput is measured with steered keys. The random-key rate is
+       measured in its own run and stated in the plan.
+     - ``test=workload`` prints ``partition_ops_per_kcycle`` (goal 495 or
+       more). ``test=random`` prints ``random_ops_per_kcycle``.
+   * - 5
+     - A lookup that reads the generation from the handle-state memory takes
+       13 cycles.
+     - high
+     - The table slot holds the generation, so a lookup answers from the
+       table and the stash alone.
+     - ``test=latency`` prints ``lookup_latency_cycles`` (goal 12 or
+       fewer) from port 0 to partition 3 in both slot phases.
+   * - 6
+     - A partition of 660 by 1,900 um cannot reach 62% utilization, since
+       its scan flops alone exceed 62% of the room beside the SRAMs.
+     - high
+     - The partition is sized from the first placed, scan-inserted
+       netlist, and the outline is set at RTL freeze.
+     - The floorplan check in CI measures utilization over the partition
+       core less its macros.
+   * - 7
+     - Above 127 nodes a level-6 free count cannot tell which child of a
+       level-7 node is taken, so an insert overwrites a live node.
+     - high
+     - An occupancy bit for each position of levels 7 and 8 (384 flops),
+       cleared by reset and after BIST.
+     - ``test=review``: one partition filled to 511 nodes with interleaved
+       pops, every node leaving exactly once and in order.
+   * - 8
+     - SRAM contents are random at power-up and hold March backgrounds after
+       BIST, so table slots read valid with garbage keys. Switching
+       ``A_BIST_EN`` in mid-traffic changes the port under a live write.
+     - high
+     - Each partition clears its table and handle-state words after reset
+       and after BIST with its ports not ready. BIST starts only after the
+       ports are held and the partitions have drained, with ``A_MEN`` low
+       for a cycle on either side of each change of ``A_BIST_EN``.
+     - ``test=bist``: BIST started through the TAP in mid-traffic, and an
+       access in the first cycle that ready rises after reset and after
+       BIST. The SRAM wrappers assert the enable rule in every run.
+   * - 9
+     - With ``exp_ready`` low from tick 100 and maximum-timeout opens
+       continuing, a node due at 36,484 sorts before one due at 100.
+     - medium
+     - Timeouts are at most 16,383 ticks, a due root stays marked due, and
+       a partition refuses an insert whose deadline lies 2^15 ticks or
+       more after a due root (``TOO_LATE``).
+     - ``test=stall``: ``exp_ready`` held low for 20,000 ticks while
+       maximum-timeout opens continue, against the reference model.
+   * - 10
+     - The SRAMs' input hold was put at 0.1 ns, while the Liberty gives 0.7
+       to 1.0 ns at the slow corner.
+     - medium
+     - The SRAMs are clocked ahead of their input registers, or hold buffers
+       are budgeted in the area and the channels.
+     - Hold slack at both corners from sign-off, and the hold buffer count
+       after the clock tree.
+   * - 11
+     - The 512x16 reads in up to 6.6 ns at the slow corner, which leaves
+       about 0.9 ns for the wire and setup of its read register.
+     - medium
+     - The read register sits at the macro's pins with nothing before it.
+     - Placed slow-corner timing of the handle-state read path.
+   * - 12
+     - The grid generator cannot lay TopMetal2 north to south.
+     - low
+     - The top's north-south TopMetal2 straps are drawn by a script of the
+       flow.
+     - The top's grid check and the IR-drop run with ten taps per rail.
+   * - 13
+     - A word offered on the ring while ``ring_rst_n`` is low is lost
+       without refusal.
+     - low
+     - The ring is a valid/ready chain, and ``ring_in_ready`` is low in
+       reset.
+     - ``test=resets``: ring reset in mid-traffic with a word offered in the
+       first cycle after release.
+   * - 14
+     - A release synchronizer on ``trst_n`` makes the TAP ignore the first
+       TMS edges after release.
+     - low
+     - ``trst_n`` resets the TAP directly, and its release is timed by
+       recovery and removal against ``tck``.
+     - ``test=resets``: TMS stepped from the first TCK edge after release,
+       with IDCODE read back at once.
