@@ -20,7 +20,8 @@ module handle_alloc #(
   localparam GROUPS = (EXCHANGES + 31) / 32;
 
   reg  [EXCHANGES-1:0] used;
-  wire [GROUPS*32-1:0] free = {{(GROUPS*32-EXCHANGES){1'b0}}, ~used};
+  // padded to 16 groups, so that a group index of four bits never reads past the map
+  wire [511:0] free = {{(512-EXCHANGES){1'b0}}, ~used};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -257,14 +257,14 @@ module part_ctrl (
   reg  [8:0]  h1_state_handle;
   reg  [15:0] h1_state_word;
 
+  // the heap writes its memory levels up to 17 cycles after an issue, so bist waits for that
+  reg  [4:0]  heap_quiet;
+  wire        heap_settled = (heap_quiet == 5'd18);
+
   wire running    = (mode == MODE_RUN);
   wire active     = running | (mode == MODE_DRAIN);
   wire background = running & ~bist_busy;
   wire drained    = slot_end & ~req_full & (a_kind == KIND_NONE) & (b_kind == KIND_NONE) & heap_settled;
-
-  // the heap writes its memory levels up to 17 cycles after an issue, so bist waits for that
-  reg  [4:0]  heap_quiet;
-  wire        heap_settled = (heap_quiet == 5'd18);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run of the flow that reached a stage worth keeping. Runs
+that decided something have a page of their own beside this file. Figures
+of a synthesis run are estimates of that step; hold, overflow and DRC come
+only from layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `synth-1 <synth-1.rst>`_, xcm_part
+     - 2026-12-22
+     - 0606a99, RTL not yet committed
+     - synthesis
+     - 0.003
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 698,491 cells, 561,701 SRAMs
+   * - `synth-1 <synth-1.rst>`_, xcm_top
+     - 2026-12-22
+     - 0606a99, RTL not yet committed
+     - synthesis
+     - 0.02
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 268,447 cells, partitions apart
+   * - synth-2, xcm_part
+     - 2026-12-22
+     - b1d2dde
+     - synthesis
+     - 0.05
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 654,902 cells, 561,701 SRAMs
+   * - synth-2, xcm_top
+     - 2026-12-22
+     - b1d2dde
+     - synthesis
+     - 0.02
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 268,447 cells, partitions apart
