@@ -154,17 +154,22 @@ module jtag_tap (
   assign bist_request = request;
 
   // tdo moves on the falling edge
-  reg out;
+  reg  out;
+  wire out_next = (state == SHIFT_DR) ? dr[0] : ((state == SHIFT_IR) ? ir_shift[0] : 1'b0);
 
   always @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       out <= 1'b0;
-    else if (state == SHIFT_DR)
-      out <= dr[0];
-    else if (state == SHIFT_IR)
-      out <= ir_shift[0];
     else
-      out <= 1'b0;
+      out <= out_next;
+  end
+
+  // the constraints check trst_n recovery at this flop one falling edge late,
+  // which holds only because it loads its reset value in Test-Logic-Reset
+  always @(negedge tck) begin
+    if (trst_n && state == TEST_LOGIC_RESET)
+      assert (out_next == 1'b0)
+        else $error("jtag_tap: tdo flop loads a non-reset value in Test-Logic-Reset");
   end
 
   assign tdo = out;

@@ -1,0 +1,15 @@
+set constraints [file dirname [info script]]
+
+set clk_period 8.0
+set ring_clk_period 20.0
+set tck_period 50.0
+source $constraints/clocks.sdc
+
+# test mode: the reset pins act directly and the scan outputs are enabled
+set_case_analysis 1 [get_ports test_mode]
+# at-speed capture through the functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/drive.sdc
+source $constraints/ports.sdc
+source $constraints/crossings.sdc

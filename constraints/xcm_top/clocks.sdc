@@ -1,0 +1,16 @@
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+
+set_clock_uncertainty -setup 0.24 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

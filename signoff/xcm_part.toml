@@ -1,0 +1,74 @@
+include = "signoff/xcm_part.limits.toml"
+design = "designs/xcm_part.json"
+
+[files]
+synth = "build/xcm_part/synth.v"
+def = "build/xcm_part/final.def"
+gds = "build/xcm_part/final.gds"
+
+# Port budgets, derived beside the port delays in the partition's SDC: the
+# top's flops drive the inputs over up to 2.9 mm of wire, and the outputs
+# reach the top's crossbars and expiry merge.
+[[timing.port]]
+name = ["rst_n", "req_valid", "req_data*", "req_port*", "now*", "pop_valid", "bist_start", "err_clear*"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = ["rsp_ready"]
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["req_ready", "rsp_valid", "rsp_data*", "rsp_port*", "root_*", "pop_ready", "evt_*", "bist_busy", "bist_done", "bist_fail*", "part_ready", "*_count*", "err_parity", "err_walk"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "shift", "capture", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "capture", "bist"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xcm_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xcm_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xcm_part/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/xcm_part/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched during placement"

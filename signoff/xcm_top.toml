@@ -1,0 +1,107 @@
+include = "signoff/xcm_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/xcm_top/synth.v"
+def = "build/xcm_top/final.def"
+gds = "build/xcm_top/final.gds"
+
+[timing]
+max_delay_ns = 8.0
+
+# trst_n is released against tck, at half its period like tms
+[[timing.port]]
+name = ["trst_n"]
+modes = ["func", "capture", "bist"]
+input_pct = [0.0, 50.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xcm_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xcm_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xcm_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/xcm_top/bist.sdc"]
+
+# memories inside the partitions
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "xcm_part"
+lef = "build/xcm_part/views/xcm_part.lef"
+gds = "build/xcm_part/final.gds"
+lib = { slow = "build/xcm_part/views/xcm_part_slow.lib", typical = "build/xcm_part/views/xcm_part_typ.lib", fast = "build/xcm_part/views/xcm_part_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched through the partitions during placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain changes clock or leaves a partition"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.request"]
+reason = "ring request level into the register file, four-phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.ack", "u_reg_file.alive"]
+reason = "register file acknowledge level and the core's reset state into the ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap.request"]
+reason = "tap request to start a bist run; the sequencer acts only on a rise after a low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_seq.run_flag", "u_bist_seq.done_flag"]
+reason = "bist running and done levels into the tap"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.header*", "u_reg_ring.word*"]
+reason = "address, write bit and data stay still while the ring request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.rdata*", "u_reg_file.no_reg"]
+reason = "read data and status stay still while the acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.length_result*", "u_bist_seq.fail_result*"]
+reason = "results and cycle count change only during a run, and the tap reads them only when it sees none"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted at once, released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the release synchronizers, and the tester drives the reset pins directly"
