@@ -19,6 +19,7 @@ module expiry_merge (
   localparam [1:0] IDLE  = 2'd0;
   localparam [1:0] POP   = 2'd1;
   localparam [1:0] EVENT = 2'd2;
+  localparam [1:0] SETTLE = 2'd3;
 
   // tick count; the pin is registered first so that its late arrival stays off the carry chain
   reg        tick_q;
@@ -61,14 +62,16 @@ module expiry_merge (
   // one pop at a time, and only while the output register is free
   reg  [1:0]  state;
   reg  [1:0]  part;
+  reg  [1:0]  settle;
   reg         out_valid;
   reg  [31:0] out_data;
   wire [29:0] event_word = evt_data[30*part +: 30];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
-      part  <= 2'd0;
+      state  <= IDLE;
+      part   <= 2'd0;
+      settle <= 2'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -85,10 +88,17 @@ module expiry_merge (
             state <= IDLE;
         end
         EVENT: begin
+          settle <= 2'd0;
           if (evt_valid[part])
+            state <= SETTLE;
+        end
+        // the popped partition shows its next root as due only a few cycles after
+        // the event, and choosing before that could send a later deadline first
+        default: begin
+          settle <= settle + 2'd1;
+          if (settle == 2'd3)
             state <= IDLE;
         end
-        default: state <= IDLE;
       endcase
     end
   end

@@ -59,3 +59,23 @@ only from layout.
      - n/a
      - n/a
      - 268,447 cells, partitions apart
+   * - `place-1 <place-1.rst>`_, xcm_part
+     - 2026-12-22
+     - 26b44d3, layout flow not yet committed
+     - placement
+     - 0.534
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 860,018 cells, 561,701 SRAMs
+   * - `place-1 <place-1.rst>`_, xcm_top
+     - 2026-12-22
+     - 26b44d3, layout flow not yet committed
+     - placement
+     - 0.589
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 351,551 cells, partitions apart

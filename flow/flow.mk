@@ -1,0 +1,124 @@
+THREADS ?= 4
+PNR ?= openroad
+PNR_OPTIONS ?= -no_init -no_splash -exit
+PICTURE ?= klayout
+PYTHON ?= python3
+BUILD ?= build
+
+FLOW := flow
+LAYOUT_LEVELS := xcm_part xcm_top
+VIEW_CORNERS := slow typ fast
+
+NETLIST_xcm_part ?= $(BUILD)/xcm_part/synth.v
+NETLIST_xcm_top ?= $(BUILD)/xcm_top/synth.v
+SDC_xcm_part ?= constraints/xcm_part/func.sdc
+SDC_xcm_top ?= constraints/xcm_top/func.sdc
+
+PART_VIEWS := $(BUILD)/xcm_part/views
+PART_VIEW_FILES := $(PART_VIEWS)/xcm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/xcm_part_$(corner).lib)
+PART_CHAINS := $(BUILD)/xcm_part/scan_chains.txt
+FLOW_LIBRARY := $(sort $(wildcard $(FLOW)/lib/*.tcl))
+
+.PHONY: layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
+	clock-xcm_part clock-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
+
+# a stage reruns when the content of its inputs changes: each stamp holds their hash and is
+# rewritten only when that differs
+define layout_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define layout_run
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); \
+	env FLOW_DIR=$(FLOW) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) THREADS=$(THREADS) \
+	  LEVEL=$(1) VIEWS_DIR=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) $(3) \
+	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt
+endef
+
+layout-inputs-changed:
+
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/stamps/clock)
+
+# partition
+$(BUILD)/xcm_part/stamps/floorplan: layout-inputs-changed $(NETLIST_xcm_part)
+	$(call layout_stamp,$(NETLIST_xcm_part) $(FLOW_LIBRARY) $(FLOW)/xcm_part/setup.tcl $(FLOW)/xcm_part/floorplan.tcl \
+	  $(FLOW)/xcm_top/setup.tcl)
+
+$(BUILD)/xcm_part/floorplan.odb $(BUILD)/xcm_part/floorplan.def &: $(BUILD)/xcm_part/stamps/floorplan
+	$(call layout_run,xcm_part,floorplan,,$(FLOW)/xcm_part/floorplan.tcl)
+
+$(BUILD)/xcm_part/stamps/place: layout-inputs-changed
+	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY) $(FLOW)/xcm_part/setup.tcl $(FLOW)/xcm_part/place.tcl)
+
+$(BUILD)/xcm_part/placed.odb $(BUILD)/xcm_part/placed.def $(PART_CHAINS) &: $(BUILD)/xcm_part/floorplan.odb $(BUILD)/xcm_part/stamps/place
+	$(call layout_run,xcm_part,place,,$(FLOW)/xcm_part/place.tcl)
+
+$(BUILD)/xcm_part/stamps/views: layout-inputs-changed
+	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY) $(FLOW)/xcm_part/setup.tcl)
+
+$(PART_VIEWS)/xcm_part_%.lib: $(BUILD)/xcm_part/placed.odb $(BUILD)/xcm_part/stamps/views
+	$(call layout_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
+
+$(PART_VIEWS)/xcm_part.lef: $(PART_VIEWS)/xcm_part_slow.lib
+
+# top
+$(BUILD)/xcm_top/stamps/floorplan: layout-inputs-changed $(NETLIST_xcm_top) $(PART_VIEW_FILES)
+	$(call layout_stamp,$(NETLIST_xcm_top) $(PART_VIEW_FILES) $(FLOW_LIBRARY) $(FLOW)/xcm_top/setup.tcl \
+	  $(FLOW)/xcm_top/floorplan.tcl)
+
+$(BUILD)/xcm_top/floorplan.odb $(BUILD)/xcm_top/floorplan.def &: $(BUILD)/xcm_top/stamps/floorplan
+	$(call layout_run,xcm_top,floorplan,,$(FLOW)/xcm_top/floorplan.tcl)
+
+$(BUILD)/xcm_top/stamps/place: layout-inputs-changed $(PART_CHAINS)
+	$(call layout_stamp,$(SDC_xcm_top) $(PART_CHAINS) $(FLOW_LIBRARY) $(FLOW)/xcm_top/setup.tcl \
+	  $(FLOW)/xcm_top/place.tcl)
+
+$(BUILD)/xcm_top/placed.odb $(BUILD)/xcm_top/placed.def $(BUILD)/xcm_top/scan_chains.txt &: $(BUILD)/xcm_top/floorplan.odb $(BUILD)/xcm_top/stamps/place
+	$(call layout_run,xcm_top,place,,$(FLOW)/xcm_top/place.tcl)
+
+# clock trees, from the placed databases
+$(BUILD)/%/stamps/clock: layout-inputs-changed
+	$(call layout_stamp,$(SDC_$*) $(FLOW_LIBRARY) $(FLOW)/$*/setup.tcl $(FLOW)/$*/clock.tcl)
+
+$(BUILD)/%/clocked.odb: $(BUILD)/%/placed.odb $(BUILD)/%/stamps/clock
+	$(call layout_run,$*,clock,,$(FLOW)/$*/clock.tcl)
+
+# a round of edits on a saved stage: make eco-LEVEL ECO_EDITS=FILE ECO_STAGE=placed|clocked
+ECO_STAGE ?= placed
+$(foreach level,$(LAYOUT_LEVELS),eco-$(level)): eco-%: $(BUILD)/%/$(ECO_STAGE).odb
+	@test -n "$(ECO_EDITS)" || { echo "eco-$*: name the edits with ECO_EDITS"; exit 1; }
+	$(call layout_run,$*,eco,ECO_STAGE=$(ECO_STAGE) ECO_EDITS=$(ECO_EDITS),$(FLOW)/$*/eco.tcl)
+
+# pictures, drawn by the layout viewer from the DEF
+PICTURE_LEFS = $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) $(PART_VIEWS)/xcm_part.lef
+PICTURE_WIDTH_xcm_part = 600
+PICTURE_WIDTH_xcm_top = 900
+
+doc/layout/%_placed.png: $(BUILD)/%/placed.odb $(FLOW)/lib/picture.py scripts/check_layout.py
+	@mkdir -p doc/layout
+	env FLOW_DIR=$(FLOW) LEVEL=$* DEF_FILE=$(BUILD)/$*/placed.def LEF_FILES="$(PICTURE_LEFS)" \
+	  IMAGE=$@ WIDTH=$(PICTURE_WIDTH_$*) $(PICTURE) -zz -r $(FLOW)/lib/picture.py > $(BUILD)/$*/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+floorplan-xcm_part: $(BUILD)/xcm_part/floorplan.odb
+place-xcm_part: $(BUILD)/xcm_part/placed.odb
+views-xcm_part: $(PART_VIEW_FILES)
+floorplan-xcm_top: $(BUILD)/xcm_top/floorplan.odb
+place-xcm_top: $(BUILD)/xcm_top/placed.odb
+clock-xcm_part: $(BUILD)/xcm_part/clocked.odb
+clock-xcm_top: $(BUILD)/xcm_top/clocked.odb
+pictures: $(foreach level,$(LAYOUT_LEVELS),doc/layout/$(level)_placed.png)
+
+# the check first shows that it fails broken layouts, then holds the placed ones to the targets
+check-layout: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/scan_chains.txt)
+	$(PYTHON) tests/test_check_layout.py --build $(BUILD)
+	$(PYTHON) scripts/check_layout.py --build $(BUILD) $(LAYOUT_LEVELS)
+
+test-layout-check:
+	$(PYTHON) tests/test_check_layout.py

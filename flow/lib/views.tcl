@@ -1,0 +1,23 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+
+# one corner a session: with several loaded, every view takes the slow corner's clock-to-output
+set corner $::env(CORNER)
+set views $flow(build)/views
+file mkdir $views
+
+flow_read_stage placed [list $corner]
+
+# the constraints leave out the driving cells, which would add the clock port's driver to every arc
+set ::writing_views 1
+flow_read_constraints
+# the top derates the block's arcs itself
+unset_timing_derate
+kit_wires [list $corner] $design(min_layer) $design(max_layer)
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $design(name)_$corner -cell_name $design(name) $views/$design(name)_$corner.lib
+if {$corner eq [lindex $kit(corners) 0]} {
+  write_abstract_lef -bloat_occupied_layers $views/$design(name).lef
+}

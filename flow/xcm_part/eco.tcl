@@ -1,0 +1,5 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
+source $::env(FLOW_DIR)/xcm_part/setup.tcl
+
+eco_apply $::env(ECO_STAGE) $::env(ECO_EDITS)
