@@ -68,8 +68,9 @@ clear on the far side.
        an error.
    * - ``ring_rst_n``
      - 80 ns (4 ``ring_clk`` cycles)
-     - The register file samples the ring's reset state through a two-stage
-       synchronizer in ``clk`` and must drop a half-finished handshake.
+     - The ring node's reset clears its request level, which the register
+       file sees through a two-stage synchronizer in ``clk``, so that a
+       half-finished handshake is dropped on both sides.
    * - ``trst_n``
      - 100 ns (2 ``tck`` cycles)
      - The TAP is reset asynchronously. The BIST start crossing into ``clk``
@@ -380,6 +381,10 @@ more, and stays overdue until it leaves.
 A new deadline ``d`` is too late when the root is overdue, or when the root
 is due and ``(d - root) mod 2^16`` is 2^15 or more. This keeps every node of
 a partition within 2^15 ticks of its root while the expiry link is stalled.
+
+A root that reaches the top of the heap after a stall of more than 2^15
+ticks can read as not due until ``now`` comes round to it, up to 2^16 ticks
+later. This is a known limit of the 16-bit deadline.
 
 Heap capacity
 ~~~~~~~~~~~~~

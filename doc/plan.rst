@@ -268,11 +268,23 @@ free.
 Free-handle map
 ~~~~~~~~~~~~~~~
 
-The 512 free bits are kept in flops as 16 groups of 32. A group summary
-gives the first group with a free bit, and a find-first within that group
-gives the handle. The result is registered, so an open takes the lowest
-handle that was free two cycles before its decision, corrected by
-forwarding from the operations ahead.
+The free bits (one per handle, ``EXCHANGES`` of them) are kept in flops in
+groups of 32. The map only changes on even edges, so the search runs over
+two cycles: the first registers the two lowest groups with a free handle,
+the second finds the two lowest free handles within them. An open takes the
+lowest, or the second lowest when the operation ahead has just taken the
+lowest.
+
+Sizing
+~~~~~~
+
+``EXCHANGES`` was set once, after the first synthesis, to the value in its
+range that brings the partition nearest its planned 28,000 cells. The
+partition had 36,164 cells at 256 and 38,875 at 512. No value reaches the
+estimate, because the heap alone holds about 20,800 cells and only the
+free-handle map scales with the parameter, so 256 was chosen. The four table
+memories stay at 256 buckets, which the eight bucket masks fix, and half of
+the handle-state memory is unused. The counts are recorded in the runs.
 
 Reset and clearing
 ~~~~~~~~~~~~~~~~~~
@@ -364,7 +376,9 @@ Latency and throughput
 ----------------------
 
 A lookup answers within 12 cycles of its request at the block's ports
-without contention.
+without contention. The partition takes a request only in the cycle before
+an odd edge, so it always issues on the next even edge and needs no slot
+alignment.
 
 .. list-table::
    :header-rows: 1
@@ -377,24 +391,15 @@ without contention.
      - 1
    * - Request crossbar and wire
      - 1
-   * - Partition input and hash
-     - 1
-   * - Slot alignment
-     - 0 or 1
-   * - SRAM read
-     - 1
-   * - Compare with stash result
-     - 1
-   * - Forwarding from the operations ahead
-     - 1
-   * - Partition output
-     - 1
+   * - Partition: input register, table read, compare with the stash and
+       forwarding, output register
+     - 5
    * - Response crossbar and wire
      - 1
    * - Port output register
      - 1
    * - Total
-     - 10 or 11
+     - 10
 
 Each partition accepts one operation every two cycles. With port ``p``'s
 n-th request steered to partition ``(n + p) mod 4``, no port waits behind
@@ -402,3 +407,79 @@ another partition, and the block sustains two operations a cycle. With
 random keys a port's head request blocks it when its partition's queue is
 full, and the block sustains about 1.8 operations a cycle (review finding
 4). Both figures are measured by the testbench.
+
+Floorplan
+---------
+
+The die is a 1.25:1 rectangle with the four partitions in a row along the
+south edge, ``u_part0`` at the west, and the top's logic in a band along the
+north edge. The outline is derived from the first placed, scan-inserted
+partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Partition cell area
+     - 860,470 um2
+     - 815,749 um2 of scan-inserted cells, grown by 5.6% for the buffers
+       and resizing of the first placement
+   * - Partition core
+     - 1,949,556 um2
+     - cell area at 62% utilization, plus 561,701 um2 of SRAMs
+   * - Partition
+     - 832.80 x 2,362.50 um
+     - the narrowest width, in steps of 2.4 um, at which four partitions,
+       three 20 um channels, 20 um side margins and a band of at least
+       290 um with 40 um supply margins give the 1.25 aspect
+   * - Die
+     - 3,431.52 x 2,745.12 um
+     - four partitions, channels and margins across, partition, band and
+       margins up
+   * - Top band
+     - 291 um of rows
+     - at least 290 um, so that a strip passes under the 250 x 250 um
+       keep-out to the east-edge pins
+
+Inside a partition the memories follow the data flow. The four table
+memories are turned 90 degrees as two facing pairs, way 0 at the west and
+way 1 at the east, each pair around a 173 um compare channel that holds the
+key compare and the forwarding logic. The heap's level 8 memory stands at
+the south-west with its pins to the east, level 7 at the south-east with its
+pins to the west, and heap levels 0 to 6 fill the space between. The
+handle-state memory sits in the control band at the north-east with its pins
+facing south. Partition pins are on Metal4 in the western two thirds of the
+north edge. Each memory's read register is placed in a 20 um strip along
+its pins.
+
+At the top, port links are on the north edge west of the keep-out in port
+order, with ``clk`` and ``rst_n`` between port 1 and port 2. The expiry link
+and ``tick`` are on the east edge below the keep-out, and the ring, TAP and
+scan pins on the west edge. Each port's queue is placed under its pins, the
+merge at the band's east end and the ring, TAP and BIST sequencer at its
+west end.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on
+Metal1 rails and TopMetal1 stripes, which are also their supply pins. At the
+top, TopMetal2 carries power only: 10 um bars along the north and south
+edges, with five taps per rail on each, and north-south straps drawn by a
+flow script over each partition's TopMetal1 pins, since the grid generator
+lays TopMetal2 only east to west. Only the TopMetal2 bars cross the
+keep-out. The drop limit of 2% per rail at 1.25 times the larger of
+full-load and BIST power is shared as 0.6% in the partition and 1.0% at the
+top.
+
+Scan
+----
+
+Every flop is a ``sg13g2_sdfrbp_1`` after the floorplan. Each partition has
+six chains of 1,341 flops, stitched by placement in west-to-east strips that
+start and end at the north edge. The top joins each partition segment with a
+share of its own 3,292 flops into 24 chains of 1,478 or 1,479 flops. A
+lockup latch (``sg13g2_dllrq_1``) sits at each of the 24 partition
+boundaries and at the three points where a chain changes clock domain.
