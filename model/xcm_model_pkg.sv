@@ -1,0 +1,838 @@
+package xcm_model_pkg;
+
+  // opcodes and statuses
+  localparam bit [1:0] OP_OPEN    = 2'd0;
+  localparam bit [1:0] OP_LOOKUP  = 2'd1;
+  localparam bit [1:0] OP_CLOSE   = 2'd2;
+  localparam bit [1:0] OP_REFRESH = 2'd3;
+
+  localparam bit [2:0] ST_OK        = 3'd0;
+  localparam bit [2:0] ST_NOT_FOUND = 3'd1;
+  localparam bit [2:0] ST_EXISTS    = 3'd2;
+  localparam bit [2:0] ST_FULL      = 3'd3;
+  localparam bit [2:0] ST_HEAP_FULL = 3'd4;
+  localparam bit [2:0] ST_GEN_LIMIT = 3'd5;
+  localparam bit [2:0] ST_TOO_LATE  = 3'd6;
+
+  localparam int EXCHANGES     = 256;
+  localparam int HANDLES_MAX   = 512;
+  localparam int HEAP_NODES    = 511;
+  localparam int STASH_ENTRIES = 16;
+
+  typedef struct packed {
+    bit [1:0]  opcode;
+    bit [7:0]  tag;
+    bit [13:0] timeout;
+    bit [39:0] key;
+  } request_t;
+
+  typedef struct packed {
+    bit [2:0] status;
+    bit [7:0] tag;
+    bit [1:0] partition;
+    bit [8:0] handle;
+    bit [4:0] generation;
+    bit [4:0] reserved;
+  } response_t;
+
+  typedef struct packed {
+    bit [1:0]  partition;
+    bit [8:0]  handle;
+    bit [4:0]  generation;
+    bit [15:0] deadline;
+  } expiry_t;
+
+  typedef struct {
+    bit [15:0] deadline;
+    bit [8:0]  handle;
+    bit [4:0]  generation;
+    longint    due_tick;
+  } node_t;
+
+  function automatic string status_name(bit [2:0] status);
+    case (status)
+      ST_OK:        return "OK";
+      ST_NOT_FOUND: return "NOT_FOUND";
+      ST_EXISTS:    return "EXISTS";
+      ST_FULL:      return "FULL";
+      ST_HEAP_FULL: return "HEAP_FULL";
+      ST_GEN_LIMIT: return "GEN_LIMIT";
+      ST_TOO_LATE:  return "TOO_LATE";
+      default:      return "RESERVED";
+    endcase
+  endfunction
+
+  function automatic string opcode_name(bit [1:0] opcode);
+    case (opcode)
+      OP_OPEN:   return "open";
+      OP_LOOKUP: return "lookup";
+      OP_CLOSE:  return "close";
+      default:   return "refresh";
+    endcase
+  endfunction
+
+  function automatic string request_text(request_t request);
+    return $sformatf("%s key %010h tag %02h timeout %0d", opcode_name(request.opcode), request.key, request.tag,
+                     request.timeout);
+  endfunction
+
+  function automatic string response_text(response_t response);
+    return $sformatf("%s tag %02h handle %0d.%0d generation %0d", status_name(response.status), response.tag,
+                     response.partition, response.handle, response.generation);
+  endfunction
+
+  // partition select and bucket masks
+  function automatic bit [39:0] hash_mask(int index);
+    case (index)
+      0:  return 40'hea7e702bd3;
+      1:  return 40'h17309021ad;
+      2:  return 40'h37847ae8af;
+      3:  return 40'h857a3806d6;
+      4:  return 40'h268ba901b9;
+      5:  return 40'h62a49567d3;
+      6:  return 40'hd818758a1d;
+      7:  return 40'h2aa9a50186;
+      8:  return 40'hd2571a0b95;
+      9:  return 40'h9bfd7c52ab;
+      10: return 40'h29c6074968;
+      11: return 40'h7aa87c27f0;
+      12: return 40'hb23b1c7ee9;
+      13: return 40'hd717e329cd;
+      14: return 40'h6d0bab2507;
+      15: return 40'h19cd5ce40e;
+      16: return 40'h9d3aea0377;
+      default: return 40'hee2ce5ec62;
+    endcase
+  endfunction
+
+  // bit 1:0 partition, 9:2 way 0 bucket, 17:10 way 1 bucket
+  function automatic bit [17:0] hash_of(bit [39:0] key);
+    bit [17:0] result;
+    for (int j = 0; j < 18; j++)
+      result[j] = ^(key & hash_mask(j));
+    return result;
+  endfunction
+
+  function automatic bit [1:0] partition_of(bit [39:0] key);
+    bit [17:0] hash = hash_of(key);
+    return hash[1:0];
+  endfunction
+
+  function automatic bit [7:0] bucket_of(bit [39:0] key, int way);
+    bit [17:0] hash = hash_of(key);
+    return way == 0 ? hash[9:2] : hash[17:10];
+  endfunction
+
+  // the key nearest to seed whose 18 hash bits equal target
+  function automatic bit [39:0] key_with_hash(bit [17:0] target, bit [39:0] seed);
+    bit [39:0] rows [18];
+    bit [17:0] mixes [18];
+    int        pivots [18];
+    int        rank;
+    bit [17:0] wanted;
+    bit [39:0] change;
+
+    for (int j = 0; j < 18; j++) begin
+      rows[j] = hash_mask(j);
+      mixes[j] = 18'd1 << j;
+    end
+
+    // gaussian elimination over GF(2), keeping the row operations in mixes
+    rank = 0;
+    for (int column = 0; column < 40 && rank < 18; column++) begin
+      int found = -1;
+      for (int j = rank; j < 18; j++)
+        if (found < 0 && rows[j][column])
+          found = j;
+      if (found >= 0) begin
+        bit [39:0] row_swap = rows[found];
+        bit [17:0] mix_swap = mixes[found];
+        rows[found] = rows[rank];
+        mixes[found] = mixes[rank];
+        rows[rank] = row_swap;
+        mixes[rank] = mix_swap;
+        for (int j = 0; j < 18; j++)
+          if (j != rank && rows[j][column]) begin
+            rows[j] ^= rows[rank];
+            mixes[j] ^= mixes[rank];
+          end
+        pivots[rank] = column;
+        rank++;
+      end
+    end
+    assert (rank == 18) else $error("hash masks are not independent");
+
+    wanted = target ^ hash_of(seed);
+    change = '0;
+    for (int j = 0; j < 18; j++)
+      change[pivots[j]] = ^(mixes[j] & wanted);
+    return seed ^ change;
+  endfunction
+
+  // deadlines compare modulo 2^16
+  function automatic bit earlier(bit [15:0] a, bit [15:0] b);
+    bit [15:0] difference = a - b;
+    return difference[15];
+  endfunction
+
+  function automatic bit reached(bit [15:0] now, bit [15:0] deadline);
+    bit [15:0] difference = now - deadline;
+    return !difference[15];
+  endfunction
+
+  // undo records for trying several serializations
+  localparam int CHANGE_HANDLE = 0;
+  localparam int CHANGE_TABLE  = 1;
+  localparam int CHANGE_INSERT = 2;
+  localparam int CHANGE_REMOVE = 3;
+  localparam int CHANGE_FLAGS  = 4;
+  localparam int CHANGE_CLEAR  = 5;
+
+  typedef struct {
+    int        kind;
+    int        handle;
+    bit        open;
+    bit [4:0]  generation;
+    bit [4:0]  count;
+    bit [4:0]  bound;
+    bit [39:0] key;
+    bit        present;
+    bit [8:0]  table_handle;
+    int        position;
+    node_t     node;
+    bit        due;
+    bit        overdue;
+  } change_t;
+
+  class xcm_partition;
+    int        index;
+    bit [8:0]  table_handle [bit [39:0]];
+    bit        open [HANDLES_MAX];
+    bit [4:0]  generation [HANDLES_MAX];
+    bit [4:0]  count [HANDLES_MAX];
+    bit [4:0]  bound [HANDLES_MAX];
+    bit [39:0] key_of [HANDLES_MAX];
+    node_t     heap [$];
+    bit        root_due;
+    bit        root_overdue;
+    change_t   journal [$];
+    bit        journal_on;
+    int        open_total;
+    xcm_partition saved [$];
+    int        rule_failures;
+    int        exchanges = EXCHANGES;
+    bit        explain = 1;
+    int        root_cache = -1;
+    bit        root_known = 0;
+
+    function new(int index);
+      this.index = index;
+      clear();
+      journal.delete();
+    endfunction
+
+    function void clear();
+      table_handle.delete();
+      for (int h = 0; h < HANDLES_MAX; h++) begin
+        open[h] = 0;
+        generation[h] = 0;
+        count[h] = 0;
+        bound[h] = 0;
+        key_of[h] = 0;
+      end
+      heap.delete();
+      root_known = 0;
+      root_due = 0;
+      root_overdue = 0;
+      open_total = 0;
+    endfunction
+
+    // journal
+    function int mark();
+      return journal.size();
+    endfunction
+
+    function void begin_trial();
+      journal.delete();
+      saved.delete();
+      journal_on = 1;
+    endfunction
+
+    function void commit();
+      journal.delete();
+      saved.delete();
+      journal_on = 0;
+    endfunction
+
+    function void note_handle(int h);
+      change_t change;
+      if (!journal_on)
+        return;
+      change.kind = CHANGE_HANDLE;
+      change.handle = h;
+      change.open = open[h];
+      change.generation = generation[h];
+      change.count = count[h];
+      change.bound = bound[h];
+      change.key = key_of[h];
+      journal.push_back(change);
+    endfunction
+
+    function void note_table(bit [39:0] key);
+      change_t change;
+      if (!journal_on)
+        return;
+      change.kind = CHANGE_TABLE;
+      change.key = key;
+      change.present = table_handle.exists(key);
+      change.table_handle = change.present ? table_handle[key] : 9'd0;
+      journal.push_back(change);
+    endfunction
+
+    function void note_flags();
+      change_t change;
+      if (!journal_on)
+        return;
+      change.kind = CHANGE_FLAGS;
+      change.due = root_due;
+      change.overdue = root_overdue;
+      journal.push_back(change);
+    endfunction
+
+    function xcm_partition copy();
+      xcm_partition other = new(index);
+      other.table_handle = table_handle;
+      other.open = open;
+      other.generation = generation;
+      other.count = count;
+      other.bound = bound;
+      other.key_of = key_of;
+      other.heap = heap;
+      other.root_due = root_due;
+      other.root_overdue = root_overdue;
+      other.open_total = open_total;
+      return other;
+    endfunction
+
+    function void restore(xcm_partition other);
+      table_handle = other.table_handle;
+      open = other.open;
+      generation = other.generation;
+      count = other.count;
+      bound = other.bound;
+      key_of = other.key_of;
+      heap = other.heap;
+      root_due = other.root_due;
+      root_overdue = other.root_overdue;
+      open_total = other.open_total;
+      root_known = 0;
+    endfunction
+
+    function void undo(int to);
+      while (journal.size() > to) begin
+        change_t change = journal.pop_back();
+        case (change.kind)
+          CHANGE_HANDLE: begin
+            if (open[change.handle] != change.open)
+              open_total += change.open ? 1 : -1;
+            open[change.handle] = change.open;
+            generation[change.handle] = change.generation;
+            count[change.handle] = change.count;
+            bound[change.handle] = change.bound;
+            key_of[change.handle] = change.key;
+          end
+          CHANGE_TABLE:
+            if (change.present)
+              table_handle[change.key] = change.table_handle;
+            else
+              table_handle.delete(change.key);
+          CHANGE_INSERT: begin
+            void'(heap.pop_back());
+            root_known = 0;
+          end
+          CHANGE_REMOVE: begin
+            heap.insert(change.position, change.node);
+            root_known = 0;
+          end
+          CHANGE_FLAGS: begin
+            root_due = change.due;
+            root_overdue = change.overdue;
+          end
+          default:
+            restore(saved.pop_back());
+        endcase
+      end
+    endfunction
+
+    // whole-partition clear that can be undone
+    function void clear_noted();
+      change_t change;
+      change.kind = CHANGE_CLEAR;
+      if (journal_on) begin
+        saved.push_back(copy());
+        journal.push_back(change);
+      end
+      clear();
+    endfunction
+
+    // handles
+    function bit is_free(int h);
+      return !open[h] && count[h] == 0;
+    endfunction
+
+    function int lowest_free();
+      for (int h = 0; h < exchanges; h++)
+        if (is_free(h))
+          return h;
+      return -1;
+    endfunction
+
+    function void set_open(int h, bit value);
+      if (open[h] != value)
+        open_total += value ? 1 : -1;
+      open[h] = value;
+    endfunction
+
+    // heap
+    function int root_position();
+      int best = -1;
+      if (root_known)
+        return root_cache;
+      foreach (heap[i])
+        if (best < 0 || earlier(heap[i].deadline, heap[best].deadline))
+          best = i;
+      root_cache = best;
+      root_known = 1;
+      return best;
+    endfunction
+
+    function bit live(node_t node);
+      return open[node.handle] && generation[node.handle] == node.generation;
+    endfunction
+
+    // due and overdue are sticky for the root, and start afresh whenever the root changes
+    function void refresh_flags(bit [15:0] now, bit root_changed);
+      int position = root_position();
+      bit due = root_due;
+      bit overdue = root_overdue;
+      if (position < 0) begin
+        due = 0;
+        overdue = 0;
+      end else begin
+        if (root_changed) begin
+          due = 0;
+          overdue = 0;
+        end
+        if (!due && reached(now, heap[position].deadline))
+          due = 1;
+        else if (due && !reached(now, heap[position].deadline))
+          overdue = 1;
+      end
+      if (due != root_due || overdue != root_overdue) begin
+        note_flags();
+        root_due = due;
+        root_overdue = overdue;
+      end
+    endfunction
+
+    function bit too_late(bit [15:0] deadline);
+      int position = root_position();
+      if (position < 0)
+        return 0;
+      return root_overdue || (root_due && earlier(deadline, heap[position].deadline));
+    endfunction
+
+    // the generation rule's statements, checked at every advance
+    function void check_rule(int h, string where);
+      bit [4:0] span = generation[h] - bound[h];
+      bit [31:0] seen = 0;
+      int nodes = 0;
+      bit broken = open[h] && count[h] != 0 && span > 30;
+      foreach (heap[i])
+        if (heap[i].handle == h) begin
+          bit [4:0] offset = heap[i].generation - bound[h];
+          if ((open[h] ? offset > span : offset >= span) || seen[heap[i].generation])
+            broken = 1;
+          seen[heap[i].generation] = 1;
+          nodes++;
+        end
+      if (broken || nodes != count[h]) begin
+        rule_failures++;
+        $error("model: generation rule broken in partition %0d handle %0d at %s: g %0d c %0d b %0d, %0d nodes",
+               index, h, where, generation[h], count[h], bound[h], nodes);
+      end
+    endfunction
+
+    function void insert_node(int h, bit [15:0] deadline, longint due_tick, bit [15:0] now);
+      node_t node;
+      change_t change;
+      int old_root = root_position();
+      node.deadline = deadline;
+      node.handle = h;
+      node.generation = generation[h];
+      node.due_tick = due_tick;
+      note_handle(h);
+      if (count[h] == 0)
+        bound[h] = generation[h];
+      if (count[h] == 31) begin
+        rule_failures++;
+        $error("model: partition %0d handle %0d would hold more than 31 nodes", index, h);
+      end
+      count[h]++;
+      heap.push_back(node);
+      root_known = 0;
+      change.kind = CHANGE_INSERT;
+      if (journal_on)
+        journal.push_back(change);
+      refresh_flags(now, old_root < 0 || root_position() != old_root);
+    endfunction
+
+    function node_t remove_node(int position, bit [15:0] now);
+      change_t change;
+      node_t node = heap[position];
+      int h = node.handle;
+      int old_root = root_position();
+      note_handle(h);
+      count[h]--;
+      if (node.generation == bound[h] && count[h] != 0)
+        bound[h]++;
+      change.kind = CHANGE_REMOVE;
+      change.position = position;
+      change.node = node;
+      if (journal_on)
+        journal.push_back(change);
+      heap.delete(position);
+      root_known = 0;
+      refresh_flags(now, position == old_root);
+      return node;
+    endfunction
+
+    function bit table_may_be_full(bit [39:0] key);
+      int same_first = 0;
+      int same_second = 0;
+      bit [7:0] first = bucket_of(key, 0);
+      bit [7:0] second = bucket_of(key, 1);
+      foreach (table_handle[k]) begin
+        if (bucket_of(k, 0) == first)
+          same_first++;
+        if (bucket_of(k, 1) == second)
+          same_second++;
+      end
+      return same_first >= 2 && same_second >= 2 && table_handle.num() >= STASH_ENTRIES + 4;
+    endfunction
+
+    // the response the partition must give, without changing anything
+    function response_t expect_response(request_t request, bit [15:0] now);
+      response_t expected = '0;
+      bit found = table_handle.exists(request.key);
+      int h = found ? table_handle[request.key] : 0;
+      expected.tag = request.tag;
+      case (request.opcode)
+        OP_OPEN:
+          if (found) begin
+            expected.status = ST_EXISTS;
+            expected.handle = h;
+            expected.generation = generation[h];
+          end else if (lowest_free() < 0)
+            expected.status = ST_FULL;
+          else if (request.timeout != 0 && heap.size() >= HEAP_NODES)
+            expected.status = ST_HEAP_FULL;
+          else if (request.timeout != 0 && too_late(now + request.timeout))
+            expected.status = ST_TOO_LATE;
+          else begin
+            expected.status = ST_OK;
+            expected.handle = lowest_free();
+            expected.generation = generation[lowest_free()] + 1;
+          end
+        OP_LOOKUP:
+          if (found) begin
+            expected.status = ST_OK;
+            expected.handle = h;
+            expected.generation = generation[h];
+          end else
+            expected.status = ST_NOT_FOUND;
+        OP_CLOSE:
+          if (found) begin
+            expected.status = ST_OK;
+            expected.handle = h;
+            expected.generation = generation[h];
+          end else
+            expected.status = ST_NOT_FOUND;
+        default:
+          if (!found)
+            expected.status = ST_NOT_FOUND;
+          else if (count[h] != 0 && 5'(generation[h] + 1 - bound[h]) > 30)
+            expected.status = ST_GEN_LIMIT;
+          else if (request.timeout != 0 && heap.size() >= HEAP_NODES)
+            expected.status = ST_HEAP_FULL;
+          else if (request.timeout != 0 && too_late(now + request.timeout))
+            expected.status = ST_TOO_LATE;
+          else begin
+            expected.status = ST_OK;
+            expected.handle = h;
+            expected.generation = generation[h] + 1;
+          end
+      endcase
+      if (expected.status == ST_OK || expected.status == ST_EXISTS)
+        expected.partition = index;
+      return expected;
+    endfunction
+
+    // checks one response and, if it is right, makes the operation; tick is the absolute tick count
+    function bit execute(request_t request, response_t actual, bit [15:0] now, longint tick, output string why);
+      response_t expected = expect_response(request, now);
+      int h;
+      why = "";
+
+      // a full stash depends on the walker's timing, which the model leaves out
+      if (request.opcode == OP_OPEN && actual.status == ST_FULL && expected.status != ST_EXISTS &&
+          expected.status != ST_FULL && actual == response_t'({ST_FULL, request.tag, 21'd0}) &&
+          table_may_be_full(request.key))
+        return 1;
+
+      if (actual != expected) begin
+        if (!explain)
+          return 0;
+        why = $sformatf("partition %0d %s: got %s, expected %s", index, request_text(request), response_text(actual),
+                        response_text(expected));
+        if (request.opcode == OP_OPEN && actual.status == ST_OK)
+        begin
+          string lower = "";
+          for (int h = 0; h < actual.handle; h++)
+            if (is_free(h))
+              lower = {lower, $sformatf(" %0d", h)};
+          why = {why, $sformatf(" (handle %0d is %s with generation %0d, %0d nodes; free below it:%s)", actual.handle,
+                                open[actual.handle] ? "open" : "closed", generation[actual.handle], count[actual.handle],
+                                lower == "" ? " none" : lower)};
+        end
+        return 0;
+      end
+      if (expected.status != ST_OK)
+        return 1;
+
+      h = expected.handle;
+      case (request.opcode)
+        OP_OPEN: begin
+          note_handle(h);
+          note_table(request.key);
+          set_open(h, 1);
+          generation[h]++;
+          key_of[h] = request.key;
+          table_handle[request.key] = h;
+          if (request.timeout != 0)
+            insert_node(h, now + request.timeout, tick + request.timeout, now);
+          check_rule(h, "open");
+        end
+        OP_CLOSE: begin
+          note_handle(h);
+          note_table(request.key);
+          table_handle.delete(request.key);
+          set_open(h, 0);
+          generation[h]++;
+          check_rule(h, "close");
+        end
+        OP_REFRESH: begin
+          note_handle(h);
+          generation[h]++;
+          if (request.timeout != 0)
+            insert_node(h, now + request.timeout, tick + request.timeout, now);
+          check_rule(h, "refresh");
+        end
+        default: ;
+      endcase
+      return 1;
+    endfunction
+
+    // an event from this partition: the node must be live, and every earlier node stale
+    function bit take_event(expiry_t event_word, bit [15:0] now, output string why);
+      int position = -1;
+      why = "";
+      foreach (heap[i])
+        if (heap[i].handle == event_word.handle && heap[i].generation == event_word.generation)
+          position = i;
+      if (position < 0) begin
+        why = $sformatf("partition %0d has no node of handle %0d generation %0d", index, event_word.handle,
+                        event_word.generation);
+        return 0;
+      end
+      if (heap[position].deadline != event_word.deadline) begin
+        why = $sformatf("partition %0d handle %0d generation %0d: deadline %0d, expected %0d", index,
+                        event_word.handle, event_word.generation, event_word.deadline, heap[position].deadline);
+        return 0;
+      end
+      if (!live(heap[position])) begin
+        why = $sformatf("partition %0d handle %0d generation %0d deadline %0d is stale (generation %0d, %s)", index,
+                        event_word.handle, event_word.generation, event_word.deadline, generation[event_word.handle],
+                        open[event_word.handle] ? "open" : "closed");
+        return 0;
+      end
+      if (!reached(now, event_word.deadline)) begin
+        why = $sformatf("partition %0d handle %0d deadline %0d sent before it was due (now %0d)", index,
+                        event_word.handle, event_word.deadline, now);
+        return 0;
+      end
+      foreach (heap[i])
+        if (earlier(heap[i].deadline, event_word.deadline) && live(heap[i])) begin
+          why = $sformatf("partition %0d handle %0d deadline %0d sent while live handle %0d deadline %0d waits",
+                          index, event_word.handle, event_word.deadline, heap[i].handle, heap[i].deadline);
+          return 0;
+        end
+
+      // stale nodes ahead of it have left silently, earliest first
+      forever begin
+        int root = root_position();
+        if (root < 0 || !earlier(heap[root].deadline, event_word.deadline))
+          break;
+        void'(remove_node(root, now));
+      end
+      foreach (heap[i])
+        if (heap[i].handle == event_word.handle && heap[i].generation == event_word.generation)
+          position = i;
+      void'(remove_node(position, now));
+      check_rule(event_word.handle, "pop");
+      return 1;
+    endfunction
+
+    // a stale root that is due leaves without an event
+    function bit pop_stale(bit [15:0] now);
+      int root = root_position();
+      if (root < 0 || !reached(now, heap[root].deadline) || live(heap[root]))
+        return 0;
+      void'(remove_node(root, now));
+      return 1;
+    endfunction
+
+    function int due_count(bit [15:0] now, bit live_only);
+      int total = 0;
+      foreach (heap[i])
+        if (reached(now, heap[i].deadline) && (!live_only || live(heap[i])))
+          total++;
+      return total;
+    endfunction
+
+    // every due node has left; live ones must already have been taken as events
+    function int drain(bit [15:0] now, output string why);
+      int missed = 0;
+      why = "";
+      forever begin
+        int i = root_position();
+        if (i < 0 || !reached(now, heap[i].deadline))
+          break;
+        if (live(heap[i])) begin
+          if (missed == 0)
+            why = $sformatf("partition %0d handle %0d generation %0d deadline %0d was due at %0d and sent no event",
+                            index, heap[i].handle, heap[i].generation, heap[i].deadline, now);
+          missed++;
+        end
+        void'(remove_node(i, now));
+      end
+      return missed;
+    endfunction
+  endclass
+
+  // the four partitions, the tick count and the expiry merge
+  class xcm_model;
+    xcm_partition part [4];
+    bit [15:0]    now;
+    longint       ticks;
+    bit           held_valid;
+    expiry_t      held;
+    bit [15:0]    last_deadline;
+    expiry_t      last_event;
+    bit           last_valid;
+
+    function new();
+      for (int q = 0; q < 4; q++)
+        part[q] = new(q);
+      reset();
+    endfunction
+
+    function void reset();
+      for (int q = 0; q < 4; q++) begin
+        part[q].clear();
+        part[q].commit();
+      end
+      now = 0;
+      ticks = 0;
+      held_valid = 0;
+      last_valid = 0;
+    endfunction
+
+    function void tick();
+      now++;
+      ticks++;
+      for (int q = 0; q < 4; q++)
+        part[q].refresh_flags(now, 0);
+    endfunction
+
+    // events leave in deadline order over all partitions, ties free; the partition's own order is
+    // checked where the event is placed among that partition's operations
+    function bit merge_order(expiry_t event_word, output string why);
+      why = "";
+      if (last_valid && earlier(event_word.deadline, last_deadline))
+        why = $sformatf("event %08h (partition %0d deadline %0d) left after %08h (partition %0d deadline %0d)",
+                        event_word, event_word.partition, event_word.deadline, last_event, last_event.partition,
+                        last_deadline);
+      last_deadline = event_word.deadline;
+      last_event = event_word;
+      last_valid = 1;
+      return why == "";
+    endfunction
+
+    // the event that the merge held while the link was stalled leaves first
+    function bit take_held(expiry_t event_word, output string why);
+      why = "";
+      if (!held_valid)
+        return 0;
+      held_valid = 0;
+      if (event_word != held)
+        why = $sformatf("event %08h left, expected the held event %08h", event_word, held);
+      return 1;
+    endfunction
+
+    // with the link stalled the merge drops stale roots until it holds one live event
+    function bit stall_pop();
+      while (1) begin
+        int best = -1;
+        int position;
+        for (int q = 0; q < 4; q++) begin
+          int root = part[q].root_position();
+          if (root >= 0 && part[q].root_due)
+            if (best < 0 || earlier(part[q].heap[root].deadline, part[best].heap[part[best].root_position()].deadline))
+              best = q;
+        end
+        if (best < 0 || held_valid)
+          return held_valid;
+        position = part[best].root_position();
+        if (part[best].live(part[best].heap[position])) begin
+          node_t node = part[best].heap[position];
+          held = {2'(best), node.handle, node.generation, node.deadline};
+          held_valid = 1;
+        end
+        void'(part[best].remove_node(position, now));
+      end
+    endfunction
+
+    function int due_count(bit live_only);
+      int total = 0;
+      for (int q = 0; q < 4; q++)
+        total += part[q].due_count(now, live_only);
+      return total;
+    endfunction
+
+    function int drain(output string why);
+      int missed = 0;
+      why = "";
+      for (int q = 0; q < 4; q++) begin
+        string reason;
+        int count = part[q].drain(now, reason);
+        if (count != 0 && missed == 0)
+          why = reason;
+        missed += count;
+        part[q].commit();
+      end
+      return missed;
+    endfunction
+  endclass
+
+endpackage
