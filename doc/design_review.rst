@@ -25,7 +25,7 @@ named by their plusargs (``test=NAME``).
        bound on the oldest node's generation. A refresh that would bring the
        generation within one of the bound is refused with ``GEN_LIMIT``, and
        a closed handle returns to the free map only at count zero.
-     - ``test=review``: 128 open and close pairs on one handle and 128
+     - ``test=generation``: 128 open and close pairs on one handle and 128
        refreshes with shrinking timeouts inside one timeout, against the
        reference model, which asserts the rule at every advance.
    * - 2
@@ -37,7 +37,7 @@ named by their plusargs (``test=NAME``).
        refused with ``HEAP_FULL`` and changes nothing, and an open with a
        zero timeout arms no deadline.
      - ``test=capacity``: each of the three loads, with the stated
-       statuses, and 512 opens with zero timeouts.
+       statuses, and zero-timeout opens on every handle.
    * - 3
      - Back-to-back pops chain several compares into one cycle, so that with
        nine nodes due on one tick down one path one node fires twice and
@@ -45,7 +45,7 @@ named by their plusargs (``test=NAME``).
      - high
      - The heap takes a pop only after a slot with no heap operation, so
        pops run at most one every four cycles.
-     - ``test=review``: nine nodes due on one tick down one path. The heap's
+     - ``test=heap``: many nodes due on one tick down one path. The heap's
        own unit test runs random insert and pop stress against a
        reference heap.
    * - 4
@@ -62,7 +62,7 @@ named by their plusargs (``test=NAME``).
      - high
      - The table slot holds the generation, so a lookup answers from the
        table and the stash alone.
-     - ``test=latency`` prints ``lookup_latency_cycles`` (goal 12 or
+     - ``test=basic`` prints ``lookup_latency_cycles`` (goal 12 or
        fewer) from port 0 to partition 3 in both slot phases.
    * - 6
      - A partition of 660 by 1,900 um cannot reach 62% utilization, since
@@ -78,7 +78,7 @@ named by their plusargs (``test=NAME``).
      - high
      - An occupancy bit for each position of levels 7 and 8 (384 flops),
        cleared by reset and after BIST.
-     - ``test=review``: one partition filled to 511 nodes with interleaved
+     - ``test=heap``: one partition filled to 511 nodes with interleaved
        pops, every node leaving exactly once and in order.
    * - 8
      - SRAM contents are random at power-up and hold March backgrounds after
@@ -127,7 +127,8 @@ named by their plusargs (``test=NAME``).
      - low
      - The ring is a valid/ready chain, and ``ring_in_ready`` is low in
        reset.
-     - ``test=resets``: ring reset in mid-traffic with a word offered in the
+     - ``test=ring`` and ``test=resets``: ring reset in mid-traffic with a
+       word offered in the
        first cycle after release.
    * - 14
      - A release synchronizer on ``trst_n`` makes the TAP ignore the first
@@ -135,5 +136,16 @@ named by their plusargs (``test=NAME``).
      - low
      - ``trst_n`` resets the TAP directly, and its release is timed by
        recovery and removal against ``tck``.
-     - ``test=resets``: TMS stepped from the first TCK edge after release,
+     - ``test=ring`` and ``test=resets``: TMS stepped from the first TCK edge
+       after release,
        with IDCODE read back at once.
+   * - 15
+     - Found in the project's testbench. Right after a pop, the popped
+       partition shows its next root as not due for a few cycles, and the
+       merge chose a later deadline of another partition in that window
+       (an event due at 30 left after one due at 40).
+     - medium
+     - The merge waits four cycles after each pop's event before it chooses
+       again.
+     - ``test=race``: nodes due together in several partitions, checked for
+       deadline order.

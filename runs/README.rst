@@ -79,3 +79,23 @@ only from layout.
      - n/a
      - n/a
      - 351,551 cells, partitions apart
+   * - `ci-1 <ci-1.rst>`_, xcm_part
+     - 2026-12-22
+     - b30df9f
+     - placement
+     - 0.534
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 860,018 cells, 561,701 SRAMs
+   * - `ci-1 <ci-1.rst>`_, xcm_top
+     - 2026-12-22
+     - b30df9f
+     - placement
+     - 0.555
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 354,474 cells, partitions apart
