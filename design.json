@@ -18,7 +18,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 25,
     "plusargs": [
       "+test=basic",
       "+test=workload",

@@ -123,7 +123,7 @@ package xcm_model_pkg;
     return way == 0 ? hash[9:2] : hash[17:10];
   endfunction
 
-  // the key nearest to seed whose 18 hash bits equal target
+  // a key made from seed whose 18 hash bits equal target
   function automatic bit [39:0] key_with_hash(bit [17:0] target, bit [39:0] seed);
     bit [39:0] rows [18];
     bit [17:0] mixes [18];

@@ -68,20 +68,18 @@ package xcm_bench_pkg;
     int       trial_order [];
     int       trial_marks [];
     longint   serial;
-    int       window = 32;
+    int       reorder_window = 32;
     int       pop_delay = 24;
     longint   last_arrival [4];
     longint   scanned_ticks [4] = '{-1, -1, -1, -1};
     bit       any_due [4];
     int       errors;
     string    first_error;
-    longint   answered [4];
     longint   window_start;
     longint   window_end;
     longint   window_count [4];
     longint   events_taken;
     longint   status_count [8];
-    longint   unchecked;
     longint   tick_cycle [$];
 
     function new(xcm_model model);
@@ -150,7 +148,6 @@ package xcm_bench_pkg;
       if (sent.request.opcode inside {OP_OPEN, OP_REFRESH} && sent.request.timeout != 0 && model.ticks != sent.ticks)
         fail($sformatf("bench: tick while %s was in flight", request_text(sent.request)));
 
-      answered[sent.partition]++;
       status_count[response.status]++;
       if (cycle >= window_start && cycle < window_end)
         window_count[sent.partition]++;
@@ -446,7 +443,7 @@ package xcm_bench_pkg;
       return limit;
     endfunction
 
-    // Requests reach a partition in the order they were taken, give or take the window. The oldest
+    // Requests reach a partition in the order they were taken, give or take the reorder window. The oldest
     // entry is settled once everything taken within two windows of it is answered: it is placed
     // together with its neighbours, and the order found is kept up to it.
     function void resolve(int q, longint cycle);
@@ -467,12 +464,12 @@ package xcm_bench_pkg;
           if (pending[q][i].accepted < pending[q][oldest].accepted)
             oldest = i;
         first = pending[q][oldest].accepted;
-        if (first + 2 * window > limit)
+        if (first + 2 * reorder_window > limit)
           break;
         for (int i = 0; i < pending[q].size(); i++)
-          if (pending[q][i].accepted < first + 2 * window) begin
+          if (pending[q][i].accepted < first + 2 * reorder_window) begin
             entry_t entry = pending[q][i];
-            entry.optional = entry.accepted >= first + window;
+            entry.optional = entry.accepted >= first + reorder_window;
             group.push_back(entry);
           end
         // stale nodes that are due leave silently at some point, in heap order

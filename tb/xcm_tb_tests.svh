@@ -489,7 +489,7 @@
     single(1, OP_REFRESH, quiet_key(1), 5000);
     if (model.part[1].open_total < model.part[1].exchanges) begin
       single(1, OP_OPEN, key_in(1), 5000);
-      refused--;
+      refused++;
     end
     if (board.status_count[ST_HEAP_FULL] != refused + 1)
       fail("an insert into a heap of 511 nodes was not refused");
@@ -775,16 +775,15 @@
 
   // an open exchange of partition q none of whose nodes is due, and far from the generation limit
   function automatic bit [39:0] quiet_key(int q);
-    bit [39:0] keys [$];
-    foreach (model.part[q].table_handle[key]) begin
-      int h = model.part[q].table_handle[key];
-      bit due = 0;
-      foreach (model.part[q].heap[n])
-        if (model.part[q].heap[n].handle == h && reached(model.now, model.part[q].heap[n].deadline))
-          due = 1;
-      if (!due && model.part[q].count[h] < 8)
+    xcm_partition part = model.part[q];
+    bit           due [HANDLES_MAX];
+    bit [39:0]    keys [$];
+    foreach (part.heap[n])
+      if (reached(model.now, part.heap[n].deadline))
+        due[part.heap[n].handle] = 1;
+    foreach (part.table_handle[key])
+      if (!due[part.table_handle[key]] && part.count[part.table_handle[key]] < 8)
         keys.push_back(key);
-    end
     return keys.size() == 0 ? key_in(q) : keys[random.below(keys.size())];
   endfunction
 
