@@ -2,6 +2,7 @@
 THREADS ?= 4
 SYNTH = gatesyn
 PNR = laypnr
+LAYOUT_HOOKS = tools/hooks/layout
 SIM = poppy
 SIM_FLAGS = --threads $(THREADS)
 EQUIV = eqcheck
@@ -113,3 +114,16 @@ $(foreach level,$(LEVELS),equiv-$(level)): equiv-%: $$(EQUIV_NETLIST_$$*) $$(RTL
 	  tools/equiv/$*.yaml > $(BUILD)/$*/equiv/job.yaml
 	cd "$$(realpath $(BUILD)/$*/equiv)" && { $(EQUIV) --config job.yaml > equiv.log 2>&1 || { status=$$?; tail -n 20 equiv.log; echo "equivalence of $*: exit $$status, not proved"; exit 1; }; }
 	grep -h 'Verdict' $(BUILD)/$*/equiv/equiv.log
+
+# gate-level simulation
+# Netlists start from X with the kit's cell models and the SRAMs' functional models, without timing.
+GATE_SIM_FLAGS = $(SIM_FLAGS) -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
+GATE_MODELS ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+
+# arguments: top, sources, plusargs, log and include folders
+# a run passes only with the bench's pass line and without a failure line
+gate_sim = mkdir -p $(dir $(4)) && \
+  $(SIM) sim $(GATE_SIM_FLAGS) $(foreach dir,$(5),-I $(dir)) --top $(1) $(2) $(GATE_MODELS) $(3) > $(4) 2>&1 && \
+  grep -q '^GATES PASS' $(4) && ! grep -qE '^(GATES|BENCH) FAIL' $(4)
