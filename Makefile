@@ -26,14 +26,15 @@ SYNTH_BLACKBOX_xcm_top = xcm_part
 
 # equivalence of the last netlist of the flow
 # scan outputs, and the partitions' scan inputs at the top, are compared only before the chains are stitched.
-EQUIV_NETLIST_xcm_part ?= $(BUILD)/xcm_part/placed.v
-EQUIV_NETLIST_xcm_top ?= $(BUILD)/xcm_top/placed.v
+EQUIV_NETLIST_xcm_part ?= $(BUILD)/xcm_part/final.v
+EQUIV_NETLIST_xcm_top ?= $(BUILD)/xcm_top/final.v
 NETLIST_LEFS_xcm_top = $(PART_VIEWS)/xcm_part.lef
 EQUIV_MACRO_LIBS_xcm_part = $(KIT_SRAM_LIBS_SLOW)
 $(foreach level,$(LEVELS),$(eval EQUIV_DROP_$(level) = $$(if $$(filter %/synth.v,$$(EQUIV_NETLIST_$(level))),,$$(EQUIV_SCAN_PORTS))))
 EQUIV_TIE_xcm_top = $(if $(filter %/synth.v,$(EQUIV_NETLIST_xcm_top)),,$(EQUIV_SCAN_BOX_PINS))
 
-.PHONY: all synth equiv ci lock $(foreach level,$(LEVELS),synth-$(level) bench-$(level) early-$(level))
+.PHONY: all synth equiv ci lock signoff $(foreach level,$(LEVELS),synth-$(level) bench-$(level) early-$(level) \
+	routed-checks-$(level) signoff-$(level))
 
 all: synth
 
@@ -58,14 +59,96 @@ $(foreach level,$(LEVELS),bench-$(level)): bench-%:
 $(foreach level,$(LEVELS),early-$(level)): early-%: $(BUILD)/%/placed.odb
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(BUILD)/$*/placed.def --out $(BUILD)/ci/$*_early
 
+# the routed layout against sign-off's constraint, macro, grid, routing and slack checks; misses that
+# signoff/pending lists leave the verdict open, any other fails
+ROUTED_CHECKS = lock,constrained,sdc,exceptions,macros,grid,routing,antenna,slack
+$(foreach level,$(LEVELS),routed-checks-$(level)): routed-checks-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out $(BUILD)/ci/$*_routed
+
+# every level from the RTL to GDS, the whole sign-off run of each, partition first, and the project's own checks
+$(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+signoff:
+	$(MAKE) gds-xcm_part views-xcm_part
+	$(MAKE) signoff-xcm_part
+	$(MAKE) gds-xcm_top
+	$(MAKE) signoff-xcm_top
+	$(MAKE) check-layout gates equiv
+
 # continuous integration
 # the benches run beside the flow; the partition's views are built before the top's synthesis, which reads them,
 # so that later steps find the top up to date.
 CI_BENCH_STEPS ?= lock $(foreach level,$(LEVELS),bench-$(level))
-CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part views-xcm_part synth-xcm_top place-xcm_top \
+CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part clock-xcm_part route-xcm_part views-xcm_part gds-xcm_part \
+	synth-xcm_top place-xcm_top clock-xcm_top route-xcm_top gds-xcm_top \
 	$(foreach level,$(LEVELS),early-$(level)) check-layout $(if $(wildcard tests/test_check_layout.py),test-layout-check) \
-	$(foreach level,$(LEVELS),equiv-$(level))
+	$(foreach level,$(LEVELS),routed-checks-$(level) equiv-$(level)) gates
 
 ci:
 	@rm -rf $(BUILD)/ci
 	@CI_OUT=$(BUILD)/ci bash .ci/steps "$(CI_BENCH_STEPS)" "$(CI_FLOW_STEPS)"
+
+# gate-level checks of the whole chip
+# GATES_STAGE=placed takes the placed netlists of both levels.
+GATES_STAGE ?= final
+GATES_TOP ?= $(BUILD)/xcm_top/$(GATES_STAGE).v
+GATES_PART ?= $(BUILD)/xcm_part/$(GATES_STAGE).v
+GATES_CHAINS ?= $(BUILD)/xcm_top/scan_chains.txt $(BUILD)/xcm_part/scan_chains.txt
+GATES_OUT ?= $(BUILD)/gates/$(GATES_STAGE)
+GATES_BENCH = model/xcm_model_pkg.sv tb/xcm_bench_pkg.sv tb/xcm_tb.sv
+GATES_BIST_INCLUDE = tests/gates/bist tb
+chain_lengths = $(PYTHON) tests/gates/chain_lengths.py $(GATES_CHAINS)
+
+# a check passes its netlists, with the bench's summary and the run time
+define gates_expect_pass
+	@start=$$(date +%s); status=0; $(1) || status=1; \
+	grep -E '^(GATES|FIGURE|ERROR)' $(2) | head -n 20; \
+	echo "$(notdir $(basename $(2))): $$(( $$(date +%s) - start )) s, log $(2)"; exit $$status
+endef
+
+# a check fails a broken input, and for the reason given
+define gates_expect_fail
+	@start=$$(date +%s); \
+	if $(1); then echo "$(notdir $(basename $(2))): passed a broken input"; exit 1; fi; \
+	grep -qE '$(3)' $(2) || { tail -n 20 $(2); echo "$(notdir $(basename $(2))): failed, but not with '$(3)'"; exit 1; }; \
+	grep -m 1 -E '$(3)' $(2); \
+	echo "$(notdir $(basename $(2))): failed as it should, $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: gates gates-scan gates-reset gates-bist gates-scan-fails gates-reset-fails gates-bist-fails
+
+gates: gates-scan-fails gates-reset-fails gates-bist-fails gates-scan gates-reset gates-bist
+
+gates-scan: $(GATES_TOP) $(GATES_PART) $(GATES_CHAINS)
+	@mkdir -p $(GATES_OUT)
+	$(chain_lengths) > $(GATES_OUT)/lengths.txt
+	$(call gates_expect_pass,$(call gate_sim,scan_tb,$(GATES_TOP) $(GATES_PART) tests/gates/scan_tb.sv,$$(cat $(GATES_OUT)/lengths.txt),$(GATES_OUT)/scan.log),$(GATES_OUT)/scan.log)
+
+gates-reset: $(GATES_TOP) $(GATES_PART)
+	$(call gates_expect_pass,$(call gate_sim,reset_tb,$(GATES_TOP) $(GATES_PART) tests/gates/reset_tb.sv,,$(GATES_OUT)/reset.log),$(GATES_OUT)/reset.log)
+
+gates-bist: $(GATES_TOP) $(GATES_PART)
+	$(call gates_expect_pass,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_PART) $(GATES_BENCH),+test=bist,$(GATES_OUT)/bist.log,$(GATES_BIST_INCLUDE)),$(GATES_OUT)/bist.log)
+
+# broken inputs: a flop left out of chain 7, a wrong length expected of chain 13, the core reset of u_part2
+# disconnected, and the handle-state memory's BIST write enable held low
+GATES_BROKEN = $(GATES_OUT)/broken
+
+gates-scan-fails: $(GATES_TOP) $(GATES_PART) $(GATES_CHAINS)
+	@mkdir -p $(GATES_BROKEN)
+	$(chain_lengths) > $(GATES_BROKEN)/lengths.txt
+	$(chain_lengths) --expect 13=$$(( $$(sed -n '/^chain 13 /s/.* //p' $(word 1,$(GATES_CHAINS))) + 1 )) > $(GATES_BROKEN)/lengths_wrong.txt
+	$(PYTHON) tests/gates/break_netlist.py $(GATES_TOP) $(GATES_BROKEN)/top_skip.v --move $$($(chain_lengths) --flop 7 100 | awk '{print $$1, "SCD", $$2, "SCD"}')
+	$(call gates_expect_fail,$(call gate_sim,scan_tb,$(GATES_BROKEN)/top_skip.v $(GATES_PART) tests/gates/scan_tb.sv,$$(cat $(GATES_BROKEN)/lengths.txt),$(GATES_BROKEN)/scan_skip.log),$(GATES_BROKEN)/scan_skip.log,chain 7: [0-9]+ flops between scan_in and scan_out)
+	$(call gates_expect_fail,$(call gate_sim,scan_tb,$(GATES_TOP) $(GATES_PART) tests/gates/scan_tb.sv,$$(cat $(GATES_BROKEN)/lengths_wrong.txt),$(GATES_BROKEN)/scan_length.log),$(GATES_BROKEN)/scan_length.log,chain 13: [0-9]+ flops between scan_in and scan_out)
+
+gates-reset-fails: $(GATES_TOP) $(GATES_PART)
+	@mkdir -p $(GATES_BROKEN)
+	$(PYTHON) tests/gates/break_netlist.py $(GATES_TOP) $(GATES_BROKEN)/top_reset.v --tie u_part2 rst_n "1'b1"
+	$(call gates_expect_fail,$(call gate_sim,reset_tb,$(GATES_BROKEN)/top_reset.v $(GATES_PART) tests/gates/reset_tb.sv,,$(GATES_BROKEN)/reset.log),$(GATES_BROKEN)/reset.log,partition outputs: )
+
+gates-bist-fails: $(GATES_TOP) $(GATES_PART)
+	@mkdir -p $(GATES_BROKEN)
+	$(PYTHON) tests/gates/break_netlist.py $(GATES_PART) $(GATES_BROKEN)/part_bist.v --tie u_state.u_sram.u_macro A_BIST_WEN "1'b0"
+	$(call gates_expect_fail,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_BROKEN)/part_bist.v $(GATES_BENCH),+test=bist,$(GATES_BROKEN)/bist.log,$(GATES_BIST_INCLUDE)),$(GATES_BROKEN)/bist.log,BIST_RESULT of macro 4 reads 11)

@@ -15,12 +15,18 @@ SDC_xcm_part ?= constraints/xcm_part/func.sdc
 SDC_xcm_top ?= constraints/xcm_top/func.sdc
 
 PART_VIEWS := $(BUILD)/xcm_part/views
-PART_VIEW_FILES := $(PART_VIEWS)/xcm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/xcm_part_$(corner).lib)
+PART_VIEW_FILES := $(PART_VIEWS)/xcm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/xcm_part_$(corner).lib) \
+	$(PART_VIEWS)/xcm_part.gds
 PART_CHAINS := $(BUILD)/xcm_part/scan_chains.txt
-FLOW_LIBRARY := $(sort $(wildcard $(FLOW)/lib/*.tcl))
+# each stage is stamped with the library files and hooks that it sources
+FLOW_LIBRARY := $(addprefix $(FLOW)/lib/,common.tcl kit.tcl floorplan.tcl scan.tcl grid.tcl report.tcl)
+FLOW_LIBRARY_place := $(FLOW_LIBRARY) $(FLOW)/lib/place.tcl
+FLOW_LIBRARY_clock := $(FLOW_LIBRARY) $(FLOW)/lib/clock.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,clock_tree_options.tcl constraints.tcl))
+FLOW_LIBRARY_route := $(FLOW_LIBRARY) $(FLOW)/lib/route.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,constraints.tcl routed.tcl))
+FLOW_LIBRARY_views := $(FLOW_LIBRARY) $(FLOW)/lib/views.tcl
 
 .PHONY: layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
-	clock-xcm_part clock-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
+	clock-xcm_part clock-xcm_top route-xcm_part route-xcm_top gds-xcm_part gds-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
 # rewritten only when that differs
@@ -35,7 +41,7 @@ define layout_run
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
 	env FLOW_DIR=$(FLOW) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) THREADS=$(THREADS) \
-	  LEVEL=$(1) VIEWS_DIR=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) $(3) \
+	  LEVEL=$(1) VIEWS_DIR=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
 	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt
@@ -43,7 +49,8 @@ endef
 
 layout-inputs-changed:
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/stamps/clock)
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/stamps/clock $(BUILD)/$(level)/stamps/route \
+	$(BUILD)/$(level)/clocked.odb $(BUILD)/$(level)/routed.odb)
 
 # partition
 $(BUILD)/xcm_part/stamps/floorplan: layout-inputs-changed $(NETLIST_xcm_part)
@@ -54,18 +61,23 @@ $(BUILD)/xcm_part/floorplan.odb $(BUILD)/xcm_part/floorplan.def &: $(BUILD)/xcm_
 	$(call layout_run,xcm_part,floorplan,,$(FLOW)/xcm_part/floorplan.tcl)
 
 $(BUILD)/xcm_part/stamps/place: layout-inputs-changed
-	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY) $(FLOW)/xcm_part/setup.tcl $(FLOW)/xcm_part/place.tcl)
+	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY_place) $(FLOW)/xcm_part/setup.tcl $(FLOW)/xcm_part/place.tcl)
 
 $(BUILD)/xcm_part/placed.odb $(BUILD)/xcm_part/placed.def $(PART_CHAINS) &: $(BUILD)/xcm_part/floorplan.odb $(BUILD)/xcm_part/stamps/place
 	$(call layout_run,xcm_part,place,,$(FLOW)/xcm_part/place.tcl)
 
 $(BUILD)/xcm_part/stamps/views: layout-inputs-changed
-	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY) $(FLOW)/xcm_part/setup.tcl)
+	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY_views) $(FLOW)/xcm_part/setup.tcl $(FLOW)/lib/views.tcl)
 
-$(PART_VIEWS)/xcm_part_%.lib: $(BUILD)/xcm_part/placed.odb $(BUILD)/xcm_part/stamps/views
+# timing views from the routed block, one corner a session
+$(PART_VIEWS)/xcm_part_%.lib: $(BUILD)/xcm_part/routed.odb $(BUILD)/xcm_part/stamps/views
 	$(call layout_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
 
 $(PART_VIEWS)/xcm_part.lef: $(PART_VIEWS)/xcm_part_slow.lib
+
+$(PART_VIEWS)/xcm_part.gds: $(BUILD)/xcm_part/final.gds
+	@mkdir -p $(PART_VIEWS)
+	cp $< $@
 
 # top
 $(BUILD)/xcm_top/stamps/floorplan: layout-inputs-changed $(NETLIST_xcm_top) $(PART_VIEW_FILES)
@@ -76,7 +88,7 @@ $(BUILD)/xcm_top/floorplan.odb $(BUILD)/xcm_top/floorplan.def &: $(BUILD)/xcm_to
 	$(call layout_run,xcm_top,floorplan,,$(FLOW)/xcm_top/floorplan.tcl)
 
 $(BUILD)/xcm_top/stamps/place: layout-inputs-changed $(PART_CHAINS)
-	$(call layout_stamp,$(SDC_xcm_top) $(PART_CHAINS) $(FLOW_LIBRARY) $(FLOW)/xcm_top/setup.tcl \
+	$(call layout_stamp,$(SDC_xcm_top) $(PART_CHAINS) $(FLOW_LIBRARY_place) $(FLOW)/xcm_top/setup.tcl \
 	  $(FLOW)/xcm_top/place.tcl)
 
 $(BUILD)/xcm_top/placed.odb $(BUILD)/xcm_top/placed.def $(BUILD)/xcm_top/scan_chains.txt &: $(BUILD)/xcm_top/floorplan.odb $(BUILD)/xcm_top/stamps/place
@@ -84,10 +96,22 @@ $(BUILD)/xcm_top/placed.odb $(BUILD)/xcm_top/placed.def $(BUILD)/xcm_top/scan_ch
 
 # clock trees, from the placed databases
 $(BUILD)/%/stamps/clock: layout-inputs-changed
-	$(call layout_stamp,$(SDC_$*) $(FLOW_LIBRARY) $(FLOW)/$*/setup.tcl $(FLOW)/$*/clock.tcl)
+	$(call layout_stamp,$(SDC_$*) $(FLOW_LIBRARY_clock) $(FLOW)/$*/setup.tcl $(FLOW)/$*/clock.tcl)
 
 $(BUILD)/%/clocked.odb: $(BUILD)/%/placed.odb $(BUILD)/%/stamps/clock
 	$(call layout_run,$*,clock,,$(FLOW)/$*/clock.tcl)
+
+# routing, with the final DEF, parasitics and netlist
+$(BUILD)/%/stamps/route: layout-inputs-changed
+	$(call layout_stamp,$(SDC_$*) $(FLOW_LIBRARY_route) $(FLOW)/$*/setup.tcl $(FLOW)/$*/route.tcl)
+
+$(BUILD)/%/routed.odb $(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v &: $(BUILD)/%/clocked.odb $(BUILD)/%/stamps/route
+	$(call layout_run,$*,route,,$(FLOW)/$*/route.tcl)
+
+# the layout with its cells' own
+GDS_BLOCKS_xcm_top = $(PART_VIEWS)/xcm_part.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/routed.odb $$(GDS_BLOCKS_$$*) $(FLOW)/lib/gds.tcl $(LAYOUT_HOOKS)/gds.tcl
+	$(call layout_run,$*,gds,,$(FLOW)/lib/gds.tcl)
 
 # a round of edits on a saved stage: make eco-LEVEL ECO_EDITS=FILE ECO_STAGE=placed|clocked
 ECO_STAGE ?= placed
@@ -106,6 +130,13 @@ doc/layout/%_placed.png: $(BUILD)/%/placed.odb $(FLOW)/lib/picture.py scripts/ch
 	  IMAGE=$@ WIDTH=$(PICTURE_WIDTH_$*) $(PICTURE) -zz -r $(FLOW)/lib/picture.py > $(BUILD)/$*/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/logs/picture.log; exit 1; }
 
+# the routed layout from its GDS, in the kit's colours
+doc/layout/%_routed.png: $(BUILD)/%/final.gds $(FLOW)/lib/gds_picture.py
+	@mkdir -p doc/layout
+	env GDS_FILE=$(BUILD)/$*/final.gds LAYER_PROPERTIES=$(KIT_PLATFORM)/sg13g2.lyp IMAGE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
+	  $(PICTURE) -zz -r $(FLOW)/lib/gds_picture.py > $(BUILD)/$*/logs/gds_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$*/logs/gds_picture.log; exit 1; }
+
 floorplan-xcm_part: $(BUILD)/xcm_part/floorplan.odb
 place-xcm_part: $(BUILD)/xcm_part/placed.odb
 views-xcm_part: $(PART_VIEW_FILES)
@@ -113,7 +144,11 @@ floorplan-xcm_top: $(BUILD)/xcm_top/floorplan.odb
 place-xcm_top: $(BUILD)/xcm_top/placed.odb
 clock-xcm_part: $(BUILD)/xcm_part/clocked.odb
 clock-xcm_top: $(BUILD)/xcm_top/clocked.odb
-pictures: $(foreach level,$(LAYOUT_LEVELS),doc/layout/$(level)_placed.png)
+route-xcm_part: $(BUILD)/xcm_part/routed.odb
+route-xcm_top: $(BUILD)/xcm_top/routed.odb
+gds-xcm_part: $(BUILD)/xcm_part/final.gds
+gds-xcm_top: $(BUILD)/xcm_top/final.gds
+pictures: $(foreach level,$(LAYOUT_LEVELS),doc/layout/$(level)_placed.png doc/layout/$(level)_routed.png)
 
 # the check first shows that it fails broken layouts, then holds the placed ones to the targets
 check-layout: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/placed.def $(BUILD)/$(level)/scan_chains.txt)

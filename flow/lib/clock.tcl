@@ -5,16 +5,19 @@ proc clock_build {} {
   flow_read_constraints
   kit_wires $design(place_corners) $design(min_layer) $design(max_layer)
   kit_dont_use
-  set_propagated_clock [all_clocks]
+
+  set flow(clock_tree_options) [list -buf_list $design(clock_buffers) -root_buf $design(clock_root_buffer) \
+    -sink_clustering_enable -sink_clustering_size $design(clock_cluster_size)]
+  flow_hook clock_tree_options
+  clock_tree_synthesis {*}$flow(clock_tree_options)
+
+  # the port budgets count from the tree's mean arrival, which exists only now
   set ::clock_tree_built 1
-
-  clock_tree_synthesis -buf_list $design(clock_buffers) -sink_clustering_enable \
-    -sink_clustering_size $design(clock_cluster_size) -distance_between_buffers $design(clock_buffer_distance)
+  read_sdc [kit_file $::env(SDC_FILE)]
+  flow_hook constraints
   estimate_parasitics -placement
-  repair_clock_nets
-  detailed_placement
+  report_clock_skew > $flow(reports)/clock_skew_built.rpt
 
-  estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $design(hold_margin)
   detailed_placement
@@ -22,8 +25,9 @@ proc clock_build {} {
 
   estimate_parasitics -placement
   report_clock_skew > $flow(reports)/clock_skew.rpt
+  report_clock_latency > $flow(reports)/clock_latency.rpt
   report_timing clocked
-  report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold.rpt
+  report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_clocked.rpt
   report_write clocked.rpt [report_summary clocked]
   flow_write clocked
 }

@@ -21,6 +21,22 @@ if {[info exists ::env(THREADS)]} {
   ord::set_thread_count $::env(THREADS)
 }
 
+# steps of the router's own, kept with the tools; a required one that is missing stops the stage
+proc flow_hook {name {need optional}} {
+  set path {}
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set path $::env(LAYOUT_HOOKS)/$name.tcl
+  }
+  if {$path ne {} && [file readable $path]} {
+    puts "hook $name: $path"
+    uplevel #0 [list source $path]
+  } elseif {$need eq "required"} {
+    error "no hook $name in [expr {$path eq {} ? {LAYOUT_HOOKS, which is not set} : [file dirname $path]}]"
+  } else {
+    puts "hook $name: none"
+  }
+}
+
 proc flow_libraries {corners} {
   global design flow
   set lefs {}

@@ -86,6 +86,8 @@ proc report_summary {stage} {
   lappend lines "stage $stage"
   lappend lines "wns_slow [format %.3f [sta::worst_slack -max]]"
   lappend lines "tns_slow [format %.3f [sta::total_negative_slack -max]]"
+  lappend lines "hold_wns [format %.3f [sta::worst_slack -min]]"
+  lappend lines "hold_tns [format %.3f [sta::total_negative_slack -min]]"
   lappend lines [report_area_text]
   return [join $lines \n]
 }

@@ -6,18 +6,20 @@ set corner $::env(CORNER)
 set views $flow(build)/views
 file mkdir $views
 
-flow_read_stage placed [list $corner]
+flow_read_stage routed [list $corner]
 
 # the constraints leave out the driving cells, which would add the clock port's driver to every arc
 set ::writing_views 1
-flow_read_constraints
+set ::clock_tree_built 1
+read_sdc [kit_file $::env(SDC_FILE)]
 # the top derates the block's arcs itself
 unset_timing_derate
 kit_wires [list $corner] $design(min_layer) $design(max_layer)
-estimate_parasitics -placement
+read_spef [kit_file $flow(build)/final.spef]
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $design(name)_$corner -cell_name $design(name) $views/$design(name)_$corner.lib
+write_timing_model -corner $corner -library_name $design(name)_$corner -cell_name $design(name) \
+  $views/$design(name)_$corner.lib
 if {$corner eq [lindex $kit(corners) 0]} {
   write_abstract_lef -bloat_occupied_layers $views/$design(name).lef
 }

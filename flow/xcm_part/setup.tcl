@@ -11,8 +11,9 @@ set design(place_corners) {slow fast}
 # clock tree
 set design(clock_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set design(clock_cluster_size) 8
-set design(clock_buffer_distance) 100.0
-set design(hold_margin) 0.03
+set design(clock_root_buffer) sg13g2_buf_16
+set design(clock_max_skew) 0.2
+set design(hold_margin) 0.1
 
 # outline: the area follows from the cells, and the width from the top's aspect, with four partitions
 # in a row under the top's band

@@ -12,8 +12,9 @@ set design(place_corners) {slow fast}
 # clock tree
 set design(clock_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set design(clock_cluster_size) 8
-set design(clock_buffer_distance) 100.0
-set design(hold_margin) 0.03
+set design(clock_root_buffer) sg13g2_buf_16
+set design(clock_max_skew) 0.2
+set design(hold_margin) 0.05
 
 # partitions in a row along the south edge, west to east
 set design(partition_master) xcm_part

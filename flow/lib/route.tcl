@@ -1,0 +1,139 @@
+set kit(rc_rules) $kit(platform)/rcx_patterns.rules
+set kit(diode) sg13g2_antennanp
+set kit(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# a diode in a new instance beside a point, tied to a net; legal placement moves it onto a row
+proc route_diode {net name x y} {
+  global kit
+  set block [fp_block]
+  set master [[ord::get_db] findMaster $kit(diode)]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  return $inst
+}
+
+proc route_bterm_point {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[fp_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  return [list $x $y]
+}
+
+# Wires of the next level up that reach this block's inputs see no gate area in its abstract, so each input
+# gets its own diode at the pin.
+proc route_input_diodes {} {
+  set count 0
+  foreach bterm [[fp_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [route_bterm_point $bterm] x y
+    route_diode $net "port_diode_$count" $x $y
+    incr count
+  }
+  return $count
+}
+
+# Likewise for hardened blocks placed here: a diode beside each block input, and beside each gate that a
+# block output drives.
+proc route_block_diodes {} {
+  set count 0
+  foreach inst [[fp_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT"} {
+        lassign [$iterm getAvgXY] found x y
+        route_diode $net "block_diode_$count" $x $y
+        incr count
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        foreach sink [$net getITerms] {
+          if {[$sink isOutputSignal] || [[$sink getInst] getMaster] eq $master} {
+            continue
+          }
+          if {[[[$sink getInst] getMaster] isBlock]} {
+            continue
+          }
+          lassign [[$sink getInst] getLocation] x y
+          route_diode $net "block_diode_$count" $x $y
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc route_read {stage} {
+  global design
+  flow_read_stage $stage $design(place_corners)
+  set ::clock_tree_built 1
+  read_sdc [kit_file $::env(SDC_FILE)]
+  flow_hook constraints
+  kit_wires $design(place_corners) $design(min_layer) $design(max_layer)
+  kit_dont_use
+}
+
+proc route_build {} {
+  global design flow kit
+  route_read clocked
+
+  # boundary diodes
+  set diodes [route_input_diodes]
+  if {[info exists design(block_views)]} {
+    incr diodes [route_block_diodes]
+  }
+  puts "boundary diodes: $diodes"
+  detailed_placement
+  global_connect
+
+  # global route and repair on its wires
+  global_route -congestion_report_file $flow(reports)/congestion.rpt
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $design(hold_margin)
+  detailed_placement
+  global_connect
+  global_route -congestion_report_file $flow(reports)/congestion.rpt
+  estimate_parasitics -global_routing
+  report_timing global_routed
+  report_write global_routed.rpt [report_summary global_routed]
+  flow_write global_routed
+
+  # detailed route, then repair on extracted wires where the router offers it
+  repair_antennas $kit(diode) -ratio_margin 10
+  global_connect
+  detailed_route -output_drc $flow(reports)/route_drc.rpt -verbose 0
+  flow_hook routed
+
+  # fill and checks
+  filler_placement $kit(fill_cells)
+  global_connect
+  check_placement
+  check_antennas -report_file $flow(reports)/antenna.rpt
+  flow_write routed
+  write_def $flow(build)/final.def
+
+  extract_parasitics -ext_model_file $kit(rc_rules)
+  write_spef $flow(build)/final.spef
+  report_timing routed
+  report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_routed.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(reports)/electrical_routed.rpt
+  report_write routed.rpt [report_summary routed]
+  write_verilog -remove_cells [concat $kit(fill_cells) $kit(diode)] $flow(build)/final.v
+}
