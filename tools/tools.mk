@@ -42,7 +42,7 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 .SECONDEXPANSION:
 
 # synthesis of one level
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(SYNTH_SCRIPT) tools/hooks/cell_counts.py $$(DESIGN_JSON_$$*) $$(RTL_FILES_$$*) $$(SYNTH_LIBS_$$*) $$(wildcard $$(SDC_$$*))
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(SYNTH_SCRIPT) tools/hooks/cell_counts.py $$(DESIGN_JSON_$$*) $$(RTL_FILES_$$*) $$(SYNTH_LIBS_$$*) $$(SDC_SOURCES_$$*)
 	@test -n "$(RTL_FILES_$*)" || { echo "synthesis of $*: no RTL file list"; exit 1; }
 	@test -f "$(SDC_$*)" || echo "synthesis of $*: no constraints at $(SDC_$*), building for area"
 	rm -rf $(BUILD)/$*/synth_stages
