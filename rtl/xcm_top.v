@@ -66,6 +66,22 @@ module xcm_top (
     .rst_n_out (ring_core_rst_n)
   );
 
+  // Each partition's reset passes two more stages placed beside it, because the release must cross half
+  // the die into a block whose own reset tree takes most of a cycle. All four still release together.
+  wire [3:0] part_rst_n;
+
+  genvar part;
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : g_part_reset
+      reset_sync u_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (part_rst_n[part])
+      );
+    end
+  endgenerate
+
   // partition buses, partition p in slice p
   wire [3:0]   part_req_valid;
   wire [3:0]   part_req_ready;
@@ -328,7 +344,7 @@ module xcm_top (
   // partitions, west to east
   xcm_part u_part0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[5:0]),
@@ -365,7 +381,7 @@ module xcm_top (
 
   xcm_part u_part1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:6]),
@@ -402,7 +418,7 @@ module xcm_top (
 
   xcm_part u_part2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[17:12]),
@@ -439,7 +455,7 @@ module xcm_top (
 
   xcm_part u_part3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:18]),
