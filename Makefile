@@ -15,6 +15,8 @@ DESIGN_JSON_xcm_top = $(DESIGN_JSON)
 $(foreach level,$(LEVELS),$(eval RTL_FILES_$(level) = $$(call design_list,$$(DESIGN_JSON_$(level)),files)))
 $(foreach level,$(LEVELS),$(eval RTL_INCLUDE_$(level) = $$(call design_list,$$(DESIGN_JSON_$(level)),inc)))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) = constraints/$(level)/func.sdc))
+# every file that the level's constraints source, for the stages that read them
+$(foreach level,$(LEVELS),$(eval SDC_SOURCES_$(level) = $$(sort $$(wildcard constraints/$(level)/*.sdc))))
 
 # the partition with its memories, the top with the partition as a block
 PART_VIEWS ?= $(BUILD)/xcm_part/views

@@ -13,10 +13,12 @@ NETLIST_xcm_part ?= $(BUILD)/xcm_part/synth.v
 NETLIST_xcm_top ?= $(BUILD)/xcm_top/synth.v
 SDC_xcm_part ?= constraints/xcm_part/func.sdc
 SDC_xcm_top ?= constraints/xcm_top/func.sdc
+SDC_SOURCES_xcm_part ?= $(sort $(wildcard constraints/xcm_part/*.sdc))
+SDC_SOURCES_xcm_top ?= $(sort $(wildcard constraints/xcm_top/*.sdc))
 
 PART_VIEWS := $(BUILD)/xcm_part/views
 PART_VIEW_FILES := $(PART_VIEWS)/xcm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/xcm_part_$(corner).lib) \
-	$(PART_VIEWS)/xcm_part.gds
+	$(PART_VIEWS)/xcm_part.gds $(PART_VIEWS)/xcm_part.latency
 PART_CHAINS := $(BUILD)/xcm_part/scan_chains.txt
 # each stage is stamped with the library files and hooks that it sources
 FLOW_LIBRARY := $(addprefix $(FLOW)/lib/,common.tcl kit.tcl floorplan.tcl scan.tcl grid.tcl report.tcl)
@@ -61,19 +63,19 @@ $(BUILD)/xcm_part/floorplan.odb $(BUILD)/xcm_part/floorplan.def &: $(BUILD)/xcm_
 	$(call layout_run,xcm_part,floorplan,,$(FLOW)/xcm_part/floorplan.tcl)
 
 $(BUILD)/xcm_part/stamps/place: layout-inputs-changed
-	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY_place) $(FLOW)/xcm_part/setup.tcl $(FLOW)/xcm_part/place.tcl)
+	$(call layout_stamp,$(SDC_SOURCES_xcm_part) $(FLOW_LIBRARY_place) $(FLOW)/xcm_part/setup.tcl $(FLOW)/xcm_part/place.tcl)
 
 $(BUILD)/xcm_part/placed.odb $(BUILD)/xcm_part/placed.def $(PART_CHAINS) &: $(BUILD)/xcm_part/floorplan.odb $(BUILD)/xcm_part/stamps/place
 	$(call layout_run,xcm_part,place,,$(FLOW)/xcm_part/place.tcl)
 
 $(BUILD)/xcm_part/stamps/views: layout-inputs-changed
-	$(call layout_stamp,$(SDC_xcm_part) $(FLOW_LIBRARY_views) $(FLOW)/xcm_part/setup.tcl $(FLOW)/lib/views.tcl)
+	$(call layout_stamp,$(SDC_SOURCES_xcm_part) $(FLOW_LIBRARY_views) $(FLOW)/xcm_part/setup.tcl $(FLOW)/lib/views.tcl)
 
 # timing views from the routed block, one corner a session
 $(PART_VIEWS)/xcm_part_%.lib: $(BUILD)/xcm_part/routed.odb $(BUILD)/xcm_part/stamps/views
 	$(call layout_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
 
-$(PART_VIEWS)/xcm_part.lef: $(PART_VIEWS)/xcm_part_slow.lib
+$(PART_VIEWS)/xcm_part.lef $(PART_VIEWS)/xcm_part.latency: $(PART_VIEWS)/xcm_part_slow.lib
 
 $(PART_VIEWS)/xcm_part.gds: $(BUILD)/xcm_part/final.gds
 	@mkdir -p $(PART_VIEWS)
@@ -88,7 +90,7 @@ $(BUILD)/xcm_top/floorplan.odb $(BUILD)/xcm_top/floorplan.def &: $(BUILD)/xcm_to
 	$(call layout_run,xcm_top,floorplan,,$(FLOW)/xcm_top/floorplan.tcl)
 
 $(BUILD)/xcm_top/stamps/place: layout-inputs-changed $(PART_CHAINS)
-	$(call layout_stamp,$(SDC_xcm_top) $(PART_CHAINS) $(FLOW_LIBRARY_place) $(FLOW)/xcm_top/setup.tcl \
+	$(call layout_stamp,$(SDC_SOURCES_xcm_top) $(PART_CHAINS) $(FLOW_LIBRARY_place) $(FLOW)/xcm_top/setup.tcl \
 	  $(FLOW)/xcm_top/place.tcl)
 
 $(BUILD)/xcm_top/placed.odb $(BUILD)/xcm_top/placed.def $(BUILD)/xcm_top/scan_chains.txt &: $(BUILD)/xcm_top/floorplan.odb $(BUILD)/xcm_top/stamps/place
@@ -96,14 +98,14 @@ $(BUILD)/xcm_top/placed.odb $(BUILD)/xcm_top/placed.def $(BUILD)/xcm_top/scan_ch
 
 # clock trees, from the placed databases
 $(BUILD)/%/stamps/clock: layout-inputs-changed
-	$(call layout_stamp,$(SDC_$*) $(FLOW_LIBRARY_clock) $(FLOW)/$*/setup.tcl $(FLOW)/$*/clock.tcl)
+	$(call layout_stamp,$(SDC_SOURCES_$*) $(FLOW_LIBRARY_clock) $(FLOW)/$*/setup.tcl $(FLOW)/$*/clock.tcl)
 
 $(BUILD)/%/clocked.odb: $(BUILD)/%/placed.odb $(BUILD)/%/stamps/clock
 	$(call layout_run,$*,clock,,$(FLOW)/$*/clock.tcl)
 
 # routing, with the final DEF, parasitics and netlist
 $(BUILD)/%/stamps/route: layout-inputs-changed
-	$(call layout_stamp,$(SDC_$*) $(FLOW_LIBRARY_route) $(FLOW)/$*/setup.tcl $(FLOW)/$*/route.tcl)
+	$(call layout_stamp,$(SDC_SOURCES_$*) $(FLOW_LIBRARY_route) $(FLOW)/$*/setup.tcl $(FLOW)/$*/route.tcl)
 
 $(BUILD)/%/routed.odb $(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v &: $(BUILD)/%/clocked.odb $(BUILD)/%/stamps/route
 	$(call layout_run,$*,route,,$(FLOW)/$*/route.tcl)
@@ -157,3 +159,32 @@ check-layout: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/placed.def $(BU
 
 test-layout-check:
 	$(PYTHON) tests/test_check_layout.py
+
+# flat timing of the whole chip: the partition's netlist and parasitics in all four places, every mode and
+# corner in a session of its own; FLAT_SPEF_xcm_top_slow and the like take sign-off's extractions instead
+FLAT_MODES := func shift capture bist
+FLAT_CORNERS := slow fast
+FLAT_OUT := $(BUILD)/flat
+FLAT_NETLIST_xcm_top ?= $(BUILD)/xcm_top/final.v
+FLAT_NETLIST_xcm_part ?= $(BUILD)/xcm_part/final.v
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final.spef)))
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).rpt))
+
+define flat_rule
+$(FLAT_OUT)/$(1)_$(2).rpt: $(FLAT_NETLIST_xcm_top) $(FLAT_NETLIST_xcm_part) $(FLAT_SPEF_xcm_top_$(2)) $(FLAT_SPEF_xcm_part_$(2)) \
+    constraints/xcm_top/$(1).sdc scripts/flat_timing.tcl
+	@mkdir -p $(FLAT_OUT)
+	env MODE=$(1) CORNER=$(2) SDC=constraints/xcm_top/$(1).sdc PLATFORM=$(KIT_PLATFORM) SRAM_DIR=$(KIT_REF)/sg13g2_sram \
+	  TOP_NETLIST=$(FLAT_NETLIST_xcm_top) PART_NETLIST=$(FLAT_NETLIST_xcm_part) \
+	  TOP_SPEF=$(FLAT_SPEF_xcm_top_$(2)) PART_SPEF=$(FLAT_SPEF_xcm_part_$(2)) REPORT=$$@.tmp \
+	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(FLAT_OUT)/$(1)_$(2).log; exit 1; }
+	for suffix in annotation setup hold skew; do mv $$@.tmp.$$$$suffix $$@.$$$$suffix; done
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_REPORTS)
+	$(PYTHON) scripts/flat_summary.py $(FLAT_OUT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) | tee $(FLAT_OUT)/summary.txt; \
+	  exit $${PIPESTATUS[0]}

@@ -1,10 +1,19 @@
 include = "signoff/xcm_part.limits.toml"
 design = "designs/xcm_part.json"
 
+# results of the flow; -D build=FOLDER judges another build
+[vars]
+build = "build"
+# the run whose activity gives power and drop; the heavier of test=workload and test=bist counts
+power_run = "test=workload"
+
 [files]
-synth = "build/xcm_part/synth.v"
-def = "build/xcm_part/final.def"
-gds = "build/xcm_part/final.gds"
+synth = "$build/xcm_part/synth.v"
+def = "$build/xcm_part/final.def"
+gds = "$build/xcm_part/final.gds"
+
+[power]
+workload = "$power_run"
 
 # Port budgets, derived beside the port delays in the partition's SDC: the
 # top's flops drive the inputs over up to 2.9 mm of wire, and the outputs

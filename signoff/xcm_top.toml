@@ -1,15 +1,30 @@
 include = "signoff/xcm_top.limits.toml"
 design = "design.json"
 
+# results of the flow; -D build=FOLDER judges another build
+[vars]
+build = "build"
+# the run whose activity gives power and drop; the heavier of test=workload and test=bist counts
+power_run = "test=workload"
+
 [files]
-synth = "build/xcm_top/synth.v"
-def = "build/xcm_top/final.def"
-gds = "build/xcm_top/final.gds"
+synth = "$build/xcm_top/synth.v"
+def = "$build/xcm_top/final.def"
+gds = "$build/xcm_top/final.gds"
 
 [timing]
 max_delay_ns = 8.0
 
 # trst_n is released against tck, at half its period like tms
+# The supply enters at five TopMetal2 taps a rail on each of the north and south
+# edges: tap centres at (i + 0.5) / 5 of the 3431.52 um die width, on the middle
+# lines of the bars that the grid draws 6 um (ground) and 22 um (power) inside
+# the die edges, each 10 um wide.
+[power]
+workload = "$power_run"
+sources.VDD = [["TopMetal2", 343.152, 27.0], ["TopMetal2", 1029.456, 27.0], ["TopMetal2", 1715.76, 27.0], ["TopMetal2", 2402.064, 27.0], ["TopMetal2", 3088.368, 27.0], ["TopMetal2", 343.152, 2718.12], ["TopMetal2", 1029.456, 2718.12], ["TopMetal2", 1715.76, 2718.12], ["TopMetal2", 2402.064, 2718.12], ["TopMetal2", 3088.368, 2718.12]]
+sources.VSS = [["TopMetal2", 343.152, 11.0], ["TopMetal2", 1029.456, 11.0], ["TopMetal2", 1715.76, 11.0], ["TopMetal2", 2402.064, 11.0], ["TopMetal2", 3088.368, 11.0], ["TopMetal2", 343.152, 2734.12], ["TopMetal2", 1029.456, 2734.12], ["TopMetal2", 1715.76, 2734.12], ["TopMetal2", 2402.064, 2734.12], ["TopMetal2", 3088.368, 2734.12]]
+
 [[timing.port]]
 name = ["trst_n"]
 modes = ["func", "capture", "bist"]
@@ -43,9 +58,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "xcm_part"
-lef = "build/xcm_part/views/xcm_part.lef"
-gds = "build/xcm_part/final.gds"
-lib = { slow = "build/xcm_part/views/xcm_part_slow.lib", typical = "build/xcm_part/views/xcm_part_typ.lib", fast = "build/xcm_part/views/xcm_part_fast.lib" }
+lef = "$build/xcm_part/views/xcm_part.lef"
+gds = "$build/xcm_part/final.gds"
+lib = { slow = "$build/xcm_part/views/xcm_part_slow.lib", typical = "$build/xcm_part/views/xcm_part_typ.lib", fast = "$build/xcm_part/views/xcm_part_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,3 +6,5 @@ if {![info exists ::writing_views] || !$::writing_views} {
 
 # a repeater of the top sits at each output
 set_load 0.020 [all_outputs]
+# the response handshake fans out to the four port arbiters of the top's crossbar
+set_load 0.080 [get_ports {rsp_valid rsp_port*}]

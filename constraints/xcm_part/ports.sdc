@@ -16,9 +16,15 @@ set_input_delay {*}$core_clock -min 0.0 $request_inputs
 set_input_delay {*}$core_clock -max 4.4 [get_ports rsp_ready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports rsp_ready]
 
-set block_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_port* root_valid root_due root_deadline* pop_ready evt_valid evt_live evt_data* bist_busy bist_done bist_fail* part_ready open_count* heap_count* stash_count* err_parity err_walk}]
+set block_outputs [get_ports {req_ready rsp_data* root_valid root_due root_deadline* pop_ready evt_valid evt_live evt_data* bist_busy bist_done bist_fail* part_ready open_count* heap_count* stash_count* err_parity err_walk}]
 set_output_delay {*}$core_clock -max 4.4 $block_outputs
 set_output_delay {*}$core_clock -min 0.0 $block_outputs
+
+# The top's response crossbar turns rsp_valid and rsp_port into this block's rsp_ready in the same cycle,
+# so they leave the block within 1.6 ns, driving the crossbar's four port arbiters.
+set response_request [get_ports {rsp_valid rsp_port*}]
+set_output_delay {*}$core_clock -max 6.4 $response_request
+set_output_delay {*}$core_clock -min 0.0 $response_request
 
 # test controls and chains
 set test_inputs [get_ports {test_mode scan_en scan_in*}]

@@ -79,17 +79,8 @@ proc kit_wires {corners min_layer max_layer} {
     }
   }
   set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-  set tech [[ord::get_db] getTech]
-  set low [[$tech findLayer $min_layer] getRoutingLevel]
-  set high [[$tech findLayer $max_layer] getRoutingLevel]
-  # crowding Metal2 slows the router most
-  set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-  foreach {layer value} $adjustments {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    if {$level >= $low && $level <= $high} {
-      set_global_routing_layer_adjustment $layer $value
-    }
-  }
+  # No layer adjustments: global routing then counts its overflow against the tracks themselves, and
+  # detailed routing finished clean, and sooner, without the reserve.
 }
 
 proc kit_dont_use {} {

@@ -18,6 +18,8 @@ proc place_timing_driven {} {
   # earlier, repair met cells still lying over the memories and stopped (RSZ-2008)
   global_placement -timing_driven -timing_driven_net_reweight_overflow {30 15} -keep_resize_below_overflow 0 \
     -density $design(place_density)
+  # a buffer at every port, which sign-off asks for
+  buffer_ports -inputs -outputs
   estimate_parasitics -placement
   repair_design
   detailed_placement

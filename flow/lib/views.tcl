@@ -22,4 +22,18 @@ write_timing_model -corner $corner -library_name $design(name)_$corner -cell_nam
   $views/$design(name)_$corner.lib
 if {$corner eq [lindex $kit(corners) 0]} {
   write_abstract_lef -bloat_occupied_layers $views/$design(name).lef
+
+  # the mean clock arrival at the registers, which the next level up balances its own registers against
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  set out [open $views/$design(name).latency w]
+  puts $out [format "mean %.4f registers %d corner %s" [expr {$sum / $count}] $count $corner]
+  close $out
 }

@@ -92,6 +92,11 @@ foreach {name place pins patterns} $design(regions) {
       lassign [fp_pin_span $pins] low high
       set box [list $low $split $high $band_y1]
     }
+    near {
+      lassign [fp_pin_span $pins] low high
+      set middle [expr {($low + $high) / 2.0}]
+      set box [list [expr {$middle - $design(near_width) / 2.0}] $split [expr {$middle + $design(near_width) / 2.0}] $band_y1]
+    }
     east {set box [list [expr {$east_end - $design(end_width)}] $band_y0 $east_end $split]}
     west {set box [list 9.6 $band_y0 [expr {9.6 + $design(end_width)}] $split]}
   }

@@ -6,7 +6,7 @@ set design(max_layer) TopMetal1
 set design(place_density) 0.70
 set design(scan_enable) scan_en
 set design(scan_chains) 24
-set design(scan_clock_order) {tck ring_clk clk}
+set design(scan_clock_order) {clk ring_clk tck}
 set design(place_corners) {slow fast}
 
 # clock tree
@@ -15,6 +15,10 @@ set design(clock_cluster_size) 8
 set design(clock_root_buffer) sg13g2_buf_16
 set design(clock_max_skew) 0.2
 set design(hold_margin) 0.05
+set design(block_clock) clk
+set design(block_clock_buffer) sg13g2_buf_8
+set design(block_clock_step) 0.12
+set design(block_clock_buffers_max) 12
 
 # partitions in a row along the south edge, west to east
 set design(partition_master) xcm_part
@@ -31,14 +35,17 @@ set design(keepout) 250.0
 set design(keepout_layers) {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # each port's queue in the band's upper part under its pins, the merge at the band's east end, the ring,
-# TAP and BIST sequencer at its west end, both in its lower part; crossbars and register file go between
+# TAP and BIST sequencer at its west end, both in its lower part; crossbars and register file go between.
+# The core reset synchronizer sits under its pin in the middle, halfway to the outer partitions.
 set design(upper_share) 0.6
 set design(end_width) 450.0
+set design(near_width) 60.0
 set design(regions) {
   port0 under {port0_*} {u_port0.*}
   port1 under {port1_*} {u_port1.*}
   port2 under {port2_*} {u_port2.*}
   port3 under {port3_*} {u_port3.*}
+  reset near {rst_n} {u_core_reset.*}
   merge east {} {u_expiry_merge.*}
   control west {} {u_reg_ring.* u_jtag_tap.* u_bist_seq.*}
 }
