@@ -289,6 +289,11 @@ the handle-state memory is unused. The counts are recorded in the runs.
 Reset and clearing
 ~~~~~~~~~~~~~~~~~~
 
+At the top, ``rst_n`` is synchronized in the middle of the band and then
+passes two more register stages beside each partition, so the partition's
+``rst_n`` is released two ``clk`` cycles after the top's own logic, in the
+same cycle for all four. In test mode every stage is bypassed.
+
 ``rst_n`` clears every flop of the partition. The partition then writes
 zero to all 256 words of each table memory and all 512 words of the
 handle-state memory, in parallel, one word a cycle, and only then raises
@@ -460,6 +465,28 @@ and ``tick`` are on the east edge below the keep-out, and the ring, TAP and
 scan pins on the west edge. Each port's queue is placed under its pins, the
 merge at the band's east end and the ring, TAP and BIST sequencer at its
 west end.
+
+Clock trees
+-----------
+
+Each level builds its own tree, with leaves of at most eight sinks (the
+kit's fanout limit) and a skew bound of 0.2 ns. In the partition ``clk``
+reaches 8,053 register and memory clock pins through about 1,500 buffers,
+1.6 to 2.0 ns after the pin at the slow corner. The partition's mean
+register latency, measured on its routed layout, is written beside its
+timing views. The top's tree builder takes the partition's insertion
+delay from the timing view at a slew above the one that the pin sees,
+and left the top's registers about 0.6 ns after the partitions' own. After
+the tree, the top's clock stage therefore puts the same number of buffers
+before each partition's ``clk`` pin until the partitions' mean register
+arrival meets that of the top's own registers. Flat timing of the whole
+chip measures the arrival at every register of both levels.
+
+The partition's port budgets count from its mean register arrival, so
+they follow the tree. ``rsp_valid`` and ``rsp_port`` leave the partition
+within 1.6 ns of it, from the response queue's head register, because the
+top's crossbar turns them into another partition's ``rsp_ready`` in the
+same cycle.
 
 Power
 -----

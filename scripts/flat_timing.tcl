@@ -49,11 +49,11 @@ puts $out "setup_tns [format %.3f [sta::total_negative_slack -max]]"
 puts $out "hold_wns [format %.3f [sta::worst_slack -min]]"
 puts $out "hold_tns [format %.3f [sta::total_negative_slack -min]]"
 
-# arrival of each clock's rising edge at register clock pins, by level
+# arrival of each clock's rising edge at the clock pins of registers that it triggers, by level
 foreach clock [all_clocks] {
   set name [get_name $clock]
   array unset arrivals
-  foreach pin [all_registers -clock_pins -clock $clock] {
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       continue
