@@ -149,3 +149,42 @@ named by their plusargs (``test=NAME``).
        again.
      - ``test=race``: nodes due together in several partitions, checked for
        deadline order.
+   * - 16
+     - Found in the second review of the plan. Stale nodes waited for
+       their deadlines, so 511 open and close pairs with the longest
+       timeout left a partition with no open exchange refusing every timed
+       open for up to 16,384 ticks, its handles all held by stale nodes.
+     - high
+     - The partition checks each root that it has not inserted itself and
+       pops it without an event if it is stale, in a spare slot, or ahead
+       of the requests once the heap holds 256 nodes or no handle is free.
+       The merge chooses again if its chosen root leaves unasked. The
+       reference model lets stale nodes leave wherever a response needs it.
+     - ``test=capacity``: the 511 pairs, then the heap count read as zero
+       and a timed open answered ``OK`` with no tick in between.
+       ``test=heap`` fills to 511 behind an earlier live root.
+   * - 17
+     - Found in the second review of the plan. The count and lower bound of
+       a handle's generations could stick: with a refresh every 100 ticks
+       the bound stayed one behind the oldest node, refreshes were refused
+       from the 30th on and the exchange expired while its owner kept
+       refreshing.
+     - high
+     - The count and bound are replaced by a map of the ten latest
+       generations. A refresh is refused only while a node eight
+       generations old is in the heap, and a close never shifts a node out
+       of the map.
+     - ``test=generation``: 52 refreshes 100 ticks apart with no refusal
+       and no event, and a refresh run up to the limit followed by a close,
+       with the handle kept from reuse while its nodes wait.
+   * - 18
+     - Found in the second review of the plan. After an expiry link stall of
+       more than 2^15 ticks, a node that reaches the root only when the
+       link returns reads as not due, and its event waits up to 2^16 ticks.
+       Found with three due nodes in one partition, since the merge holds
+       the first and the second stays marked due.
+     - medium
+     - None yet. The interface states the limit. Widening the tick count
+       and each root's deadline removes it.
+     - ``test=stall`` with ``+long_stall``, which fails and is kept out of
+       the listed runs as a known miss.

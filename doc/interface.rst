@@ -350,22 +350,22 @@ Refresh (key, timeout)
 Generation rule
 ~~~~~~~~~~~~~~~
 
-Each handle keeps its generation ``g`` (5 bits), the count ``c`` of its
-nodes in the heap (5 bits) and a lower bound ``b`` (5 bits) on the
-generation of its oldest node. Nodes of one handle carry distinct
-generations, all in the cyclic range from ``b`` to ``g``.
+Each handle keeps its generation ``g`` (5 bits) and a map of 10 bits, in
+which bit ``k`` is set while a node of generation ``(g - k) mod 32`` of the
+handle is in the heap. Every advance of the generation shifts the map up by
+one. An open or refresh with a non-zero timeout then sets bit 0, and a node
+leaving the heap clears its own bit.
 
-* An insert with generation ``g'`` into a handle whose count is zero sets
-  ``b = g'``. Every insert increments ``c``.
-* A node leaving the heap decrements ``c``. If its generation equals ``b``
-  and ``c`` stays above zero, ``b`` advances by one.
-* A refresh is refused with ``GEN_LIMIT`` when ``c`` is non-zero and
-  ``(g + 1 - b) mod 32`` exceeds 30. A close is never refused.
+* A refresh is refused with ``GEN_LIMIT`` when bit 8 is set, that is when a
+  node eight generations old is still in the heap. A close is never
+  refused.
+* A handle is free when it is closed and its map is zero.
 
-So while an exchange is open ``(g - b) mod 32`` is at most 30, and a close
-leaves the current generation outside the range of the remaining nodes.
-The count never exceeds 31. The reference model checks these statements at
-every advance of a generation.
+So while an exchange is open its nodes are at most eight generations old
+and bit 9 is clear, a close loses no node from the map, and the generation
+never comes round to that of a node still in the heap. A handle holds at
+most nine nodes. The reference model checks these statements at every
+advance of a generation.
 
 Deadlines
 ~~~~~~~~~
@@ -390,10 +390,16 @@ Heap capacity
 ~~~~~~~~~~~~~
 
 A partition's heap holds at most 511 nodes, live and stale together. A node
-becomes stale when its exchange is closed or refreshed, and stays in the
-heap until it is the due root. An open or refresh with a zero timeout
-inserts no node, so every handle of a partition can be open at once even
-while its heap is full.
+becomes stale when its exchange is closed or refreshed. A stale node leaves
+the heap without an event as soon as it is the root, due or not, and a
+closed handle comes free when its last node has left. The partition checks
+each new root that it has not inserted itself, in a slot that no request
+needs, or ahead of the requests while the heap holds 256 nodes or more or
+no handle is free. Each such check takes one slot, and checks and pops
+together run at most one every eight cycles. A stale node behind an
+earlier live node stays until it reaches the root. An open or refresh with
+a zero timeout inserts no node, so every handle of a partition can be open
+at once even while its heap is full.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -465,8 +471,9 @@ Expiry link and timer tick
 
 An event is sent for each live node that leaves a heap: a node whose
 exchange is open and whose generation is the exchange's current one. Stale
-nodes leave without an event. A node leaves when it is the due root of its
-partition and the expiry merge selects it. The merge holds at most one
+nodes leave without an event, as described under `Heap capacity`_. A live
+node leaves when it is the due root of its partition and the expiry merge
+selects it. The merge holds at most one
 event, so a stalled link stops all pops. Events leave in order of deadline
 within the window of 2^15 ticks described under `Deadlines`_. The count
 ``now`` used by the partitions lags ``tick`` by at most three cycles.
@@ -766,8 +773,9 @@ instance. It sets the number of handles of the partition. Its default is
    * - ``evt_valid``
      - out
      - 1
-     - One-cycle pulse for each pop, a fixed number of cycles after it
-       was accepted.
+     - One-cycle pulse for each pop that the merge requested, a fixed
+       number of cycles after it was accepted. A stale root that the
+       partition drops by itself gives no pulse.
    * - ``evt_live``
      - out
      - 1

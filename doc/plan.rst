@@ -93,11 +93,8 @@ Memory words
      - 14:10
      - generation ``g``
    * -
-     - 9:5
-     - node count ``c``
-   * -
-     - 4:0
-     - oldest-node bound ``b``
+     - 9:0
+     - map of the generations ``g`` to ``g - 9`` with a node in the heap
    * - Heap node (32 bits)
      - 31:16
      - deadline
@@ -160,11 +157,12 @@ them by forwarding, compared on bucket and slot, on stash entry and on
 handle. Every operation then behaves as if the operations ahead had
 finished before it started.
 
-Each slot carries one of four kinds of operation, chosen by ``part_ctrl`` in
+Each slot carries one of five kinds of operation, chosen by ``part_ctrl`` in
 this order: a pop requested by the merge, when the heap allows it; a walker
 move, when the stash holds more than eight entries and the previous slot
-was not a walker move; a request; and a walker move in a slot that no
-request needs.
+was not a walker move; a root check, when the heap holds 256 nodes or more
+or no handle is free; a request; a root check in a slot that no request
+needs; and a walker move in such a slot.
 
 Heap
 ~~~~
@@ -212,33 +210,46 @@ A pop never races an insert for the root. A pop takes only a due root,
 whose deadline is at or before ``now``, and every insert's deadline is
 ``now`` plus a timeout of at least one tick.
 
+A root check reads the handle state of the root like a pop, and pops the
+root without an event if it is stale. It is issued only when neither of
+the two operations ahead may insert, since a check does not wait for its
+root to be due and an insert could take the root between the state read and
+the pop. It counts as a pop for the spacing of pops. A root is checked when
+it has come up from below by a pop, and again when a close or refresh
+advances its handle's generation. A root that an insert has just placed is
+live and needs no check. The merge remembers the deadline of the root it
+chose, and chooses again if that root has left before its pop was taken.
+
 Handle state and generations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The handle state holds the open bit, the generation ``g``, the count ``c``
-of the handle's nodes in the heap and the bound ``b`` on the generation of
-its oldest node. A node in the heap is live only if its handle is open and
-its generation equals ``g``. A close or refresh advances ``g``, and the
-old node stays in the heap, to be dropped at the root without an event.
+The handle state holds the open bit, the generation ``g`` and a map of the
+ten generations from ``g`` down to ``g - 9``, with a bit set for each that
+has a node in the heap. A node in the heap is live only if its handle is
+open and its generation equals ``g``. A close or refresh advances ``g`` and
+shifts the map, and the old node stays in the heap, to be dropped at the
+root without an event.
 
 The generation must never come round to a node still in the heap, or a
 live exchange would expire early (review finding 1). A count alone is not
 enough, because a refresh to an earlier deadline lets newer nodes leave
-before older ones. The rule, stated with its invariants in the interface
-document, refuses a refresh when ``(g + 1 - b) mod 32`` would exceed 30
-while the count is non-zero. The bound is raised by one when a node with
-generation ``b`` pops and others remain. A closed handle returns to the
-free map only when its count is zero. The reference model checks the rule
-at every advance of a generation.
+before older ones, and a count with a lower bound on the oldest generation
+can stick below it (review finding 17). The map is exact: a pop clears the
+bit of its node's age ``g - n``. A refresh is refused while bit 8 is set,
+which keeps bit 9 clear while the exchange is open, so that a close never
+shifts a node out of the map. A closed handle returns to the free map only
+when its map is zero. The reference model checks the rule at every advance
+of a generation.
 
 Capacity
 ~~~~~~~~
 
 Stale nodes hold heap positions until they reach the root (review finding
-2). The heap therefore holds at most 511 live and stale nodes together. An
-insert into a full heap is refused with ``HEAP_FULL`` and changes nothing.
-An open with a zero timeout arms no deadline, so all 512 handles can be
-open at once.
+2), where they are dropped without waiting for their deadlines (review
+finding 16). The heap therefore holds at most 511 live and stale nodes
+together. An insert into a full heap is refused with ``HEAP_FULL`` and
+changes nothing. An open with a zero timeout arms no deadline, so all 512
+handles can be open at once.
 
 Deadline window
 ~~~~~~~~~~~~~~~

@@ -47,6 +47,7 @@ package xcm_model_pkg;
     bit [8:0]  handle;
     bit [4:0]  generation;
     longint    due_tick;
+    bit        passed;
   } node_t;
 
   function automatic string status_name(bit [2:0] status);
@@ -187,6 +188,7 @@ package xcm_model_pkg;
   localparam int CHANGE_REMOVE = 3;
   localparam int CHANGE_FLAGS  = 4;
   localparam int CHANGE_CLEAR  = 5;
+  localparam int CHANGE_MARK   = 6;
 
   typedef struct {
     int        kind;
@@ -194,7 +196,6 @@ package xcm_model_pkg;
     bit        open;
     bit [4:0]  generation;
     bit [4:0]  count;
-    bit [4:0]  bound;
     bit [39:0] key;
     bit        present;
     bit [8:0]  table_handle;
@@ -210,7 +211,6 @@ package xcm_model_pkg;
     bit        open [HANDLES_MAX];
     bit [4:0]  generation [HANDLES_MAX];
     bit [4:0]  count [HANDLES_MAX];
-    bit [4:0]  bound [HANDLES_MAX];
     bit [39:0] key_of [HANDLES_MAX];
     node_t     heap [$];
     bit        root_due;
@@ -237,7 +237,6 @@ package xcm_model_pkg;
         open[h] = 0;
         generation[h] = 0;
         count[h] = 0;
-        bound[h] = 0;
         key_of[h] = 0;
       end
       heap.delete();
@@ -273,7 +272,6 @@ package xcm_model_pkg;
       change.open = open[h];
       change.generation = generation[h];
       change.count = count[h];
-      change.bound = bound[h];
       change.key = key_of[h];
       journal.push_back(change);
     endfunction
@@ -305,7 +303,6 @@ package xcm_model_pkg;
       other.open = open;
       other.generation = generation;
       other.count = count;
-      other.bound = bound;
       other.key_of = key_of;
       other.heap = heap;
       other.root_due = root_due;
@@ -319,7 +316,6 @@ package xcm_model_pkg;
       open = other.open;
       generation = other.generation;
       count = other.count;
-      bound = other.bound;
       key_of = other.key_of;
       heap = other.heap;
       root_due = other.root_due;
@@ -338,7 +334,6 @@ package xcm_model_pkg;
             open[change.handle] = change.open;
             generation[change.handle] = change.generation;
             count[change.handle] = change.count;
-            bound[change.handle] = change.bound;
             key_of[change.handle] = change.key;
           end
           CHANGE_TABLE:
@@ -358,6 +353,8 @@ package xcm_model_pkg;
             root_due = change.due;
             root_overdue = change.overdue;
           end
+          CHANGE_MARK:
+            heap[change.position].passed = 0;
           default:
             restore(saved.pop_back());
         endcase
@@ -442,24 +439,32 @@ package xcm_model_pkg;
       return root_overdue || (root_due && earlier(deadline, heap[position].deadline));
     endfunction
 
-    // the generation rule's statements, checked at every advance
+    // a node of handle h and generation n is in the heap
+    function bit has_node(int h, bit [4:0] n);
+      foreach (heap[i])
+        if (heap[i].handle == h && heap[i].generation == n)
+          return 1;
+      return 0;
+    endfunction
+
+    // the generation rule's statements, checked at every advance: the nodes of a handle carry distinct
+    // generations at most eight behind the current one while it is open, nine once it is closed
     function void check_rule(int h, string where);
-      bit [4:0] span = generation[h] - bound[h];
       bit [31:0] seen = 0;
       int nodes = 0;
-      bit broken = open[h] && count[h] != 0 && span > 30;
+      bit broken = 0;
       foreach (heap[i])
         if (heap[i].handle == h) begin
-          bit [4:0] offset = heap[i].generation - bound[h];
-          if ((open[h] ? offset > span : offset >= span) || seen[heap[i].generation])
+          bit [4:0] age = generation[h] - heap[i].generation;
+          if ((open[h] ? age > 8 : age == 0 || age > 9) || seen[heap[i].generation])
             broken = 1;
           seen[heap[i].generation] = 1;
           nodes++;
         end
       if (broken || nodes != count[h]) begin
         rule_failures++;
-        $error("model: generation rule broken in partition %0d handle %0d at %s: g %0d c %0d b %0d, %0d nodes",
-               index, h, where, generation[h], count[h], bound[h], nodes);
+        $error("model: generation rule broken in partition %0d handle %0d at %s: g %0d c %0d, %0d nodes",
+               index, h, where, generation[h], count[h], nodes);
       end
     endfunction
 
@@ -472,11 +477,9 @@ package xcm_model_pkg;
       node.generation = generation[h];
       node.due_tick = due_tick;
       note_handle(h);
-      if (count[h] == 0)
-        bound[h] = generation[h];
-      if (count[h] == 31) begin
+      if (count[h] == 9) begin
         rule_failures++;
-        $error("model: partition %0d handle %0d would hold more than 31 nodes", index, h);
+        $error("model: partition %0d handle %0d would hold more than nine nodes", index, h);
       end
       count[h]++;
       heap.push_back(node);
@@ -494,8 +497,6 @@ package xcm_model_pkg;
       int old_root = root_position();
       note_handle(h);
       count[h]--;
-      if (node.generation == bound[h] && count[h] != 0)
-        bound[h]++;
       change.kind = CHANGE_REMOVE;
       change.position = position;
       change.node = node;
@@ -504,6 +505,7 @@ package xcm_model_pkg;
       heap.delete(position);
       root_known = 0;
       refresh_flags(now, position == old_root);
+      mark_stale_roots();
       return node;
     endfunction
 
@@ -561,7 +563,7 @@ package xcm_model_pkg;
         default:
           if (!found)
             expected.status = ST_NOT_FOUND;
-          else if (count[h] != 0 && 5'(generation[h] + 1 - bound[h]) > 30)
+          else if (has_node(h, generation[h] - 8))
             expected.status = ST_GEN_LIMIT;
           else if (request.timeout != 0 && heap.size() >= HEAP_NODES)
             expected.status = ST_HEAP_FULL;
@@ -582,6 +584,7 @@ package xcm_model_pkg;
     function bit execute(request_t request, response_t actual, bit [15:0] now, longint tick, output string why);
       response_t expected = expect_response(request, now);
       int h;
+      int start = mark();
       why = "";
 
       // a full stash depends on the walker's timing, which the model leaves out
@@ -590,7 +593,16 @@ package xcm_model_pkg;
           table_may_be_full(request.key))
         return 1;
 
+      // stale roots leave at their own pace, so as few as the response needs have gone before it
+      mark_stale_roots();
+      while (journal_on && needed_exit(request, actual, expected) >= 0) begin
+        void'(remove_node(needed_exit(request, actual, expected), now));
+        expected = expect_response(request, now);
+      end
+
       if (actual != expected) begin
+        undo(start);
+        expected = expect_response(request, now);
         if (!explain)
           return 0;
         why = $sformatf("partition %0d %s: got %s, expected %s", index, request_text(request), response_text(actual),
@@ -640,6 +652,7 @@ package xcm_model_pkg;
         end
         default: ;
       endcase
+      mark_stale_roots();
       return 1;
     endfunction
 
@@ -693,13 +706,70 @@ package xcm_model_pkg;
       return 1;
     endfunction
 
-    // a stale root that is due leaves without an event
-    function bit pop_stale(bit [15:0] now);
+    // A stale node that may be the root, since equal deadlines stand in either order. The partition
+    // may have dropped it then, or later if an earlier insert reached the root first.
+    function void mark_stale_roots();
       int root = root_position();
-      if (root < 0 || !reached(now, heap[root].deadline) || live(heap[root]))
-        return 0;
-      void'(remove_node(root, now));
-      return 1;
+      if (root < 0)
+        return;
+      foreach (heap[i])
+        if (heap[i].deadline == heap[root].deadline && !live(heap[i]) && !heap[i].passed) begin
+          change_t change;
+          change.kind = CHANGE_MARK;
+          change.position = i;
+          if (journal_on)
+            journal.push_back(change);
+          heap[i].passed = 1;
+        end
+    endfunction
+
+    // A stale node that may have left silently by now: of handle h, or else any, first one that has been a
+    // stale root in the order tried and one whose exchange is open, so that no handle comes free.
+    function int stale_node(int h = -1);
+      int found = -1;
+      int rank = 0;
+      foreach (heap[i])
+        if (!live(heap[i]) && (h < 0 || heap[i].handle == h)) begin
+          int this_rank = 1 + 2 * heap[i].passed + open[heap[i].handle];
+          if (this_rank > rank) begin
+            found = i;
+            rank = this_rank;
+          end
+        end
+      return found;
+    endfunction
+
+    // the stale node whose silent exit could turn the expected response into the actual one
+    function int needed_exit(request_t request, response_t actual, response_t expected);
+      int root = root_position();
+      if (actual.status != ST_OK || actual == expected)
+        return -1;
+      if (request.opcode == OP_OPEN && (expected.status == ST_FULL || expected.status == ST_OK))
+        return stale_node(actual.handle);
+      if (request.opcode == OP_REFRESH && expected.status == ST_GEN_LIMIT) begin
+        foreach (heap[i])
+          if (heap[i].handle == actual.handle && heap[i].generation == 5'(generation[actual.handle] - 8))
+            return live(heap[i]) ? -1 : i;
+        return -1;
+      end
+      if (expected.status == ST_HEAP_FULL)
+        return stale_node();
+      if (expected.status == ST_TOO_LATE && root >= 0 && !live(heap[root]))
+        return root;
+      return -1;
+    endfunction
+
+    // stale roots leave one after another, with no tick needed
+    function int drop_stale(bit [15:0] now);
+      int total = 0;
+      forever begin
+        int i = stale_node();
+        if (i < 0)
+          break;
+        void'(remove_node(i, now));
+        total++;
+      end
+      return total;
     endfunction
 
     function int due_count(bit [15:0] now, bit live_only);
@@ -710,13 +780,13 @@ package xcm_model_pkg;
       return total;
     endfunction
 
-    // every due node has left; live ones must already have been taken as events
+    // every due node and every stale root has left; live ones must already have been taken as events
     function int drain(bit [15:0] now, output string why);
       int missed = 0;
       why = "";
       forever begin
         int i = root_position();
-        if (i < 0 || !reached(now, heap[i].deadline))
+        if (i < 0 || live(heap[i]) && !reached(now, heap[i].deadline))
           break;
         if (live(heap[i])) begin
           if (missed == 0)
@@ -811,6 +881,13 @@ package xcm_model_pkg;
         end
         void'(part[best].remove_node(position, now));
       end
+    endfunction
+
+    // the heap size of partition q once the stale roots that it may drop while idle have gone
+    function int settled_size(int q);
+      xcm_partition other = part[q].copy();
+      void'(other.drop_stale(now));
+      return other.heap.size();
     endfunction
 
     function int due_count(bit live_only);

@@ -63,28 +63,36 @@ module expiry_merge (
   reg  [1:0]  state;
   reg  [1:0]  part;
   reg  [1:0]  settle;
+  reg  [15:0] chosen;
+  reg         still_root;
   reg         out_valid;
   reg  [31:0] out_data;
   wire [29:0] event_word = evt_data[30*part +: 30];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state  <= IDLE;
-      part   <= 2'd0;
-      settle <= 2'd0;
+      state      <= IDLE;
+      part       <= 2'd0;
+      settle     <= 2'd0;
+      chosen     <= 16'd0;
+      still_root <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          still_root <= 1'b1;
           if (any_due && !out_valid) begin
-            part  <= earliest;
-            state <= POP;
+            part   <= earliest;
+            chosen <= pick_high ? high_deadline : low_deadline;
+            state  <= POP;
           end
         end
         POP: begin
-          // a bist run may empty the heap under a pending pop
-          if (pop_ready[part])
+          // A bist run may empty the heap under a pending pop, and a stale root may leave unasked.
+          // The root can change only on a partition's issue edge, so the registered compare is in time.
+          still_root <= (root_deadline[16*part +: 16] == chosen);
+          if (pop_ready[part] && still_root)
             state <= EVENT;
-          else if (!due[part])
+          else if (!due[part] || !still_root)
             state <= IDLE;
         end
         EVENT: begin
@@ -103,7 +111,7 @@ module expiry_merge (
     end
   end
 
-  assign pop_valid = {4{state == POP}} & (4'b0001 << part);
+  assign pop_valid = {4{(state == POP) & still_root}} & (4'b0001 << part);
 
   // event register
   always @(posedge clk or negedge rst_n) begin

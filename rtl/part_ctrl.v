@@ -118,6 +118,7 @@ module part_ctrl (
 );
 
   localparam [2:0] KIND_NONE    = 3'd0;
+  localparam [2:0] KIND_PROBE   = 3'd1;
   localparam [2:0] KIND_WALK    = 3'd2;
   localparam [2:0] KIND_POP     = 3'd3;
   localparam [2:0] KIND_OPEN    = 3'd4;
@@ -157,6 +158,8 @@ module part_ctrl (
   reg         due_flag;
   reg         overdue_flag;
   reg  [1:0]  pop_lock;
+  reg         root_checked;
+  reg  [1:0]  due_lock;
 
   // stage a: issued, stash searched, table compared
   reg  [2:0]  a_kind;
@@ -239,6 +242,7 @@ module part_ctrl (
   reg  [15:0] h0_state_word;
   reg         h0_free;
   reg         h0_pop;
+  reg         h0_insert;
 
   reg         h1_table_write;
   reg  [1:0]  h1_table_slot;
@@ -335,18 +339,27 @@ module part_ctrl (
   // accepted only before an odd edge, so a request always issues on the edge after it
   assign req_ready = ~slot_end & running & ~bist_busy & ~req_full & (credit_used != 3'd4);
 
-  // slot choice: pop, urgent walker move, request, spare walker move
+  // slot choice: pop, urgent walker move, urgent root check, request, spare root check, spare walker move
   wire issue_slot   = slot_end & active;
   wire a_may_insert = ((a_kind == KIND_OPEN) | (a_kind == KIND_REFRESH)) & (a_timeout != 14'd0);
+  wire b_may_insert = ((b_kind == KIND_OPEN) | (b_kind == KIND_REFRESH)) & (b_timeout != 14'd0);
   wire walk_urgent  = background & walker_ready & (stash_count > 5'd8) & ~last_walk;
   wire walk_spare   = background & walker_ready & ~req_full;
   wire walk_first   = walk_urgent | ~req_full;
 
   assign pop_ready = slot_end & background & root_q_valid & due_flag & (pop_lock == 2'd0) & ~a_may_insert;
 
-  wire issue_pop  = pop_valid & pop_ready;
-  wire issue_walk = issue_slot & ~issue_pop & (walk_urgent | walk_spare);
-  wire issue_req  = issue_slot & ~issue_pop & ~walk_urgent & req_full;
+  // A root not yet seen live is probed, and popped if stale. No insert may be ahead of the probe,
+  // because an earlier deadline would take the root between the state read and the pop. Probes
+  // take the slots that requests leave, and go first once the heap is half full or no handle is free.
+  wire probe_wanted = background & root_q_valid & ~root_checked & (pop_lock == 2'd0) &
+                      ~a_may_insert & ~b_may_insert;
+  wire probe_urgent = probe_wanted & (heap_count[8] | ~free_first_valid);
+
+  wire issue_pop   = pop_valid & pop_ready;
+  wire issue_walk  = issue_slot & ~issue_pop & (walk_urgent | (walk_spare & ~probe_wanted));
+  wire issue_probe = issue_slot & ~issue_pop & ~walk_urgent & (probe_urgent | probe_wanted & ~req_full);
+  wire issue_req   = issue_slot & ~issue_pop & ~walk_urgent & ~probe_urgent & req_full;
 
   assign issue_key    = walk_first ? walker_key : req_word[39:0];
   assign table_read   = issue_slot & (req_full | (background & walker_ready));
@@ -398,6 +411,8 @@ module part_ctrl (
     end else if (slot_end) begin
       if (issue_pop)
         a_kind <= KIND_POP;
+      else if (issue_probe)
+        a_kind <= KIND_PROBE;
       else if (issue_walk)
         a_kind <= KIND_WALK;
       else if (issue_req)
@@ -453,8 +468,8 @@ module part_ctrl (
   wire        candidate_valid = decide_take ? free_second_valid : free_first_valid;
 
   assign state_read = slot_end & ((a_kind == KIND_OPEN) | (a_kind == KIND_CLOSE) |
-                                  (a_kind == KIND_REFRESH) | (a_kind == KIND_POP));
-  assign state_read_handle = (a_kind == KIND_POP) ? root_q[13:5] :
+                                  (a_kind == KIND_REFRESH) | (a_kind == KIND_POP) | (a_kind == KIND_PROBE));
+  assign state_read_handle = ((a_kind == KIND_POP) | (a_kind == KIND_PROBE)) ? root_q[13:5] :
                              (a_kind == KIND_OPEN) ? candidate : raw_handle;
 
   // stage b
@@ -612,7 +627,7 @@ module part_ctrl (
   // a handle freed by the op ahead is lower than the candidate or the only one
   wire       take_freed   = h0_free & (~b_candidate_valid | (h0_state_handle < b_candidate));
   wire [8:0] handle_new   = take_freed ? h0_state_handle : b_candidate;
-  wire [8:0] state_handle = (b_kind == KIND_POP) ? root_q[13:5] :
+  wire [8:0] state_handle = ((b_kind == KIND_POP) | (b_kind == KIND_PROBE)) ? root_q[13:5] :
                             (b_kind == KIND_OPEN) ? handle_new : handle_now;
 
   always @(posedge clk or negedge rst_n) begin
@@ -662,21 +677,20 @@ module part_ctrl (
                            state_from1 ? h1_state_word : state_read_word;
   wire        state_open       = state_word[15];
   wire [4:0]  state_generation = state_word[14:10];
-  wire [4:0]  state_count      = state_word[9:5];
-  wire [4:0]  state_bound      = state_word[4:0];
+  // bit k of the map: a node of generation g - k is in the heap
+  wire [9:0]  state_map        = state_word[9:0];
 
-  wire        timed           = (b_timeout != 14'd0);
-  wire [4:0]  generation_next = state_generation + 5'd1;
-  wire [4:0]  count_next      = state_count + {4'd0, timed};
-  wire [4:0]  bound_next      = (timed && state_count == 5'd0) ? generation_next : state_bound;
-  wire [4:0]  span_next       = generation_next - state_bound;
-  wire        generation_limit = (state_count != 5'd0) & (span_next == 5'd31);
+  wire        timed            = (b_timeout != 14'd0);
+  wire [4:0]  generation_next  = state_generation + 5'd1;
+  wire [9:0]  map_next         = {state_map[8:0], timed};
+  wire [9:0]  map_closed       = {state_map[8:0], 1'b0};
+  wire        generation_limit = state_map[8];
 
   // popped node
   wire [4:0]  node_generation = root_q[4:0];
-  wire [4:0]  count_less      = state_count - 5'd1;
-  wire [4:0]  bound_less      = (node_generation == state_bound && count_less != 5'd0) ?
-                                state_bound + 5'd1 : state_bound;
+  wire        node_live       = state_open & (node_generation == state_generation);
+  wire [4:0]  node_age        = state_generation - node_generation;
+  wire [9:0]  map_less        = state_map & ~(10'd1 << node_age);
 
   // deadlines against the current root; a pop entered at the last issue edge gives a new root
   wire [15:0] root_now     = heap_root_node[29:14];
@@ -734,7 +748,7 @@ module part_ctrl (
     new_stash_handle     = f_state_handle;
     new_stash_generation = generation_next;
     new_state_write      = 1'b0;
-    new_state_word       = {1'b1, generation_next, count_next, bound_next};
+    new_state_word       = {1'b1, generation_next, map_next};
     insert               = 1'b0;
     pop                  = 1'b0;
     take                 = 1'b0;
@@ -777,9 +791,9 @@ module part_ctrl (
           answer_handle     = f_handle;
           answer_generation = f_generation;
           closed            = 1'b1;
-          free              = (state_count == 5'd0);
+          free              = (state_map == 10'd0);
           new_state_write   = 1'b1;
-          new_state_word    = {1'b0, generation_next, state_count, state_bound};
+          new_state_word    = {1'b0, generation_next, map_closed};
           new_table_write   = ~f_in_stash;
           new_table_slot    = f_slot;
           new_table_valid   = 1'b0;
@@ -833,9 +847,18 @@ module part_ctrl (
 
       KIND_POP: begin
         pop             = 1'b1;
-        free            = ~state_open & (count_less == 5'd0);
+        free            = ~state_open & (map_less == 10'd0);
         new_state_write = 1'b1;
-        new_state_word  = {state_open, state_generation, count_less, bound_less};
+        new_state_word  = {state_open, state_generation, map_less};
+      end
+
+      KIND_PROBE: begin
+        if (!node_live) begin
+          pop             = 1'b1;
+          free            = ~state_open & (map_less == 10'd0);
+          new_state_write = 1'b1;
+          new_state_word  = {state_open, state_generation, map_less};
+        end
       end
 
       default: begin
@@ -879,6 +902,7 @@ module part_ctrl (
       h0_state_word       <= 16'd0;
       h0_free             <= 1'b0;
       h0_pop              <= 1'b0;
+      h0_insert           <= 1'b0;
       h1_table_write      <= 1'b0;
       h1_table_slot       <= 2'd0;
       h1_table_bucket     <= 8'd0;
@@ -914,6 +938,7 @@ module part_ctrl (
       h0_state_word       <= new_state_word;
       h0_free             <= free;
       h0_pop              <= pop;
+      h0_insert           <= insert;
       h1_table_write      <= h0_table_write;
       h1_table_slot       <= h0_table_slot;
       h1_table_bucket     <= h0_table_bucket;
@@ -973,6 +998,11 @@ module part_ctrl (
   assign rsp_data = {queue_data[26:24], queue_data[23:16], 2'b00, queue_data[15:7], queue_data[6:2], 5'd0};
   assign rsp_port = queue_data[1:0];
 
+  // a root stays checked until it moves or its handle's generation advances; an inserted root is live
+  wire root_changed = (heap_root_valid != root_q_valid) | (heap_root_node != root_q);
+  wire root_touched = new_state_write & ((b_kind == KIND_CLOSE) | (b_kind == KIND_REFRESH)) &
+                      ((f_state_handle == root_q[13:5]) | (f_state_handle == heap_root_node[13:5]));
+
   // root, due and overdue
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -981,6 +1011,8 @@ module part_ctrl (
       due_flag     <= 1'b0;
       overdue_flag <= 1'b0;
       pop_lock     <= 2'd0;
+      root_checked <= 1'b0;
+      due_lock     <= 2'd0;
       heap_count   <= 9'd0;
     end else if (flush) begin
       root_q_valid <= 1'b0;
@@ -988,23 +1020,31 @@ module part_ctrl (
       due_flag     <= 1'b0;
       overdue_flag <= 1'b0;
       pop_lock     <= 2'd0;
+      root_checked <= 1'b0;
+      due_lock     <= 2'd0;
       heap_count   <= 9'd0;
     end else if (slot_end) begin
+      root_checked <= ((root_checked | (b_kind == KIND_PROBE) & node_live) & ~root_changed |
+                       root_changed & h0_insert) & ~root_touched;
       root_q_valid <= heap_root_valid;
       root_q       <= heap_root_node;
       due_flag     <= heap_root_valid & due_effect;
       overdue_flag <= heap_root_valid & (overdue_effect | (due_flag & ~root_moved & ~due_now));
       heap_count   <= heap_node_count;
-      if (issue_pop)
+      if (issue_pop || issue_probe)
         pop_lock <= 2'd3;
       else if (pop_lock != 2'd0)
         pop_lock <= pop_lock - 2'd1;
+      if (issue_pop)
+        due_lock <= 2'd3;
+      else if (due_lock != 2'd0)
+        due_lock <= due_lock - 2'd1;
     end
   end
 
   assign root_valid    = root_q_valid;
   assign root_deadline = root_q[29:14];
-  assign root_due      = due_flag & (pop_lock == 2'd0);
+  assign root_due      = due_flag & (due_lock == 2'd0);
 
   // expiry event
   always @(posedge clk or negedge rst_n) begin
@@ -1013,9 +1053,9 @@ module part_ctrl (
       evt_live  <= 1'b0;
       evt_data  <= 30'd0;
     end else begin
-      evt_valid <= slot_end & pop;
+      evt_valid <= slot_end & (b_kind == KIND_POP);
       if (slot_end && pop) begin
-        evt_live <= state_open & (node_generation == state_generation);
+        evt_live <= node_live;
         evt_data <= {root_q[13:5], root_q[4:0], root_q[29:14]};
       end
     end
@@ -1049,6 +1089,8 @@ module part_ctrl (
     if (rst_n && slot_end && pop) begin
       assert (heap_pop_allowed && heap_root_node == root_q)
         else $error("part_ctrl: pop of a root that moved");
+      assert (node_age < 5'd10 && state_map[node_age])
+        else $error("part_ctrl: popped node missing from its handle's map");
     end
   end
 

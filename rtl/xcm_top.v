@@ -67,8 +67,17 @@ module xcm_top (
   );
 
   // Each partition's reset passes two more stages placed beside it, because the release must cross half
-  // the die into a block whose own reset tree takes most of a cycle. All four still release together.
+  // the die into a block whose own reset tree takes most of a cycle. The top's own logic passes two
+  // stages as well, so that every unit still leaves reset in the same cycle.
+  wire       top_rst_n;
   wire [3:0] part_rst_n;
+
+  reset_sync u_top_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (top_rst_n)
+  );
 
   genvar part;
   generate
@@ -130,7 +139,7 @@ module xcm_top (
 
   port_queue u_port0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .hold           (hold),
     .req_valid      (port0_req_valid),
     .req_ready      (port0_req_ready),
@@ -149,7 +158,7 @@ module xcm_top (
 
   port_queue u_port1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .hold           (hold),
     .req_valid      (port1_req_valid),
     .req_ready      (port1_req_ready),
@@ -168,7 +177,7 @@ module xcm_top (
 
   port_queue u_port2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .hold           (hold),
     .req_valid      (port2_req_valid),
     .req_ready      (port2_req_ready),
@@ -187,7 +196,7 @@ module xcm_top (
 
   port_queue u_port3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .hold           (hold),
     .req_valid      (port3_req_valid),
     .req_ready      (port3_req_ready),
@@ -207,7 +216,7 @@ module xcm_top (
   // crossbars
   req_xbar u_req_xbar (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .head_pop       (head_pop),
@@ -220,7 +229,7 @@ module xcm_top (
 
   rsp_xbar u_rsp_xbar (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .part_rsp_valid (part_rsp_valid),
     .part_rsp_ready (part_rsp_ready),
     .part_rsp_data  (part_rsp_data),
@@ -233,7 +242,7 @@ module xcm_top (
   // expiry
   expiry_merge u_expiry_merge (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (top_rst_n),
     .tick          (tick),
     .now           (now),
     .root_valid    (root_valid),
@@ -286,7 +295,7 @@ module xcm_top (
 
   reg_file u_reg_file (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .access_request (access_request),
     .access_write   (access_write),
     .access_address (access_address),
@@ -325,7 +334,7 @@ module xcm_top (
 
   bist_seq u_bist_seq (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (top_rst_n),
     .start_request  (bist_request),
     .request_idle   ((port_idle == 4'b1111) & xbar_idle),
     .part_ready     (part_ready),

@@ -4,7 +4,6 @@ package xcm_bench_pkg;
 
   localparam int SOURCE_EXPIRY = 4;
   localparam int SOURCE_CLEAR  = 5;
-  localparam int SOURCE_STALE  = 6;
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   // xorshift, so that every simulator draws the same stimulus from one seed
@@ -234,10 +233,6 @@ package xcm_bench_pkg;
           model.part[q].clear_noted();
           return 1;
         end
-        SOURCE_STALE: begin
-          why = "";
-          return model.part[q].pop_stale(model.now);
-        end
         default:
           if (entry.lost) begin
             response_t expected = model.part[q].expect_response(entry.request, entry.now);
@@ -252,7 +247,6 @@ package xcm_bench_pkg;
       case (entry.source)
         SOURCE_EXPIRY: text = $sformatf("event %08h", entry.event_word);
         SOURCE_CLEAR:  text = "clear";
-        SOURCE_STALE:  text = "stale pop";
         default:       text = $sformatf("port %0d %s -> %s", entry.source, request_text(entry.request),
                                         response_text(entry.response));
       endcase
@@ -285,8 +279,10 @@ package xcm_bench_pkg;
              entry.response.status inside {ST_OK, ST_HEAP_FULL, ST_TOO_LATE, ST_GEN_LIMIT};
     endfunction
 
+    // an open or refresh may come after stale nodes have left, and a close may make the root stale
     function bit changes_heap(entry_t entry);
-      return entry.source == SOURCE_EXPIRY || reads_heap(entry) && entry.response.status == ST_OK;
+      return entry.source == SOURCE_EXPIRY || entry.source < 4 && entry.response.status == ST_OK &&
+             entry.request.opcode inside {OP_OPEN, OP_REFRESH, OP_CLOSE};
     endfunction
 
     function bit independent(entry_t a, entry_t b);
@@ -472,16 +468,6 @@ package xcm_bench_pkg;
             entry.optional = entry.accepted >= first + reorder_window;
             group.push_back(entry);
           end
-        // stale nodes that are due leave silently at some point, in heap order
-        for (int k = 0; k < model.part[q].due_count(model.now, 0) - model.part[q].due_count(model.now, 1) && k < 16; k++) begin
-          entry_t entry;
-          entry.source = SOURCE_STALE;
-          entry.optional = 1;
-          entry.accepted = first;
-          entry.arrived = NEVER - 16 + k;
-          entry.serial = -1;
-          group.push_back(entry);
-        end
         group.sort(entry) with ({entry.accepted, entry.arrived});
 
         // the neighbours alone first; later entries only where a neighbour needs one ahead of it

@@ -421,6 +421,14 @@ module xcm_tb;
     end
   endtask
 
+  // stale nodes that the partitions may still be dropping
+  function automatic int stale_total();
+    int total = 0;
+    for (int q = 0; q < 4; q++)
+      total += model.part[q].heap.size() - model.settled_size(q);
+    return total;
+  endfunction
+
   // every due node has left: live ones as events, stale ones silently
   task automatic settle(bit drain = 1);
     int waited = 0;
@@ -442,7 +450,7 @@ module xcm_tb;
         break;
       end
     end
-    cycles(40 + 12 * model.due_count(0));
+    cycles(40 + 12 * model.due_count(0) + 8 * stale_total());
     if (drain && model.drain(why) != 0)
       fail(why);
   endtask
@@ -485,6 +493,8 @@ module xcm_tb;
     bit [15:0] mask;
     bit        other_valid;
     bit [15:0] other;
+    bit        ranged;
+    bit [15:0] low;
   } ring_check_t;
 
   bit [15:0]   ring_words [$];
@@ -583,7 +593,10 @@ module xcm_tb;
       fail($sformatf("ring request %04h %04h answered with header %04h", check.header, check.data, header));
       return;
     end
-    if (status == 2'd0 && (data & check.mask) != (check.value & check.mask) &&
+    if (status == 2'd0 && check.ranged && (data < check.low || data > check.value))
+      fail($sformatf("register %02h reads %04h, expected %04h to %04h", check.header[7:0], data, check.low,
+                     check.value));
+    else if (status == 2'd0 && !check.ranged && (data & check.mask) != (check.value & check.mask) &&
         !(check.other_valid && data == check.other))
       fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", check.header[7:0], data, check.value,
                      check.mask));
@@ -617,7 +630,12 @@ module xcm_tb;
         check.value = control_value;
       end
       [8'h10:8'h13]: check.value = model.part[address - 8'h10].open_total;
-      [8'h14:8'h17]: check.value = model.part[address - 8'h14].heap.size();
+      // stale roots may or may not have left yet
+      [8'h14:8'h17]: begin
+        check.value = model.part[address - 8'h14].heap.size();
+        check.low = model.settled_size(address - 8'h14);
+        check.ranged = 1;
+      end
       [8'h18:8'h1b]: begin
         check.value = 0;
         check.mask = stash_free ? 16'hffff : 16'hffe0;
@@ -631,8 +649,10 @@ module xcm_tb;
         check.allow_noreg = 1;
       end
     endcase
-    if (ring_loose && address inside {[8'h02:8'h03], [8'h10:8'h1f]})
+    if (ring_loose && address inside {[8'h02:8'h03], [8'h10:8'h1f]}) begin
       check.mask = 0;
+      check.ranged = 0;
+    end
     return check;
   endfunction
 
@@ -687,6 +707,8 @@ module xcm_tb;
 
   task automatic check_registers();
     bit [15:0] data;
+    if (board.outstanding_total() == 0 && board.pending_total() == 0)
+      cycles(40 + 8 * stale_total());
     for (int q = 0; q < 4; q++) begin
       reg_read(8'h10 + q, data);
       reg_read(8'h14 + q, data);
@@ -924,6 +946,7 @@ module xcm_tb;
   endtask
 
   `include "xcm_tb_tests.svh"
+  `include "xcm_tb_review.svh"
 
   // watchdog
   initial begin
@@ -945,6 +968,7 @@ module xcm_tb;
     random = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     power_up();
     run_test();
+    run_review();
     finish_run();
   end
 

@@ -317,7 +317,7 @@
     wait_answered();
     check_registers();
 
-    // refreshes with shrinking timeouts: the 31st is refused until the oldest node leaves
+    // refreshes with shrinking timeouts: the ninth is refused until the oldest node leaves
     shrinking = spread_key(2, 0);
     single(2, OP_OPEN, shrinking, 10000);
     for (int i = 0; i < 128; i++) begin
@@ -367,7 +367,7 @@
       send(2, OP_REFRESH, shrinking, 1 + i % 3);
     wait_answered();
     advance(4);
-    expect_count(ST_GEN_LIMIT, 100, 200);
+    expect_count(ST_GEN_LIMIT, 100, 300);
     quiet_check();
   endtask
 
@@ -439,7 +439,9 @@
   endtask
 
   task automatic test_heap();
-    longint refused;
+    longint    refused;
+    bit [39:0] anchor;
+    bit [39:0] refreshed;
 
     // many nodes due on one tick down one heap path, in every partition
     stash_free = 1;
@@ -476,13 +478,20 @@
     close_idle(1);
     check_registers();
 
-    // exactly to 511, with refreshes once the handles run out, then one more is refused
+    // exactly to 511, with refreshes once the handles run out, then one more is refused; an earlier
+    // live root keeps the stale nodes of the refreshes in the heap
+    anchor = key_in(1);
+    single(1, OP_OPEN, anchor, 4990);
     for (int round = 0; round < 64 && model.part[1].heap.size() < 511; round++) begin
       for (int i = model.part[1].heap.size(); i < 511 && i < model.part[1].heap.size() + 16; i++)
         if (model.part[1].open_total + i - model.part[1].heap.size() < model.part[1].exchanges)
           send(1, OP_OPEN, key_in(1), 5000);
-        else
-          send(1, OP_REFRESH, quiet_key(1), 5000);
+        else begin
+          do
+            refreshed = quiet_key(1);
+          while (refreshed == anchor);
+          send(1, OP_REFRESH, refreshed, 5000);
+        end
       wait_answered();
     end
     refused = board.status_count[ST_HEAP_FULL];

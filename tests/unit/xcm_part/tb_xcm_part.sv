@@ -154,7 +154,6 @@ module tb_xcm_part;
   bit          m_open  [512];
   logic [4:0]  m_gen   [512];
   logic [4:0]  m_count [512];
-  logic [4:0]  m_bound [512];
   bit          m_used  [512];
   node_t       m_heap [$];
   bit          flag_due;
@@ -180,7 +179,6 @@ module tb_xcm_part;
       m_open[h]  = 0;
       m_gen[h]   = 0;
       m_count[h] = 0;
-      m_bound[h] = 0;
       m_used[h]  = 0;
     end
     m_heap.delete();
@@ -271,9 +269,8 @@ module tb_xcm_part;
     n.deadline = deadline;
     n.handle = h;
     n.generation = m_gen[h];
-    if (m_count[h] == 0)
-      m_bound[h] = m_gen[h];
     m_count[h]++;
+    expect_true(m_count[h] <= 9, "a handle holds more than nine nodes");
     m_heap.push_back(n);
   endfunction
 
@@ -342,7 +339,7 @@ module tb_xcm_part;
           status = NOT_FOUND;
         end else begin
           h = bound_keys[r.key].handle;
-          if (m_count[h] != 0 && 5'(m_gen[h] + 5'd1 - m_bound[h]) > 30) begin
+          if (has_node(h, m_gen[h] - 5'd8)) begin
             status = GEN_LIMIT;
             h = 0;
           end else if (timed && m_heap.size() == 511) begin
@@ -367,7 +364,15 @@ module tb_xcm_part;
                                    port: r.port});
   endfunction
 
-  function automatic void execute_pop(node_t popped);
+  function automatic bit has_node(int h, logic [4:0] g);
+    foreach (m_heap[k])
+      if (m_heap[k].handle == h && m_heap[k].generation == g)
+        return 1;
+    return 0;
+  endfunction
+
+  // a pop asked by the merge (probe low) gives an event; a root check pops only a stale root, silently
+  function automatic void execute_pop(node_t popped, bit probe, bit taken);
     int k;
     int r;
     bit live;
@@ -380,16 +385,20 @@ module tb_xcm_part;
       fail($sformatf("popped node %h is not in the heap", popped));
       return;
     end
-    expect_true(m_heap[k].deadline == m_heap[r].deadline, "popped node is not the earliest");
-    expect_true(due_effect, "popped a root that is not due");
-    m_heap.delete(k);
     live = m_open[popped.handle] && m_gen[popped.handle] == popped.generation;
+    expect_true(m_heap[k].deadline == m_heap[r].deadline, "popped node is not the earliest");
+    if (probe) begin
+      expect_true(taken == !live, "root check popped a live root or kept a stale one");
+      if (!taken)
+        return;
+    end else
+      expect_true(due_effect, "popped a root that is not due");
+    m_heap.delete(k);
     m_count[popped.handle]--;
-    if (popped.generation == m_bound[popped.handle] && m_count[popped.handle] != 0)
-      m_bound[popped.handle]++;
     if (!m_open[popped.handle] && m_count[popped.handle] == 0)
       m_used[popped.handle] = 0;
-    expected_events.push_back({live, popped.handle, popped.generation, popped.deadline});
+    if (!probe)
+      expected_events.push_back({live, popped.handle, popped.generation, popped.deadline});
   endfunction
 
   // the model runs each operation at the partition's decision edge, in issue order
@@ -398,8 +407,8 @@ module tb_xcm_part;
       node_t hint;
       hint = dut.u_ctrl.heap_root_node;
       model_flags(hint);
-      if (dut.u_ctrl.b_kind == 3'd3) begin
-        execute_pop(dut.u_ctrl.root_q);
+      if (dut.u_ctrl.b_kind == 3'd3 || dut.u_ctrl.b_kind == 3'd1) begin
+        execute_pop(dut.u_ctrl.root_q, dut.u_ctrl.b_kind == 3'd1, dut.u_ctrl.pop);
       end else if (dut.u_ctrl.b_kind[2]) begin
         if (accepted.size() == 0) begin
           fail("operation executed that was never accepted");
@@ -798,7 +807,8 @@ module tb_xcm_part;
     check_counts("capacity");
   endtask
 
-  // 511 nodes from opens, and from refreshes where there are fewer handles; one handle stays free
+  // 511 nodes from opens, and from refreshes where there are fewer handles; one handle stays free, and the
+  // first open stays the live root, so that the refreshed nodes stay in the heap
   task automatic test_heap_full();
     logic [39:0] keys [$];
     int opened;
@@ -806,9 +816,9 @@ module tb_xcm_part;
     for (int i = 0; i <= opened; i++)
       keys.push_back(random_key());
     for (int i = 0; i < opened; i++)
-      send(OPEN, keys[i], 3000 + $urandom_range(1000, 0));
+      send(OPEN, keys[i], i == 0 ? 2000 : 3000 + $urandom_range(1000, 0));
     for (int i = opened; i < 511; i++)
-      send(REFRESH, keys[(i - opened) % opened], 3000 + $urandom_range(1000, 0));
+      send(REFRESH, keys[1 + (i - opened) % (opened - 1)], 3000 + $urandom_range(1000, 0));
     settle(20);
     expect_true(heap_count == 511, $sformatf("heap: %0d nodes", heap_count));
     expect_status(OPEN, keys[opened], 5, HEAP_FULL, "open into a full heap");
@@ -838,7 +848,7 @@ module tb_xcm_part;
     for (int i = 0; i < 32; i++)
       send(REFRESH, k, 1990 - i * 10);
     settle();
-    expect_true(status_seen[GEN_LIMIT] == limits + 2, "generation limit not reached after 30 refreshes");
+    expect_true(status_seen[GEN_LIMIT] == limits + 24, "generation limit not reached after eight refreshes");
     // churn on one handle with nodes left in the heap
     for (int i = 0; i < 40; i++) begin
       send(CLOSE, k);
