@@ -46,9 +46,10 @@ equiv: $(foreach level,$(LEVELS),equiv-$(level))
 
 $(foreach level,$(LEVELS),synth-$(level)): synth-%: $(BUILD)/%/synth.v
 
-# sign-off steps
-MUTANTS ?= 0
-BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+# sign-off steps; MUTANTS=0 and COVERAGE=0 leave those checks out of a quick bench run
+MUTANTS ?= 1
+COVERAGE ?= 1
+BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(COVERAGE)),$(comma)coverage)$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 bench_out_xcm_part = $(BUILD)/ci/part_bench
 bench_out_xcm_top = $(BUILD)/ci/top_bench
 
@@ -79,9 +80,10 @@ signoff:
 	$(MAKE) check-layout gates equiv
 
 # continuous integration
-# the benches run beside the flow; the partition's views are built before the top's synthesis, which reads them,
-# so that later steps find the top up to date.
-CI_BENCH_STEPS ?= lock $(foreach level,$(LEVELS),bench-$(level))
+# each level's bench runs in a lane of its own beside the flow, because the mutants take most of the time; the
+# partition's views are built before the top's synthesis, which reads them, so that later steps find the top up to date.
+CI_BENCH_STEPS ?= lock bench-xcm_top
+CI_PART_BENCH_STEPS ?= bench-xcm_part
 CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part clock-xcm_part route-xcm_part views-xcm_part gds-xcm_part \
 	synth-xcm_top place-xcm_top clock-xcm_top route-xcm_top gds-xcm_top \
 	$(foreach level,$(LEVELS),early-$(level)) check-layout $(if $(wildcard tests/test_check_layout.py),test-layout-check) \
@@ -89,7 +91,7 @@ CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part clock-xcm_part route-xcm_part vie
 
 ci:
 	@rm -rf $(BUILD)/ci
-	@CI_OUT=$(BUILD)/ci bash .ci/steps "$(CI_BENCH_STEPS)" "$(CI_FLOW_STEPS)"
+	@CI_OUT=$(BUILD)/ci bash .ci/steps "$(CI_BENCH_STEPS)" "$(CI_PART_BENCH_STEPS)" "$(CI_FLOW_STEPS)"
 
 # gate-level checks of the whole chip
 # GATES_STAGE=placed takes the placed netlists of both levels.

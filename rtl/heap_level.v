@@ -102,13 +102,19 @@ module heap_level #(
   assign out_position = {position, branch};
 
   // free counts of the level below, written at the end of the slot
+  // the written count is picked by a compare per field rather than a variable part-select, because Yosys writes the
+  // latter out as a select at a negative offset that Verilator evaluates wrongly.
+  integer field;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       free_counts <= {2*COUNT*WIDTH{1'b1}};
     else if (clear)
       free_counts <= {2*COUNT*WIDTH{1'b1}};
     else if (slot_end && out_valid)
-      free_counts[out_position*WIDTH +: WIDTH] <= next_count;
+      for (field = 0; field < 2*COUNT; field = field + 1)
+        if (out_position == field)
+          free_counts[field*WIDTH +: WIDTH] <= next_count;
   end
 
   // node registers, one clock gate each

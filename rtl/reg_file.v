@@ -117,7 +117,7 @@ module reg_file (
         if (access_write && access_address == 8'h04)
           control <= access_wdata[0];
         if (access_write && access_address[7:2] == 6'h07)
-          clear[2*index +: 2] <= access_wdata[1:0];
+          clear <= {6'd0, access_wdata[1:0]} << (2*index);
       end
     end
   end

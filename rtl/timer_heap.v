@@ -182,8 +182,10 @@ module timer_heap (
       free_top <= 16'hffff;
     else if (clear)
       free_top <= 16'hffff;
+    else if (slot_end && valid0 && branch0)
+      free_top[15:8] <= next_count0;
     else if (slot_end && valid0)
-      free_top[branch0*8 +: 8] <= next_count0;
+      free_top[7:0] <= next_count0;
   end
 
   // levels 1 to 5 in flops

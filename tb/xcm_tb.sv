@@ -947,6 +947,7 @@ module xcm_tb;
 
   `include "xcm_tb_tests.svh"
   `include "xcm_tb_review.svh"
+  `include "xcm_tb_more.svh"
 
   // watchdog
   initial begin
@@ -969,6 +970,7 @@ module xcm_tb;
     power_up();
     run_test();
     run_review();
+    run_more();
     finish_run();
   end
 
