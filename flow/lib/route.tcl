@@ -109,6 +109,24 @@ proc route_build {} {
   repair_timing -hold -hold_margin $design(hold_margin)
   detailed_placement
   global_connect
+
+  # Test mode opens paths that the functional constraints hold constant, such as the scan outputs, and
+  # sign-off times them in its capture mode at the functional period: repair them under those constraints
+  # too, then return to the functional ones.
+  if {[info exists design(repair_modes)]} {
+    set constraints [file dirname $::env(SDC_FILE)]
+    foreach mode $design(repair_modes) {
+      read_sdc [kit_file $constraints/$mode.sdc]
+      flow_hook constraints
+      estimate_parasitics -global_routing
+      repair_timing -setup -repair_tns 100
+    }
+    read_sdc [kit_file $::env(SDC_FILE)]
+    flow_hook constraints
+    detailed_placement
+    global_connect
+  }
+
   global_route -congestion_report_file $flow(reports)/congestion.rpt
   estimate_parasitics -global_routing
   report_timing global_routed

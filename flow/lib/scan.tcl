@@ -233,11 +233,13 @@ proc scan_strips {flops names sizes} {
   return $chains
 }
 
-# clocks grouped so that a chain changes clock as seldom as possible; falling edges last in each clock
+# Clocks are grouped so that a chain changes clock as seldom as possible. Within a clock the falling-edge
+# flops go first, so that a lockup latch after the group always takes the rising-edge clock and holds the
+# data for the half cycle while that clock is high.
 proc scan_group_by_clock {flops order clock_order} {
   set grouped {}
   foreach clock $clock_order {
-    foreach edge {0 1} {
+    foreach edge {1 0} {
       foreach name $order {
         if {[dict get $flops $name clock] eq $clock && [dict get $flops $name edge] == $edge} {
           lappend grouped $name
@@ -313,21 +315,39 @@ proc scan_hook_output {port tail_net} {
   error "no open input on the path to scan output $port"
 }
 
+# A chain never leaves a clock on a synchronizer's first stage, which the crossing check refuses: that flop
+# trades places with the nearest earlier flop of its clock and edge.
 proc scan_keep_synchronizer_inside {flops elements} {
   set last [expr {[llength $elements] - 1}]
-  if {$last < 1 || [lindex $elements $last 0] eq "segment"
-      || ![dict get $flops [lindex $elements $last] first_stage]} {
-    return $elements
-  }
-  set tail [lindex $elements $last]
-  for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-    set other [lindex $elements $i]
-    if {[lindex $other 0] ne "segment" && ![dict get $flops $other first_stage]
-        && [dict get $flops $other clock] eq [dict get $flops $tail clock]} {
-      return [lreplace [lreplace $elements $i $i $tail] $last $last $other]
+  for {set end 0} {$end <= $last} {incr end} {
+    set tail [lindex $elements $end]
+    if {[lindex $tail 0] eq "segment" || ![dict get $flops $tail first_stage]} {
+      continue
+    }
+    # only where the chain leaves this clock: at its end, before a segment or before another clock
+    if {$end < $last} {
+      set next [lindex $elements [expr {$end + 1}]]
+      if {[lindex $next 0] ne "segment" && [dict get $flops $next clock] eq [dict get $flops $tail clock]} {
+        continue
+      }
+    }
+    set swapped 0
+    for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
+      set other [lindex $elements $i]
+      if {[lindex $other 0] eq "segment" || [dict get $flops $other clock] ne [dict get $flops $tail clock]} {
+        break
+      }
+      if {![dict get $flops $other first_stage] && [dict get $flops $other edge] == [dict get $flops $tail edge]} {
+        set elements [lreplace [lreplace $elements $i $i $tail] $end $end $other]
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      error "a chain leaves clock [dict get $flops $tail clock] with only synchronizer stages to end on"
     }
   }
-  error "chain of [llength $elements] has only synchronizer stages to end on"
+  return $elements
 }
 
 # elements: flop names, or {segment INSTANCE INDEX LENGTH} for a hardened block's segment, which ends the chain

@@ -83,7 +83,8 @@ flow_check_all_pins_placed
 
 puts "scan flops swapped: [scan_swap $design(scan_enable)]"
 
-# regions of the band
+# Regions of the band hold their modules' cells, and let other cells in: repair buffers added after
+# placement landed in exclusive regions, which sign-off's placement check refuses.
 set split [expr {$band_y1 - $design(upper_share) * ($band_y1 - $band_y0)}]
 set east_end [expr {$width - $design(keepout)}]
 foreach {name place pins patterns} $design(regions) {
@@ -100,7 +101,7 @@ foreach {name place pins patterns} $design(regions) {
     east {set box [list [expr {$east_end - $design(end_width)}] $band_y0 $east_end $split]}
     west {set box [list 9.6 $band_y0 [expr {9.6 + $design(end_width)}] $split]}
   }
-  puts "region $name: [fp_region $name $box [fp_cells_matching $patterns]] cells"
+  puts "region $name: [fp_region $name $box [fp_cells_matching $patterns] INCLUSIVE] cells"
 }
 
 grid_supplies

@@ -15,6 +15,7 @@ set design(clock_cluster_size) 8
 set design(clock_root_buffer) sg13g2_buf_16
 set design(clock_max_skew) 0.2
 set design(hold_margin) 0.05
+set design(repair_modes) {capture}
 set design(block_clock) clk
 set design(block_clock_buffer) sg13g2_buf_8
 set design(block_clock_step) 0.12

@@ -50,6 +50,9 @@ def connect(lines, instance, pin, value):
     text = "".join(lines[start:end + 1])
     left, right = pin_span(text, pin)
     old = text[left:right].strip()
+    # an escaped name ends at white space
+    if value.startswith("\\"):
+        value += " "
     lines[start:end + 1] = [text[:left] + value + text[right:]]
     return old
 
