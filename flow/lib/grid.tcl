@@ -303,6 +303,9 @@ proc grid_top {settings partitions band keepout keepout_layers} {
 
   # the core spans the partitions, the grid only the band
   grid_trim [list $dx0 $dy0 $dx1 $by0] {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+  # The straps below reach strap_overlap into the band, where a band stripe of the other supply would
+  # short them: the band's TopMetal2 starts above their reach.
+  grid_trim [list $dx0 $by0 $dx1 [expr {$by0 + $strap_overlap + $top2_spacing}]] {TopMetal2}
   grid_trim $keepout $keepout_layers
 
   # bars: ground outside, power inside, at both edges
