@@ -159,7 +159,8 @@ named by their plusargs (``test=NAME``).
        pops it without an event if it is stale, in a spare slot, or ahead
        of the requests once the heap holds 256 nodes or no handle is free.
        The merge chooses again if its chosen root leaves unasked. The
-       reference model lets stale nodes leave wherever a response needs it.
+       reference model lets a stale node leave only where a response needs
+       it and the node could have reached the root.
      - ``test=capacity``: the 511 pairs, then the heap count read as zero
        and a timed open answered ``OK`` with no tick in between.
        ``test=heap`` fills to 511 behind an earlier live root.

@@ -397,7 +397,10 @@ each new root that it has not inserted itself, in a slot that no request
 needs, or ahead of the requests while the heap holds 256 nodes or more or
 no handle is free. Each such check takes one slot, and checks and pops
 together run at most one every eight cycles. A stale node behind an
-earlier live node stays until it reaches the root. An open or refresh with
+earlier live node stays until it reaches the root. Nodes with equal
+deadlines stand in the heap in no fixed order, so a stale node that ties
+with a live root may leave at once or wait until that root has left, and
+its handle comes free accordingly. An open or refresh with
 a zero timeout inserts no node, so every handle of a partition can be open
 at once even while its heap is full.
 

@@ -706,14 +706,17 @@ package xcm_model_pkg;
       return 1;
     endfunction
 
-    // A stale node that may be the root, since equal deadlines stand in either order. The partition
-    // may have dropped it then, or later if an earlier insert reached the root first.
+    // A stale node with no live node earlier than it may be the root now, since the stale ones ahead
+    // of it may have gone and equal deadlines stand in either order. The partition may drop it from
+    // then on, even after an earlier insert has taken the root. No other stale node can have left.
     function void mark_stale_roots();
-      int root = root_position();
-      if (root < 0)
-        return;
+      int first_live = -1;
       foreach (heap[i])
-        if (heap[i].deadline == heap[root].deadline && !live(heap[i]) && !heap[i].passed) begin
+        if (live(heap[i]) && (first_live < 0 || earlier(heap[i].deadline, heap[first_live].deadline)))
+          first_live = i;
+      foreach (heap[i])
+        if (!heap[i].passed && !live(heap[i]) &&
+            (first_live < 0 || !earlier(heap[first_live].deadline, heap[i].deadline))) begin
           change_t change;
           change.kind = CHANGE_MARK;
           change.position = i;
@@ -723,14 +726,14 @@ package xcm_model_pkg;
         end
     endfunction
 
-    // A stale node that may have left silently by now: of handle h, or else any, first one that has been a
-    // stale root in the order tried and one whose exchange is open, so that no handle comes free.
+    // A stale node that may have left silently by now, of handle h or else any. One whose exchange is
+    // open goes first, so that no handle comes free.
     function int stale_node(int h = -1);
       int found = -1;
       int rank = 0;
       foreach (heap[i])
-        if (!live(heap[i]) && (h < 0 || heap[i].handle == h)) begin
-          int this_rank = 1 + 2 * heap[i].passed + open[heap[i].handle];
+        if (!live(heap[i]) && heap[i].passed && (h < 0 || heap[i].handle == h)) begin
+          int this_rank = 1 + open[heap[i].handle];
           if (this_rank > rank) begin
             found = i;
             rank = this_rank;
@@ -749,7 +752,7 @@ package xcm_model_pkg;
       if (request.opcode == OP_REFRESH && expected.status == ST_GEN_LIMIT) begin
         foreach (heap[i])
           if (heap[i].handle == actual.handle && heap[i].generation == 5'(generation[actual.handle] - 8))
-            return live(heap[i]) ? -1 : i;
+            return live(heap[i]) || !heap[i].passed ? -1 : i;
         return -1;
       end
       if (expected.status == ST_HEAP_FULL)
@@ -772,6 +775,15 @@ package xcm_model_pkg;
       return total;
     endfunction
 
+    function bit tied_live(int position, bit [15:0] now);
+      if (live(heap[position]) || reached(now, heap[position].deadline))
+        return 0;
+      foreach (heap[i])
+        if (heap[i].deadline == heap[position].deadline && live(heap[i]))
+          return 1;
+      return 0;
+    endfunction
+
     function int due_count(bit [15:0] now, bit live_only);
       int total = 0;
       foreach (heap[i])
@@ -780,13 +792,14 @@ package xcm_model_pkg;
       return total;
     endfunction
 
-    // every due node and every stale root has left; live ones must already have been taken as events
+    // Every due node and every stale root has left, and live ones must already have been taken as events.
+    // A stale root that ties with a live node not yet due may stand behind it, so it stays.
     function int drain(bit [15:0] now, output string why);
       int missed = 0;
       why = "";
       forever begin
         int i = root_position();
-        if (i < 0 || live(heap[i]) && !reached(now, heap[i].deadline))
+        if (i < 0 || live(heap[i]) && !reached(now, heap[i].deadline) || tied_live(i, now))
           break;
         if (live(heap[i])) begin
           if (missed == 0)

@@ -184,7 +184,8 @@
     quiet_check();
   endtask
 
-  // every heap filled to 511 nodes, the opens' stale nodes on the left and the refreshes' live ones on the right
+  // Every heap filled to 511 nodes, the opens' stale nodes on the left and the refreshes' live ones on the right.
+  // The first key is never refreshed, so its live node stays the root and keeps the stale ones in the heap.
   task automatic more_heap();
     bit [39:0] keys [4][$];
     longint    refused;
@@ -197,7 +198,7 @@
     wait_answered();
     for (int i = 0; i < HEAP_NODES - 256; i++)
       for (int q = 0; q < 4; q++)
-        send(q, OP_REFRESH, keys[q][i], 1200 + i);
+        send(q, OP_REFRESH, keys[q][i + 1], 1200 + i);
     wait_answered();
     check_registers();
 

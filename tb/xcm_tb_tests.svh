@@ -478,6 +478,13 @@
     close_idle(1);
     check_registers();
 
+    // The heap is emptied before it is filled exactly. Stale nodes that have been the root may or may
+    // not have left by now, so a count that starts with them is known only to within their number.
+    advance(420);
+    settle();
+    if (model.part[1].heap.size() != 0)
+      fail($sformatf("bench: %0d nodes left in partition 1 before the fill", model.part[1].heap.size()));
+
     // exactly to 511, with refreshes once the handles run out, then one more is refused; an earlier
     // live root keeps the stale nodes of the refreshes in the heap
     anchor = key_in(1);
