@@ -81,3 +81,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched during placement"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data"]
+reason = "bits 4:0 of the response word are reserved and zero, and the partition field (20:19) is filled in by the top's response crossbar"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes already synchronized from the top, whose reset synchronizers take the test-mode bypass; the port stays so that every level keeps one test-control interface"

@@ -64,9 +64,9 @@ lib = { slow = "$build/xcm_part/views/xcm_part_slow.lib", typical = "$build/xcm_
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "the scan flops are swapped in and the chains stitched through the partitions during placement"
+reason = "the scan flops are swapped in and the chains stitched through the partitions during placement, which rewires the partitions' scan inputs"
 
 [[allow]]
 what = "latch"
@@ -120,3 +120,13 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the release synchronizers, and the tester drives the reset pins directly"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+reason = "scan path through a lockup latch into the next clock's scan input: it carries data only in shift mode, where the tester pulses all three clocks from one 40 ns source and the latch holds the data for half a cycle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.rsp_data"]
+reason = "the reserved bits and the partition field of a partition's response word are tied low inside it, so they have no clock; the top fills in the partition number"
