@@ -28,7 +28,7 @@ FLOW_LIBRARY_route := $(FLOW_LIBRARY) $(FLOW)/lib/route.tcl $(wildcard $(addpref
 FLOW_LIBRARY_views := $(FLOW_LIBRARY) $(FLOW)/lib/views.tcl
 
 .PHONY: layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
-	clock-xcm_part clock-xcm_top route-xcm_part route-xcm_top gds-xcm_part gds-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
+	clock-xcm_part clock-xcm_top route-xcm_part route-xcm_top eco-routed-xcm_top gds-xcm_part gds-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
 # rewritten only when that differs
@@ -52,7 +52,7 @@ endef
 layout-inputs-changed:
 
 .SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(BUILD)/$(level)/stamps/clock $(BUILD)/$(level)/stamps/route \
-	$(BUILD)/$(level)/clocked.odb $(BUILD)/$(level)/routed.odb)
+	$(BUILD)/$(level)/clocked.odb $(BUILD)/$(level)/routed.odb $(BUILD)/$(level)/stamps/eco_routed $(BUILD)/$(level)/eco_routed.odb)
 
 # partition
 $(BUILD)/xcm_part/stamps/floorplan: layout-inputs-changed $(NETLIST_xcm_part)
@@ -110,10 +110,20 @@ $(BUILD)/%/stamps/route: layout-inputs-changed
 $(BUILD)/%/routed.odb $(BUILD)/%/final.def $(BUILD)/%/final.spef $(BUILD)/%/final.v &: $(BUILD)/%/clocked.odb $(BUILD)/%/stamps/route
 	$(call layout_run,$*,route,,$(FLOW)/$*/route.tcl)
 
+# an ECO on the routed database of the levels that need one, which rewrites the final files
+ECO_LEVELS := xcm_top
+$(BUILD)/%/stamps/eco_routed: layout-inputs-changed
+	$(call layout_stamp,$(SDC_SOURCES_$*) $(FLOW_LIBRARY_route) $(FLOW)/$*/setup.tcl $(FLOW)/$*/eco_routed.tcl \
+	  $(LAYOUT_HOOKS)/routed_eco.tcl)
+
+$(BUILD)/%/eco_routed.odb: $(BUILD)/%/routed.odb $(BUILD)/%/stamps/eco_routed
+	$(call layout_run,$*,eco_routed,,$(FLOW)/$*/eco_routed.tcl)
+
 # the layout with its cells' own
 GDS_BLOCKS_xcm_top = $(PART_VIEWS)/xcm_part.gds
-$(BUILD)/%/final.gds: $(BUILD)/%/routed.odb $$(GDS_BLOCKS_$$*) $(FLOW)/lib/gds.tcl $(LAYOUT_HOOKS)/gds.tcl
-	$(call layout_run,$*,gds,,$(FLOW)/lib/gds.tcl)
+final_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco_routed,routed)
+$(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).odb $$(GDS_BLOCKS_$$*) $(FLOW)/lib/gds.tcl $(LAYOUT_HOOKS)/gds.tcl
+	$(call layout_run,$*,gds,STAGE=$(call final_stage,$*),$(FLOW)/lib/gds.tcl)
 
 # a round of edits on a saved stage: make eco-LEVEL ECO_EDITS=FILE ECO_STAGE=placed|clocked
 ECO_STAGE ?= placed
@@ -148,6 +158,7 @@ clock-xcm_part: $(BUILD)/xcm_part/clocked.odb
 clock-xcm_top: $(BUILD)/xcm_top/clocked.odb
 route-xcm_part: $(BUILD)/xcm_part/routed.odb
 route-xcm_top: $(BUILD)/xcm_top/routed.odb
+eco-routed-xcm_top: $(BUILD)/xcm_top/eco_routed.odb
 gds-xcm_part: $(BUILD)/xcm_part/final.gds
 gds-xcm_top: $(BUILD)/xcm_top/final.gds
 pictures: $(foreach level,$(LAYOUT_LEVELS),doc/layout/$(level)_placed.png doc/layout/$(level)_routed.png)

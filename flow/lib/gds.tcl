@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 
-flow_read_stage routed {slow}
+flow_read_stage $::env(STAGE) {slow}
 
 set cells [list [kit_file $kit(platform)/gds/sg13g2_stdcell.gds]]
 foreach sram $design(srams) {

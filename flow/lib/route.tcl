@@ -139,19 +139,34 @@ proc route_build {} {
   detailed_route -output_drc $flow(reports)/route_drc.rpt -verbose 0
   flow_hook routed
 
-  # fill and checks
+  route_finish routed
+}
+
+# fill, checks and the final files of a routed stage
+proc route_finish {stage} {
+  global design flow kit
   filler_placement $kit(fill_cells)
   global_connect
   check_placement
-  check_antennas -report_file $flow(reports)/antenna.rpt
-  flow_write routed
+  check_antennas -report_file $flow(reports)/antenna_$stage.rpt
+  flow_write $stage
   write_def $flow(build)/final.def
 
   extract_parasitics -ext_model_file $kit(rc_rules)
   write_spef $flow(build)/final.spef
-  report_timing routed
-  report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_routed.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(reports)/electrical_routed.rpt
-  report_write routed.rpt [report_summary routed]
+  report_timing $stage
+  report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_$stage.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(reports)/electrical_$stage.rpt
+  report_write $stage.rpt [report_summary $stage]
   write_verilog -remove_cells [concat $kit(fill_cells) $kit(diode)] $flow(build)/final.v
+}
+
+# the last setup misses mended on the routed database: fill out, repair and reroute what changed, fill again
+proc route_eco {} {
+  global design flow kit
+  route_read routed
+  remove_fillers
+  estimate_parasitics -placement
+  flow_hook routed_eco required
+  route_finish eco_routed
 }
