@@ -424,6 +424,15 @@ random keys a port's head request blocks it when its partition's queue is
 full, and the block sustains about 1.8 operations a cycle (review finding
 4). Both figures are measured by the testbench.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 84300da, its last change. Later changes
+need a reason from a report, a review or a failing test. At 62%
+utilization of the partition's core less its memories, the frozen RTL gives
+the outline of the table below: partitions of 835.20 x 2,362.50 um and a
+die of 3,441.12 x 2,752.68 um (1.2501:1).
+
 Floorplan
 ---------
 
@@ -439,23 +448,23 @@ partition:
      - Value
      - Derivation
    * - Partition cell area
-     - 860,470 um2
-     - 815,749 um2 of scan-inserted cells, grown by 5.6% for the buffers
+     - 864,690 um2
+     - 818,835 um2 of scan-inserted cells, grown by 5.6% for the buffers
        and resizing of the first placement
    * - Partition core
-     - 1,949,556 um2
+     - 1,956,362 um2
      - cell area at 62% utilization, plus 561,701 um2 of SRAMs
    * - Partition
-     - 832.80 x 2,362.50 um
+     - 835.20 x 2,362.50 um
      - the narrowest width, in steps of 2.4 um, at which four partitions,
        three 20 um channels, 20 um side margins and a band of at least
        290 um with 40 um supply margins give the 1.25 aspect
    * - Die
-     - 3,431.52 x 2,745.12 um
+     - 3,441.12 x 2,752.68 um
      - four partitions, channels and margins across, partition, band and
        margins up
    * - Top band
-     - 291 um of rows
+     - 299 um of rows
      - at least 290 um, so that a strip passes under the 250 x 250 um
        keep-out to the east-edge pins
 
@@ -516,8 +525,13 @@ Scan
 ----
 
 Every flop is a ``sg13g2_sdfrbp_1`` after the floorplan. Each partition has
-six chains of 1,341 flops, stitched by placement in west-to-east strips that
-start and end at the north edge. The top joins each partition segment with a
-share of its own 3,292 flops into 24 chains of 1,478 or 1,479 flops. A
-lockup latch (``sg13g2_dllrq_1``) sits at each of the 24 partition
-boundaries and at the three points where a chain changes clock domain.
+six chains of 1,341 or 1,342 flops, stitched by placement in west-to-east
+strips that start and end at the north edge. The top joins each partition
+segment with a share of its own 3,321 flops into 24 chains of 1,480 or 1,481
+flops. Each chain starts with the top's ``clk`` registers and takes its
+``ring_clk`` and ``tck`` registers last, falling-edge registers ahead of
+rising-edge ones within a clock, so that the lockup latch after a group is
+always clocked by a rising-edge register's clock and holds the data for half
+a cycle. No chain leaves a clock on a synchronizer's first stage. A lockup
+latch (``sg13g2_dllrq_1``) sits at each of the 24 partition boundaries and at
+the four points where a chain changes clock domain, 28 in all.
