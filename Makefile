@@ -35,7 +35,7 @@ EQUIV_MACRO_LIBS_xcm_part = $(KIT_SRAM_LIBS_SLOW)
 $(foreach level,$(LEVELS),$(eval EQUIV_DROP_$(level) = $$(if $$(filter %/synth.v,$$(EQUIV_NETLIST_$(level))),,$$(EQUIV_SCAN_PORTS))))
 EQUIV_TIE_xcm_top = $(if $(filter %/synth.v,$(EQUIV_NETLIST_xcm_top)),,$(EQUIV_SCAN_BOX_PINS))
 
-.PHONY: all synth equiv ci lock signoff $(foreach level,$(LEVELS),synth-$(level) bench-$(level) early-$(level) \
+.PHONY: all synth equiv ci lock signoff test-scripts flat-timing-ci $(foreach level,$(LEVELS),synth-$(level) bench-$(level) early-$(level) \
 	routed-checks-$(level) signoff-$(level))
 
 all: synth
@@ -72,12 +72,28 @@ $(foreach level,$(LEVELS),routed-checks-$(level)): routed-checks-%: $(BUILD)/%/f
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
 
+# power and drop once more with concurrent BIST as the workload, and the drop of the heavier at 1.25 times
+$(foreach level,$(LEVELS),power-bist-$(level)): power-bist-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only power,ir -D power_run=test=bist --out $(BUILD)/signoff_bist/$*
+
+$(foreach level,$(LEVELS),ir-margin-$(level)): ir-margin-%:
+	$(PYTHON) scripts/ir_margin.py --limits signoff/$*.limits.toml $(BUILD)/signoff/$* $(BUILD)/signoff_bist/$*
+
 signoff:
 	$(MAKE) gds-xcm_part views-xcm_part
-	$(MAKE) signoff-xcm_part
+	$(MAKE) signoff-xcm_part power-bist-xcm_part
 	$(MAKE) gds-xcm_top
-	$(MAKE) signoff-xcm_top
-	$(MAKE) check-layout gates equiv
+	$(MAKE) signoff-xcm_top power-bist-xcm_top
+	$(MAKE) ir-margin-xcm_part ir-margin-xcm_top check-layout gates equiv
+	$(MAKE) -j 4 flat-timing
+
+flat-timing-ci:
+	$(MAKE) -j 4 THREADS=1 flat-timing
+
+# the project's own checks of reports, each against inputs that must fail
+test-scripts:
+	$(PYTHON) tests/test_ir_margin.py
+	$(PYTHON) tests/test_flat_summary.py
 
 # continuous integration
 # each level's bench runs in a lane of its own beside the flow, because the mutants take most of the time; the
@@ -87,7 +103,7 @@ CI_PART_BENCH_STEPS ?= bench-xcm_part
 CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part clock-xcm_part route-xcm_part views-xcm_part gds-xcm_part \
 	synth-xcm_top place-xcm_top clock-xcm_top route-xcm_top gds-xcm_top \
 	$(foreach level,$(LEVELS),early-$(level)) check-layout $(if $(wildcard tests/test_check_layout.py),test-layout-check) \
-	$(foreach level,$(LEVELS),routed-checks-$(level) equiv-$(level)) gates
+	$(foreach level,$(LEVELS),routed-checks-$(level) equiv-$(level)) gates flat-timing-ci test-scripts
 
 ci:
 	@rm -rf $(BUILD)/ci
