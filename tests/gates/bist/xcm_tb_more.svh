@@ -1,0 +1,3 @@
+  // the gate-level BIST check runs its own scenario alone
+  task automatic run_more();
+  endtask
