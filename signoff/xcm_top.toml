@@ -64,9 +64,9 @@ lib = { slow = "$build/xcm_part/views/xcm_part_slow.lib", typical = "$build/xcm_
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in and the chains stitched through the partitions during placement, which rewires the partitions' scan inputs"
+reason = "the scan flops are swapped in and the chains stitched through the partitions during placement"
 
 [[allow]]
 what = "latch"
