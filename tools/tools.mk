@@ -28,6 +28,8 @@ SYNTH_TIE_LOW ?= sg13g2_tielo L_LO
 SYNTH_KEEP_CELLS ?= sg13g2_slgcp_1
 SYNTH_KEEP_HIERARCHY ?= 1
 SYNTH_SDC_DIR ?= /opt/signoff
+# fixed, like the layout's, so that a rerun gives the recorded netlists
+SYNTH_THREADS := 8
 
 # netlist to rtl equivalence
 EQUIV_WALL_S ?= 1800
@@ -63,7 +65,7 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v): $(BUILD)/%/synth.v: $(SYNT
 	  tie_low "$(SYNTH_TIE_LOW)" \
 	  keep_cells "$(SYNTH_KEEP_CELLS)" \
 	  keep_hierarchy $(SYNTH_KEEP_HIERARCHY) \
-	  threads $(THREADS) \
+	  threads $(SYNTH_THREADS) \
 	  stages $(BUILD)/$*/synth_stages \
 	  registers $(BUILD)/$*/synth_registers.tsv \
 	  out $(BUILD)/$*/synth.tmp.v \
