@@ -6,6 +6,13 @@ PYTHON ?= python3
 BUILD ?= build
 
 FLOW := flow
+# The layout steps' thread counts are fixed, whatever THREADS says, because the router's results depend on
+# them: these are the counts that made the recorded layouts.
+LAYOUT_THREADS_xcm_part := 8
+LAYOUT_THREADS_xcm_top := 6
+LAYOUT_THREADS_xcm_top_floorplan := 8
+LAYOUT_THREADS_xcm_top_place := 8
+layout_threads = $(or $(LAYOUT_THREADS_$(1)_$(2)),$(LAYOUT_THREADS_$(1)))
 LAYOUT_LEVELS := xcm_part xcm_top
 VIEW_CORNERS := slow typ fast
 
@@ -42,9 +49,9 @@ define layout_run
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1) $(2)"
 	@start=$$(date +%s); \
-	env FLOW_DIR=$(FLOW) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) THREADS=$(THREADS) \
+	env FLOW_DIR=$(FLOW) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) THREADS=$(call layout_threads,$(1),$(2)) \
 	  LEVEL=$(1) VIEWS_DIR=$(PART_VIEWS) PART_CHAINS=$(PART_CHAINS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
-	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  $(PNR) $(PNR_OPTIONS) -threads $(call layout_threads,$(1),$(2)) $(4) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt
 endef
