@@ -63,7 +63,7 @@ gds = "$build/xcm_part/final.gds"
 lib = { slow = "$build/xcm_part/views/xcm_part_slow.lib", typical = "$build/xcm_part/views/xcm_part_typ.lib", fast = "$build/xcm_part/views/xcm_part_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "xcm_part/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched through the partitions during placement"
