@@ -215,9 +215,58 @@
     empty_partitions();
   endtask
 
+  // a close while a node eight generations old remains moves that node to bit 9 of the map; once the newer node
+  // has left, the old node alone must keep the handle taken
+  task automatic more_old_node();
+    bit [39:0] early [4];
+    bit [39:0] held [4];
+    bit [39:0] later [4];
+    bit [8:0]  held_handle [4];
+    empty_partitions();
+    for (int q = 0; q < 4; q++) begin
+      early[q] = spread_key(q, 0);
+      held[q] = spread_key(q, 1);
+      later[q] = spread_key(q, 2);
+      send(q, OP_OPEN, early[q], 400);
+      send(q, OP_OPEN, held[q], 600);
+    end
+    wait_answered();
+    for (int q = 0; q < 4; q++)
+      held_handle[q] = last_response[q].handle;
+
+    // the first node stays behind the live one of the other key
+    for (int i = 0; i < 7; i++)
+      for (int q = 0; q < 4; q++)
+        send(q, OP_REFRESH, held[q], 0);
+    for (int q = 0; q < 4; q++)
+      send(q, OP_REFRESH, held[q], 100);
+    wait_answered();
+    for (int q = 0; q < 4; q++)
+      send(q, OP_CLOSE, held[q], 0);
+    wait_answered();
+    advance(150);
+    settle();
+
+    for (int q = 0; q < 4; q++)
+      send(q, OP_OPEN, later[q], 0);
+    wait_answered();
+    for (int q = 0; q < 4; q++)
+      if (last_response[q].status != ST_OK || last_response[q].handle == held_handle[q])
+        fail($sformatf("partition %0d open took handle %0d with status %s while a closed exchange's old node holds it",
+                       q, last_response[q].handle, status_name(last_response[q].status)));
+
+    advance(500);
+    settle();
+    check_registers();
+    empty_partitions();
+  endtask
+
   task automatic run_more();
     case (test_name)
-      "generation": more_node_counts();
+      "generation": begin
+        more_node_counts();
+        more_old_node();
+      end
       "capacity":   more_stash();
       "heap":       more_heap();
       default:      ;
