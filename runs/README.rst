@@ -99,3 +99,43 @@ only from layout.
      - n/a
      - n/a
      - 354,474 cells, partitions apart
+   * - `route-1 <route-1.rst>`_, xcm_part
+     - 2026-12-23
+     - 4317039 on the RTL of d93b178
+     - detailed route, GDS
+     - 0.185
+     - 0
+     - 0.107
+     - 15,547 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 963,490 in 49,487 cells, 69.2%
+   * - `route-1 <route-1.rst>`_, xcm_top
+     - 2026-12-23
+     - 4317039 on the RTL of d93b178
+     - detailed route, GDS
+     - 0.006
+     - 0
+     - 0.051
+     - 7,195 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 443,958 in 26,091 cells, partitions apart
+   * - `final-1 <final-1.rst>`_, xcm_part
+     - 2026-12-23
+     - f82ceab on the RTL of 84300da
+     - detailed route, GDS, whole sign-off run
+     - 0.007
+     - 0
+     - 0.101
+     - none
+     - 0
+     - 964,152 in 48,864 cells, 69.0%
+   * - `final-1 <final-1.rst>`_, xcm_top
+     - 2026-12-23
+     - f82ceab on the RTL of 84300da
+     - routed ECO, GDS, whole sign-off run
+     - -0.107
+     - -0.618
+     - 0.052
+     - none in the route stage; 22 gcell edges over by 22 tracks in the ECO, all with free tracks
+     - 0
+     - 452,303 in 27,010 cells, partitions apart
