@@ -64,7 +64,7 @@ detailed routing.
 Open:
 - The whole `signoff run` of each level was started on the final build
   and had not finished when this was written; `runs/final-1.rst` lists
-  every check that had ended, with its result. The partition had passed 17
+  every check that had ended, with its result. The partition had passed 16
   checks (among them placement, structure, crossings, equiv, macros, bench,
   electrical and slack in all 84 mode and corner items) and the top 21,
   with errors in `equiv` and `rtl` (since mended in the configuration, and
