@@ -39,8 +39,8 @@ the misses below and in `signoff/pending` and `tb/pending`.
 | Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
 | Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
 | Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; also passes on the routed netlists | bench, `make gates` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17; partition 25 and 17 (open, see below) | CI of this commit |
-| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% | CI of this commit |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17; partition 25 and 17 (open, see below) | fresh-clone CI run of 34d8c5c |
+| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% | fresh-clone CI run of 34d8c5c |
 | Partition cells, synthesized | planned 28,000 | 35,543 (8,050 registers), `EXCHANGES` = 256 | final-1 |
 | Top's own cells, synthesized | planned 22,000 | 15,880 (3,321 registers) | final-1 |
 | Partition utilization | 62% of core less SRAMs at the floorplan | 62% by construction; 69.0% routed, with tree, hold and repair cells | final-1 |
