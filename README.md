@@ -101,7 +101,9 @@ on each routed layout (misses not in `signoff/pending` fail), the
 equivalence of each routed netlist with the RTL, the gate-level scan, reset
 and BIST checks with their broken-input tests, flat timing, and the tests of
 the project's report checks. Its last line counts the steps that passed and
-failed.
+failed. A run from a fresh clone of 34d8c5c with an empty home passed all
+25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
+equalled those of `build/final`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition and then the top, the BIST power runs,
