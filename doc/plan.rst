@@ -532,6 +532,14 @@ flops. Each chain starts with the top's ``clk`` registers and takes its
 ``ring_clk`` and ``tck`` registers last, falling-edge registers ahead of
 rising-edge ones within a clock, so that the lockup latch after a group is
 always clocked by a rising-edge register's clock and holds the data for half
-a cycle. No chain leaves a clock on a synchronizer's first stage. A lockup
-latch (``sg13g2_dllrq_1``) sits at each of the 24 partition boundaries and at
-the four points where a chain changes clock domain, 28 in all.
+a cycle. No chain leaves a clock on a synchronizer's first stage.
+Placement stitches each chain up to the end of its partition segment. The
+top's ECO on its routed database then moves one ``clk`` register of each
+chain, the westmost that sits between two others of that clock and keeps
+3 ns of setup slack at its output, behind the segment: a top register then
+launches each scan output, whose capture-mode budget leaves half the period
+outside, and the long wire from the far partitions lies on the shift path.
+Chain lengths do not change. A lockup latch (``sg13g2_dllrq_1``) sits where
+each chain enters and where it leaves its segment and at the four points
+where a chain changes clock domain, 52 in all. The chain list of
+the final layout is the ECO's ``scan_chains_final.txt``.

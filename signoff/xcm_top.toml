@@ -71,7 +71,7 @@ reason = "the scan flops are swapped in and the chains stitched through the part
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a chain changes clock or leaves a partition"
+reason = "lockup latches where a chain changes clock, enters a partition segment or leaves one"
 
 # crossings
 [[crossing]]
