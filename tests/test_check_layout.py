@@ -127,7 +127,8 @@ def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=Fals
 
 
 # top: four partitions, a band above them, the keep-out, pins on their sides, taps, and 24 chains
-def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch=False, open_layer=None):
+def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch=False, open_layer=None,
+        drop_exit_latch=False):
     side, channel, south, band_gap, band = 62.4, 20.0, 40.0, 10.0, 320.0
     height = south + PART_H + band_gap + band
     width = height * 1.25
@@ -189,12 +190,26 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
         layout.connect(net, (partition_name, f"scan_in[{segment}]"))
         net = f"{partition_name}_out{segment}"
         layout.connect(net, (partition_name, f"scan_out[{segment}]"))
+        items.append(("segment", partition_name, segment, 1000))
+        # the chain leaves the segment for one of the top's flops, behind a lockup latch
+        if not drop_exit_latch:
+            latch = f"scan_lockup_{chain}_2"
+            layout.component(latch, "sg13g2_dllrq_1", 100 + 100 * chain, band_y + 50)
+            layout.connect(net, (latch, "D"))
+            net = f"{latch}_q"
+            layout.connect(net, (latch, "Q"))
+            items.append(("latch", latch, "clk"))
+        tail = f"t{chain}_tail"
+        layout.component(tail, "sg13g2_sdfrbp_1", 100 + 100 * chain, band_y + 70)
+        layout.connect(net, (tail, "SCD"))
+        net = f"{tail}_q"
+        layout.connect(net, (tail, "Q"))
+        items.append(("flop", tail, "clk", 0))
         gate = f"scan_gate{chain}"
         layout.component(gate, "sg13g2_and2_1", 100 + 100 * chain, band_y + 60)
         layout.connect(net, (gate, "B"))
         layout.connect(f"scan_out[{chain}]", (gate, "X"), ("PIN", f"scan_out[{chain}]"))
-        items.append(("segment", partition_name, segment, 1000))
-        chains.append((1002, items))
+        chains.append((1003, items))
     if into_keepout:
         layout.component("stray", "sg13g2_buf_1", width - 100, height - 100)
     return layout, chains
@@ -230,6 +245,7 @@ CASES = [
     ("Metal3 open over the keep-out", "xcm_top", top, {"open_layer": "Metal3"}, "Metal3 obstruction"),
     ("ports 1 and 2 swapped", "xcm_top", top, {"swap_ports": True}, "port order"),
     ("boundary without lockup latch", "xcm_top", top, {"drop_latch": True}, "without a lockup latch"),
+    ("segment left without lockup latch", "xcm_top", top, {"drop_exit_latch": True}, "without a lockup latch"),
 ]
 
 

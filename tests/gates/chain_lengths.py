@@ -37,8 +37,13 @@ def check(top, part):
         elements = chain["elements"]
         flops = sum(1 for element in elements if element[0] == "flop")
         segments = [element for element in elements if element[0] == "segment"]
-        if len(segments) != 1 or elements[-1][0] != "segment":
-            problems.append(f"chain {chain['index']} does not end in exactly one partition segment")
+        if len(segments) != 1:
+            problems.append(f"chain {chain['index']} does not hold exactly one partition segment")
+            continue
+        # after the segment: nothing, or a lockup latch and the top's flops that end the chain
+        after = elements[elements.index(segments[0]) + 1:]
+        if after and (after[0][0] != "latch" or any(element[0] != "flop" for element in after[1:]) or len(after) < 2):
+            problems.append(f"chain {chain['index']} leaves its segment other than through a lockup latch to top flops")
             continue
         segment_index, segment_length = int(segments[0][2]), int(segments[0][3])
         if part_lengths.get(segment_index) != segment_length:
