@@ -534,12 +534,17 @@ rising-edge ones within a clock, so that the lockup latch after a group is
 always clocked by a rising-edge register's clock and holds the data for half
 a cycle. No chain leaves a clock on a synchronizer's first stage.
 Placement stitches each chain up to the end of its partition segment. The
-top's ECO on its routed database then moves one ``clk`` register of each
-chain, the westmost that sits between two others of that clock and keeps
-3 ns of setup slack at its output, behind the segment: a top register then
-launches each scan output, whose capture-mode budget leaves half the period
-outside, and the long wire from the far partitions lies on the shift path.
-Chain lengths do not change. A lockup latch (``sg13g2_dllrq_1``) sits where
-each chain enters and where it leaves its segment and at the four points
+top's ECO on its routed database then ends every chain on a ``clk``
+register beside the west-edge scan pins, behind a lockup latch after the
+segment: the tails are the 24 westmost registers that sit between two
+others of that clock, outside synchronizers, with 3 ns of setup slack at
+their output, given to the chains in the order of their pins. A chain that
+takes its tail from another gives that chain one of its own registers in
+exchange, so no length changes. Each scan output's ``test_mode`` gate
+stands beside its port with a port buffer, so that a register beside the
+pin launches the scan output, whose capture-mode budget leaves half the
+period outside; the long wires lie on the shift path, with a buffer every
+millimetre. A lockup latch (``sg13g2_dllrq_1``) sits where each chain
+enters and where it leaves its segment and at the four points
 where a chain changes clock domain, 52 in all. The chain list of
 the final layout is the ECO's ``scan_chains_final.txt``.

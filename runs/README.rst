@@ -139,3 +139,23 @@ only from layout.
      - none in the route stage; 22 gcell edges over by 22 tracks in the ECO, all with free tracks
      - 0
      - 452,303 in 27,010 cells, partitions apart
+   * - `final-2 <final-2.rst>`_, xcm_part
+     - 2026-12-23
+     - 4ee8b18 on the RTL of 84300da (the partition's files as in final-1, rebuilt bit for bit)
+     - whole sign-off run
+     - 0.007
+     - 0
+     - 0.101
+     - none
+     - 0
+     - 964,152 in 48,864 cells, 69.0%
+   * - `final-2 <final-2.rst>`_, xcm_top
+     - 2026-12-23
+     - 4ee8b18 on the RTL of 84300da
+     - routed ECO with the scan tails, GDS, whole sign-off run started
+     - -0.406
+     - -7.027
+     - 0.050
+     - none in the route stage; the ECO's incremental route left 158 gcell edges over by 165 tracks, all with free tracks
+     - 0
+     - 454,103 in 27,126 cells, partitions apart

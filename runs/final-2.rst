@@ -1,0 +1,134 @@
+final-2: the top's scan outputs and port buffers mended by ECO, whole sign-off runs
+===================================================================================
+
+What was run
+------------
+
+The RTL frozen at 84300da and the flow of 4ee8b18, into ``build/t2``: the
+partition rebuilt from its synthesis (its GDS, LEF and timing views came out
+bit for bit as in final-1), the top placed, clocked and routed as in final-1
+(the same routed figures, -0.247 ns and -1.753 ns before the ECO), then the
+top's ECO on its routed database with the edits below, fill and GDS. The
+whole ``signoff run`` of the partition ran on final-1's partition files,
+which equal these, and the top's whole run on ``build/t2``.
+
+Cause
+-----
+
+Sign-off on final-1's top found two misses (final-1):
+
+- capture-mode output setup at ``scan_out[23]``, -0.104 ns: the chain ended
+  on the far partition's last scan register, 2.9 mm from the west-edge pin,
+  and capture mode leaves half the period outside;
+- nine scan outputs without a port buffer: port buffering leaves out ports
+  that the functional constraints hold constant, and ``test_mode`` gates the
+  scan outputs.
+
+Fix and the tries that did not serve
+------------------------------------
+
+1. Ending each chain on its own westmost top flop, chosen in placement:
+   the placement changed, the clock-stage repair took another course and
+   the top ended at -2.4 ns (the response grant). Buffering every partition
+   output at placement as well gave -0.71 ns. Both were dropped: the top's
+   repair is sensitive to any change of the placement, so the fix went to
+   the ECO on the routed database, where the rest of the layout stays put.
+2. ECO with each chain's own westmost flop as tail: sign-off's electrical
+   and slack checks passed once the lockup latches took their clock from a
+   leaf with room (the first try put a ninth sink on 24 leaves), but flat
+   timing missed capture-mode output setup at ``scan_out[18]`` by 0.047 ns:
+   the eastern chains' tails sat 2.5 mm from their pins.
+3. ECO as committed: the tails are the 24 westmost candidate flops (clock
+   ``clk``, between two flops of that clock, outside synchronizers, 3 ns of
+   setup slack at the output), given to the chains in the order of their
+   pins; a chain that takes its tail from another gives that chain one of
+   its own flops in exchange, so all lengths stay. Each scan output's gate
+   moves beside its port, the repeaters that routing had put between the
+   gate and the port go, and the port gets its own buffer. Scan hops over
+   400 um get a buffer beside the driver and one every millimetre (a first
+   try without them, and one with the first buffer a millimetre out, left
+   one or two flop outputs over the 300 fF limit in sign-off). The ECO's
+   repair of slew and capacitance keeps 12% in hand, since sign-off's slow
+   corner takes the extraction's capacitance times 1.12.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final-1
+     - final-2
+   * - Sign-off electrical, top
+     - 37 of 38 (port buffers)
+     - 37 of 37
+   * - Sign-off slack, top (96 mode and corner items)
+     - 95 of 96 (``scan_out[23]`` -0.104 ns)
+     - 96 of 96; worst setup 0.000 ns at the lockup latches, which borrow
+       time; hold +0.093 ns
+   * - Flat timing, worst setup slow (func, capture)
+     - +0.540, +0.116
+     - 0.000, 0.000 (latch borrowing; no path misses), every mode and corner
+       met; fast +1.139; hold +0.259 slow, +0.086 fast
+   * - The flow's own timing after the ECO (aim of 1.01 times sign-off)
+     - WNS -0.107 ns, TNS -0.618 ns
+     - WNS -0.406 ns, TNS -7.027 ns (response grant into ``rsp_ready``, the
+       merge's chosen-root register); sign-off's slack passes
+   * - Router markers, wiring faults
+     - 0, 0
+     - 0, 0
+   * - Top cells, cell area
+     - 27,010, 452,303 um2
+     - 27,126, 454,103 um2
+   * - Lockup latches, chain lengths
+     - 28, 1,480 and 1,481
+     - 52, 1,480 and 1,481
+   * - Gate-level scan shift, reset, BIST (``make gates``)
+     - pass
+     - pass: 24 chains, 1,737 shifts; ``req_ready`` at edge 516 on all
+       ports; 28 of 28 macros good in 10,763 cycles
+
+Legalizing only the new cells moved some of them far in the crowded west of
+the band: lockup latches up to 390 um from their tails in the first ECO
+try, and port buffers up to about 500 um from their pins. Sign-off's checks
+pass with that; it is listed here as a weakness.
+
+Whole sign-off runs
+-------------------
+
+Partition (started 07:02, ended after 11,030 s), ``SIGNOFF FAIL``: 26
+checks pass (among them drc 3 of 3, lvs 12 of 12, routing, antenna,
+electrical 37 of 37, slack 84 of 84, equiv, rtl, crossings, power, ir,
+bench, coverage), mutants OPEN (25 of 30, the listed 'tool:' row), and
+gatesim FAIL on one item::
+
+   FAIL  gatesim      23 of 24 items passed, 8135 s
+           fail synth/test=resets: fails from seed3: no verdict after 20 minutes
+   PASS  power        3 of 3 items passed, 8328 s
+   PASS  lvs          12 of 12 items passed, 10021 s
+   OPEN  mutants      1 of 2 items passed, 10307 s
+   PASS  drc          3 of 3 items passed, 11030 s
+   figures: ... power_mw=35.708 period_ns=8 setup_slack_ns=0.38401 hold_slack_ns=0.10385 ...
+
+That simulation's log is complete (BENCH PASS, ``$finish`` at 207 us after
+5.7 s), and the same command run again exits 0 with BENCH PASS in 5.5 s, so
+the item stands in ``signoff/pending`` with a reason that starts with
+'tool:'. The run read the pending list before that row existed, so its
+verdict is FAIL, and the top's ``levels`` check, which needs the
+partition's report to say PASS or OPEN, cannot pass on it.
+
+BIST power of the partition (``--only power,ir -D power_run=test=bist``):
+41.79 mW, against 35.71 mW in the sustained workload. ``make
+ir-margin-xcm_part``: the larger drop, 0.021% at the BIST power, is 0.027%
+at 1.25 times, against 0.6%. The partition's drop is judged over its own
+TopMetal1 pins as ideal supplies.
+
+Top: the whole run on ``build/t2`` was started at 11:44, after the ECO, and
+had not ended when this record was written; a first whole run on the
+previous ECO was stopped when that ECO was replaced. Sign-off's electrical
+and slack checks on this layout, run on their own, pass (above). The top's
+BIST power run was started beside it.
+
+``runs/signoff.csv`` holds the figures that the partition's whole run wrote
+with ``--record``; it is generated by the ``signoff`` command.

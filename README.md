@@ -21,20 +21,23 @@ freeze). The review of the architecture plan and its coverage is
 ## Status
 
 The RTL is frozen as of commit 84300da. Layout figures come from run
-final-1 (`runs/final-1.rst`): the flow of commit f82ceab on that RTL,
-built into `build/final` with the thread counts that `flow/flow.mk` fixes.
-Bench figures come from the same commit's testbench. The design is not
-signed off: the whole `signoff run` of each level ends FAIL or OPEN, with
-the misses below and in `signoff/pending` and `tb/pending`.
+final-2 (`runs/final-2.rst`): the flow of commit 4ee8b18 on that RTL, with
+the thread counts that `flow/flow.mk` fixes; the partition's files equal
+those of final-1 bit for bit, and the top carries the routed ECO that mends
+its scan outputs. Bench figures come from the same commit's testbench. The
+design is not signed off: the partition's whole `signoff run` ends FAIL (one
+timed-out gate-level item, listed with a 'tool:' reason) with mutants OPEN,
+and the top's whole run had not ended; the misses are below and in
+`signoff/pending` and `tb/pending`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, partition | 8 ns, no negative slack | sign-off: setup and hold met in every mode and corner (84 of 84 items) | final-1 |
-| Core clock, slow corner, top (partitions by their timing views) | 8 ns, no negative slack | flow after the routed ECO: WNS -0.107 ns, TNS -0.618 ns (the response grant into `rsp_ready`, the merge's chosen-root register); sign-off: 95 of 96 items met; the miss is capture-mode output setup at `scan_out[23]`, -0.104 ns (pending) | final-1 |
-| Flat timing of the whole chip, every mode and corner | no negative slack | setup +0.540 ns (func, slow), +0.116 ns (capture, slow); hold +0.051 ns (fast) | final-1, `make flat-timing` |
-| Clock arrival across the hierarchy, slow | registers of both levels together | top registers mean 3.120 ns, partitions' 2.877 to 2.998 ns; spread 0.25 ns in the top, 0.33 ns in a partition | final-1 |
-| Global route | no overflow | none in the route stage at either level; the top's ECO left 22 gcell edges over by 22 tracks, all with free tracks | final-1 |
-| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-1 |
+| Core clock, slow corner, partition | 8 ns, no negative slack | sign-off's whole run: setup and hold met in every mode and corner (84 of 84 items; setup +0.384 ns, hold +0.104 ns) | final-2 |
+| Core clock, slow corner, top (partitions by their timing views) | 8 ns, no negative slack | sign-off's slack check: 96 of 96 items met, setup 0.000 ns at the lockup latches (time borrowed), hold +0.093 ns; the flow's own timing after the ECO reads WNS -0.406 ns, TNS -7.027 ns (response grant into `rsp_ready`, the merge's chosen-root register) | final-2 |
+| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns slow at the lockup latches (time borrowed), +1.139 ns fast; hold +0.259 ns slow, +0.086 ns fast | final-2, `make flat-timing` |
+| Clock arrival across the hierarchy, slow | registers of both levels together | top registers mean 3.108 ns, partitions' 2.878 to 2.998 ns; spread 0.25 ns in the top, 0.33 ns in a partition | final-2 |
+| Global route | no overflow | none in the route stage at either level; the top's ECO left 158 gcell edges over by 165 tracks, all with free tracks | final-2 |
+| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-2 |
 | Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 10 | bench |
 | Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
 | Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
@@ -45,16 +48,18 @@ the misses below and in `signoff/pending` and `tb/pending`.
 | Top's own cells, synthesized | planned 22,000 | 15,880 (3,321 registers) | final-1 |
 | Partition utilization | 62% of core less SRAMs at the floorplan | 62% by construction; 69.0% routed, with tree, hold and repair cells | final-1 |
 | Outline | 1.25:1 | die 3,441.12 x 2,752.68 um (1.2501), partition 835.20 x 2,362.50 um | final-1 |
-| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,480 or 1,481 flops, 28 lockup latches; partition 6 of 1,341 or 1,342; every chain shifted on the routed netlists | final-1, `make gates` |
+| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,480 or 1,481 flops, 52 lockup latches (each segment's entry and exit, four clock changes); partition 6 of 1,341 or 1,342; every chain shifted on the routed netlists | final-2, `make gates` |
 | Reset from X | no unknown control output after reset | none, on the routed netlists | `make gates` |
-| Equivalence of the routed netlists with the RTL | proved | proved at both levels by the project's equivalence check in CI, and by sign-off's `equiv` and `rtl` checks (the top's in a run of those two with the partitions' scan inputs held low, which the whole run did not yet have) | final-1 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | top: 0.30% (VDD) and 0.22% (VSS) at the sustained workload with the supply entering at the ten TopMetal2 taps a rail, so 0.38% at 1.25 times; this leaves out the partitions' own current, which sign-off takes from the partition's whole run, not finished when this was written. Partition: not measured (its run had not reached power) | final-1 |
-| Power | recorded | top's own logic 27.4 mW at the sustained workload (partitions not included, as above); the BIST power run was not made | final-1 |
-| DRC, LVS of the GDS | clean | top: LVS 10 of 11 items pass, the eleventh waits for the partition's own DRC and LVS; top DRC and the partition's DRC and LVS had not finished when this was written | final-1 |
+| Equivalence of the routed netlists with the RTL | proved | the project's equivalence check in CI at both levels; sign-off's `equiv` and `rtl` pass in the partition's whole run (`rtl` rests 2 of 26,053 compare points on 20,000 random cycles); the top's whole run had not reached them | final-2 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (`make ir-margin-xcm_part`). Top: 0.30% (VDD) at the workload in final-1 without the partitions' current; not yet measured on final-2 | final-2; final-1 |
+| Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; top's own logic 27.4 mW at the workload in final-1 | final-2; final-1 |
+| DRC, LVS of the GDS | clean | partition: drc 3 of 3 and lvs 12 of 12 pass (the kit's SRAMs as black boxes; density not checked). Top: not yet judged on final-2 | final-2 |
 
 Closed: the specification, the review table with the second review's six
 cases, the reference model and testbench, the whole RTL (frozen), scan
-chains ordered by placement and shifted on the final netlists, clock trees at
+chains ordered by placement, ended by the top's ECO on registers beside
+their pins, and shifted on the final netlists, port buffers at every
+switching output, clock trees at
 both levels with the top balanced against the partition's measured register
 latency, routing and GDS at both levels with the partition's LEF, GDS and
 timing views feeding the top, flat timing of every mode and corner, the
@@ -62,18 +67,18 @@ gate-level reset and BIST checks, coverage and mutants in CI, and CI through
 detailed routing.
 
 Open:
-- The whole `signoff run` of each level was started on the final build
-  and had not finished when this was written; `runs/final-1.rst` lists
-  every check that had ended, with its result. The partition had passed 16
-  checks (among them placement, structure, crossings, equiv, macros, bench,
-  electrical and slack in all 84 mode and corner items) and the top 21,
-  with errors in `equiv` and `rtl` (since mended in the configuration, and
-  passing in a run of those two), the capture-mode scan output and the
-  unbuffered scan outputs (both in `signoff/pending`), and `lvs`, which
-  waits for the partition's run.
-- The BIST power run and the drop at 1.25 times the heavier workload
-  (`make power-bist-xcm_part ir-margin-xcm_part` and the same for the top)
-  were not run.
+- The partition's whole `signoff run` ended FAIL: 26 checks pass, mutants
+  are OPEN, and `gatesim` timed out one item (the synthesized netlist's
+  reset test at seed 3) whose simulation had ended with a pass in seconds;
+  run again, the same command passes in 5.5 s. The item stands in
+  `signoff/pending` with a 'tool:' reason, which the run had not yet read.
+  The top's `levels` check needs the partition's report to say PASS or
+  OPEN, so it cannot pass until the partition runs whole again.
+- The top's whole run on final-2 was started after its ECO and had not
+  ended; its own electrical and slack checks pass (37 of 37, 96 of 96).
+  The top's BIST power run and its drop at 1.25 times were started and had
+  not ended. `runs/final-2.rst` gives the details, and the ECO tries that
+  were dropped.
 - The partition catches 25 of 30 drawn mutants against a bar of 26. Four
   survivors change no output but the check's proof does not decide them
   within its minute; the fifth hides a BIST miscompare, which only a faulty
@@ -103,7 +108,8 @@ and BIST checks with their broken-input tests, flat timing, and the tests of
 the project's report checks. Its last line counts the steps that passed and
 failed. A run from a fresh clone of 34d8c5c with an empty home passed all
 25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
-equalled those of `build/final`.
+equalled those of `build/final`. A fresh-clone run of 4ee8b18 was started
+beside the top's whole run.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition and then the top, the BIST power runs,
