@@ -51,8 +51,8 @@ and the top's whole run had not ended; the misses are below and in
 | Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,480 or 1,481 flops, 52 lockup latches (each segment's entry and exit, four clock changes); partition 6 of 1,341 or 1,342; every chain shifted on the routed netlists | final-2, `make gates` |
 | Reset from X | no unknown control output after reset | none, on the routed netlists | `make gates` |
 | Equivalence of the routed netlists with the RTL | proved | the project's equivalence check in CI at both levels; sign-off's `equiv` and `rtl` pass in the partition's whole run (`rtl` rests 2 of 26,053 compare points on 20,000 random cycles); the top's whole run had not reached them | final-2 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (`make ir-margin-xcm_part`). Top: 0.30% (VDD) at the workload in final-1 without the partitions' current; not yet measured on final-2 | final-2; final-1 |
-| Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; top's own logic 27.4 mW at the workload in final-1 | final-2; final-1 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (`make ir-margin-xcm_part`). Top on final-2, concurrent BIST with each partition at its own run's 35.71 mW: 0.342%, 0.428% at 1.25 times against 1.0% (`scripts/ir_margin.py` on that run); the top's workload run had not ended | final-2 |
+| Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; whole chip in BIST 165.86 mW, of which the top's own logic 23.0 mW and the four partitions 142.83 mW at their workload figure (sign-off counts each block with its own run's power) | final-2 |
 | DRC, LVS of the GDS | clean | partition: drc 3 of 3 and lvs 12 of 12 pass (the kit's SRAMs as black boxes; density not checked). Top: not yet judged on final-2 | final-2 |
 
 Closed: the specification, the review table with the second review's six
@@ -75,9 +75,10 @@ Open:
   The top's `levels` check needs the partition's report to say PASS or
   OPEN, so it cannot pass until the partition runs whole again.
 - The top's whole run on final-2 was started after its ECO and had not
-  ended; its own electrical and slack checks pass (37 of 37, 96 of 96).
-  The top's BIST power run and its drop at 1.25 times were started and had
-  not ended. `runs/final-2.rst` gives the details, and the ECO tries that
+  ended at landing (lock, design, size, placement, structure, antenna,
+  grid, crossings, equiv and macros had passed); its own electrical and slack checks pass (37 of 37, 96 of 96).
+  The top's BIST power run passed (165.86 mW, 0.342% drop); it counts
+  each partition with its workload power, 6 mW under its BIST power. `runs/final-2.rst` gives the details, and the ECO tries that
   were dropped.
 - The partition catches 25 of 30 drawn mutants against a bar of 26. Four
   survivors change no output but the check's proof does not decide them
@@ -108,8 +109,9 @@ and BIST checks with their broken-input tests, flat timing, and the tests of
 the project's report checks. Its last line counts the steps that passed and
 failed. A run from a fresh clone of 34d8c5c with an empty home passed all
 25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
-equalled those of `build/final`. A fresh-clone run of 4ee8b18 was started
-beside the top's whole run.
+equalled those of `build/final`. A fresh-clone run of 4ee8b18 passed all
+25 steps in 41 minutes beside the top's whole run; its top GDS and netlist
+equalled those of final-2 byte for byte.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition and then the top, the BIST power runs,
