@@ -1,5 +1,8 @@
 include = "signoff/xcm_part.limits.toml"
 design = "designs/xcm_part.json"
+# every tool's time-out times three, as the sign-off command allows for a large design
+# (35,000 cells and 8,000 registers): at the default, the mutants' equivalence proofs stopped undecided
+patience = 3
 
 # results of the flow; -D build=FOLDER judges another build
 [vars]

@@ -1,5 +1,8 @@
 include = "signoff/xcm_top.limits.toml"
 design = "design.json"
+# every tool's time-out times three, as the sign-off command allows for a large design
+# (four partitions' RTL in every simulation): at the default, the mutants' equivalence proofs stopped undecided
+patience = 3
 
 # results of the flow; -D build=FOLDER judges another build
 [vars]
