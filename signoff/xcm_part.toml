@@ -1,7 +1,7 @@
 include = "signoff/xcm_part.limits.toml"
 design = "designs/xcm_part.json"
 # every tool's time-out times three, as the sign-off command allows for a large design
-# (35,000 cells and 8,000 registers): at the default, the mutants' equivalence proofs stopped undecided
+# (35,000 cells and 8,000 registers); the mutants' equivalence proofs keep their own CPU limit of 20 s
 patience = 3
 
 # results of the flow; -D build=FOLDER judges another build

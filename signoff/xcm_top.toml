@@ -1,7 +1,7 @@
 include = "signoff/xcm_top.limits.toml"
 design = "design.json"
 # every tool's time-out times three, as the sign-off command allows for a large design
-# (four partitions' RTL in every simulation): at the default, the mutants' equivalence proofs stopped undecided
+# (four partitions' RTL in every simulation); the mutants' equivalence proofs keep their own CPU limit of 20 s
 patience = 3
 
 # results of the flow; -D build=FOLDER judges another build
