@@ -24,11 +24,13 @@ The RTL is frozen as of commit 84300da. Layout figures come from run
 final-2 (`runs/final-2.rst`): the flow of commit 4ee8b18 on that RTL, with
 the thread counts that `flow/flow.mk` fixes; the partition's files equal
 those of final-1 bit for bit, and the top carries the routed ECO that mends
-its scan outputs. Bench figures come from the same commit's testbench. The
-design is not signed off: the partition's whole `signoff run` ends FAIL (one
-timed-out gate-level item, listed with a 'tool:' reason) with mutants OPEN,
-and the top's whole run had not ended; the misses are below and in
-`signoff/pending` and `tb/pending`.
+its scan outputs. Bench figures come from the same commit's testbench.
+Sign-off figures come from the whole runs of 12-23 on that layout
+(`runs/final-2.rst`, commit 6571562 records them). The design is not signed
+off: the partition's whole `signoff run` ends OPEN (27 checks pass; mutants
+open on a 'tool:' row), and the top's whole run ends FAIL on drc, lvs and
+levels, all three from running beside the partition's run (below); the
+misses stand in `signoff/pending`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -42,18 +44,18 @@ and the top's whole run had not ended; the misses are below and in
 | Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
 | Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
 | Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; also passes on the routed netlists | bench, `make gates` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17; partition 25 and 17 (open, see below) | fresh-clone CI run of 34d8c5c |
-| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% | fresh-clone CI run of 34d8c5c |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17 (pass); partition 25 and 17 (open, see below) | whole sign-off runs of 12-23 on final-2 |
+| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% | whole sign-off runs of 12-23 on final-2 |
 | Partition cells, synthesized | planned 28,000 | 35,543 (8,050 registers), `EXCHANGES` = 256 | final-1 |
 | Top's own cells, synthesized | planned 22,000 | 15,880 (3,321 registers) | final-1 |
 | Partition utilization | 62% of core less SRAMs at the floorplan | 62% by construction; 69.0% routed, with tree, hold and repair cells | final-1 |
 | Outline | 1.25:1 | die 3,441.12 x 2,752.68 um (1.2501), partition 835.20 x 2,362.50 um | final-1 |
 | Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,480 or 1,481 flops, 52 lockup latches (each segment's entry and exit, four clock changes); partition 6 of 1,341 or 1,342; every chain shifted on the routed netlists | final-2, `make gates` |
 | Reset from X | no unknown control output after reset | none, on the routed netlists | `make gates` |
-| Equivalence of the routed netlists with the RTL | proved | the project's equivalence check in CI at both levels; sign-off's `equiv` and `rtl` pass in the partition's whole run (`rtl` rests 2 of 26,053 compare points on 20,000 random cycles); the top's whole run had not reached them | final-2 |
+| Equivalence of the routed netlists with the RTL | proved | the project's equivalence check in CI at both levels; sign-off's `equiv` and `rtl` pass in both levels' whole runs (the partition's `rtl` rests 2 of 26,053 compare points on 20,000 random cycles) | final-2 |
 | IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (`make ir-margin-xcm_part`). Top on final-2, concurrent BIST with each partition at its own run's 35.71 mW: 0.342%, 0.428% at 1.25 times against 1.0% (`scripts/ir_margin.py` on that run); the top's workload run had not ended | final-2 |
 | Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; whole chip in BIST 165.86 mW, of which the top's own logic 23.0 mW and the four partitions 142.83 mW at their workload figure (sign-off counts each block with its own run's power) | final-2 |
-| DRC, LVS of the GDS | clean | partition: drc 3 of 3 and lvs 12 of 12 pass (the kit's SRAMs as black boxes; density not checked). Top: not yet judged on final-2 | final-2 |
+| DRC, LVS of the GDS | clean | partition: drc 3 of 3 and lvs 12 of 12 pass (the kit's SRAMs as black boxes; density not checked). Top: lvs 10 of 11 (the partition's item unjudged, see Open), drc 2 of 3 (one rule file out of memory; the rule files that ended found nothing) | whole sign-off runs of 12-23 on final-2 |
 
 Closed: the specification, the review table with the second review's six
 cases, the reference model and testbench, the whole RTL (frozen), scan
@@ -67,23 +69,33 @@ gate-level reset and BIST checks, coverage and mutants in CI, and CI through
 detailed routing.
 
 Open:
-- The partition's whole `signoff run` ended FAIL: 26 checks pass, mutants
-  are OPEN, and `gatesim` timed out one item (the synthesized netlist's
-  reset test at seed 3) whose simulation had ended with a pass in seconds;
-  run again, the same command passes in 5.5 s. The item stands in
-  `signoff/pending` with a 'tool:' reason, which the run had not yet read.
-  The top's `levels` check needs the partition's report to say PASS or
-  OPEN, so it cannot pass until the partition runs whole again.
-- The top's whole run on final-2 was started after its ECO and had not
-  ended at landing (lock, design, size, placement, structure, antenna,
-  grid, crossings, equiv and macros had passed); its own electrical and slack checks pass (37 of 37, 96 of 96).
-  The top's BIST power run passed (165.86 mW, 0.342% drop); it counts
-  each partition with its workload power, 6 mW under its BIST power. `runs/final-2.rst` gives the details, and the ECO tries that
-  were dropped.
-- The partition catches 25 of 30 drawn mutants against a bar of 26. Four
-  survivors change no output but the check's proof does not decide them
-  within its minute; the fifth hides a BIST miscompare, which only a faulty
-  memory shows (`tb/pending`).
+- The partition's whole `signoff run` of 12-23 (15:04) ended OPEN: 27
+  checks pass, among them drc, lvs, gatesim 24 of 24 (the item that had
+  timed out in the morning's run passed, and its row went), slack 84 of 84,
+  power and ir. Only mutants stay open (below).
+- The top's whole run of 12-23 (15:50) ended FAIL: 27 checks pass (among
+  them slack 96 of 96, electrical 37 of 37, gatesim 24 of 24, mutants 26
+  of 30 and 17 of 20, coverage, equiv, rtl, crossings, routing, antenna),
+  and three items miss because it ran beside the partition's run to fit the
+  session: `levels` (judged at the run's start) and `lvs` inside/xcm_part
+  read the partition's report before that run had written it, and one of
+  the kit's DRC rule files ran out of memory with nine DRC processes of
+  both runs on the machine. Its power and drop (27.78 mW, 0.306%) leave out
+  the partitions for the same reason. The three items stand in
+  `signoff/pending`; runs of `lvs`, `levels`, `power` and `ir`, and of
+  `drc` alone, were started after the partition's run had ended (see
+  `runs/final-2.rst` for what they showed by landing). A new whole run of
+  the top, started only after the partition's, is what closes these.
+- The top's BIST power run passed (165.86 mW, 0.342% drop, 0.428% at 1.25
+  times); it counts each partition with its workload power, 6 mW under its
+  BIST power. The top's workload figures with the partitions counted, and
+  so the other half of the 1.25-times margin, wait for the runs above.
+- The partition catches 25 of 30 drawn mutants against a bar of 26
+  (`signoff/pending`, 'tool:'). Four survivors change no output, but the
+  command's proof runs under a 20-second CPU limit, which `patience = 3`
+  does not raise, and does not decide them; the fifth hides a BIST
+  miscompare, which only a faulty memory shows, and no bench can make one
+  through the ports.
 - A root that reaches the top of a heap after an expiry-link stall of more
   than 2^15 ticks can read as not due for up to 2^16 ticks (the second
   review's case 3, see the interface's Deadlines). Widening the time count
@@ -111,7 +123,9 @@ failed. A run from a fresh clone of 34d8c5c with an empty home passed all
 25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
 equalled those of `build/final`. A fresh-clone run of 4ee8b18 passed all
 25 steps in 41 minutes beside the top's whole run; its top GDS and netlist
-equalled those of final-2 byte for byte.
+equalled those of final-2 byte for byte. A fresh-clone run of d83f31e (the last
+change that CI reads) passed all 25 steps in 51 minutes beside both
+whole sign-off runs of 12-23, with the same top GDS and netlist.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition and then the top, the BIST power runs,
