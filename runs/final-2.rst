@@ -207,3 +207,14 @@ Other figures of the top's run: mutants 26 of 30 and 17 of 20 (pass),
 coverage 99.2% of lines and 96.6% of branches, gatesim 24 of 24, crossings
 17 of 17, electrical 37 of 37, clock latency 3.069 ns, 30,276 timed
 endpoints.
+
+After the partition's run had ended, two runs of the top were started on
+the same files: ``--only power,ir,lvs,levels -j 4 --out
+build/signoff_top_after`` (18:39) and ``--only drc -j 3 --out
+build/signoff_top_drc`` (19:05). By landing (20:12) the first had passed
+power (5 of 5, "each xcm_part counts with the 35.71 mW of its own run") and
+ir (2 of 2); its VDD analysis log reads a worst drop of 4.29 mV, 0.36%, from
+the ten taps, which is under 1.0% at 1.25 times as well (0.45%, scaled by
+hand; ``scripts/ir_margin.py`` reads the run's report, which is written
+only at its end, and was not run on it). Its lvs and levels, and the drc
+run, had not ended; a stop ends them, so these items stay open.

@@ -83,13 +83,16 @@ Open:
   both runs on the machine. Its power and drop (27.78 mW, 0.306%) leave out
   the partitions for the same reason. The three items stand in
   `signoff/pending`; runs of `lvs`, `levels`, `power` and `ir`, and of
-  `drc` alone, were started after the partition's run had ended (see
-  `runs/final-2.rst` for what they showed by landing). A new whole run of
+  `drc` alone, were started after the partition's run had ended; by
+  landing, power and ir had passed with the partitions counted at their
+  own run's 35.71 mW (VDD worst drop 0.36% in the analysis log, 0.45% at
+  1.25 times by hand), and lvs, levels and drc had not ended
+  (`runs/final-2.rst`). A new whole run of
   the top, started only after the partition's, is what closes these.
 - The top's BIST power run passed (165.86 mW, 0.342% drop, 0.428% at 1.25
   times); it counts each partition with its workload power, 6 mW under its
-  BIST power. The top's workload figures with the partitions counted, and
-  so the other half of the 1.25-times margin, wait for the runs above.
+  BIST power. The workload half of the 1.25-times margin has the figure
+  above, but `scripts/ir_margin.py` has not yet been run on it.
 - The partition catches 25 of 30 drawn mutants against a bar of 26
   (`signoff/pending`, 'tool:'). Four survivors change no output, but the
   command's proof runs under a 20-second CPU limit, which `patience = 3`
