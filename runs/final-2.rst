@@ -218,3 +218,67 @@ the ten taps, which is under 1.0% at 1.25 times as well (0.45%, scaled by
 hand; ``scripts/ir_margin.py`` reads the run's report, which is written
 only at its end, and was not run on it). Its lvs and levels, and the drc
 run, had not ended; a stop ends them, so these items stay open.
+
+Whole sign-off runs on a new machine, night of 12-23 to 12-24
+-------------------------------------------------------------
+
+The machine was replaced between sessions and its build folder was empty.
+``make BUILD=build/t2 gds-xcm_part views-xcm_part`` (10.5 min) and ``make
+BUILD=build/t2 gds-xcm_top`` (15.2 min) rebuilt final-2 from commit 8863b32
+(flow of 4ee8b18, RTL 84300da). A fresh clone of 8863b32, run as CI runs it
+with an empty home, passed 25 of 25 steps in 41.5 min, and its layouts equal
+``build/t2`` byte for byte (SHA-256, first twelve digits)::
+
+   xcm_part/final.gds  7840f08c35fe      xcm_part/final.v  618b63667fd9
+   xcm_top/final.gds   b9c28972ee4c      xcm_top/final.v   1ff24bd7caea
+
+Partition (``signoff run signoff/xcm_part.toml -j 10 -D build=build/t2
+--record``, 21:39 to 00:20, 9,709 s, nothing else of sign-off beside it but a
+drc run of the top): ``SIGNOFF OPEN``, 27 checks pass, the same figures as
+the runs of 12-23 (power 35.708 mW, setup +0.384 ns, hold +0.104 ns, 82,480
+timed endpoints), drc 3 of 3, lvs 12 of 12, gatesim 24 of 24; mutants stay
+open on their 'tool:' row, 25 of 30 caught, the same five survivors. For
+about 70 minutes after the activity run, the command's own process held one
+core while every other job of the run waited. Its BIST power run (``--only
+power,ir -D power_run=test=bist``) reads 41.789 mW, and ``scripts/ir_margin.py``
+gives 0.027% at 1.25 times against 0.6%.
+
+Top DRC
+~~~~~~~
+
+``--only drc -j 3 --out build/signoff_top_drc`` (21:53 to 23:41) ended in
+error again, and this time every log was read: every rule file of the kit's
+deck but the wells one (front end, back end and the six extra files) stopped
+with ``std::bad_alloc`` in a Region operation, and their report databases
+hold nothing. The record of 12-23 above, that the rule files that ended found
+no violation, was wrong: it read those empty databases. Only the wells file
+runs to its end (1,703 s, 17 GB, no marker).
+
+Cause: the GDS that the check builds for the top keeps the kit's SRAM layouts
+inside the partition's GDS. It holds 20.3 million bit cells and 684 million
+Activ shapes when flat (1,203 as drawn), and the deck runs flat on it. The
+partition's own check takes those memories out (its checked GDS has no SRAM
+cell and 438,000 Activ shapes). One extra file, run again alone with the
+same command line, stopped the same way after 18 minutes at 0.62 GB resident
+with over 30 GB free. So it is not the machine's memory, and running the top
+alone cannot mend it. The item's row in ``signoff/pending`` is now a 'tool:'
+row.
+
+Stand-in: ``scripts/top_drc.py`` takes the three SRAM cells out of the top's
+final GDS, as the check does at the partition, and runs the kit's deck with
+the kit's own runner in its deep mode (density left out, as the check leaves
+it out). Its test (``tests/test_top_drc.py``, in ``make test-scripts``) makes
+it fail on a broken Metal1 space and on a memory left in, and pass on a clean
+layout. On ``build/t2`` (``make top-drc``; 00:32 on, ``--mp 4``) every
+table of the main deck ended in about 25 minutes. One rule fails:
+``topmetal2_pin_Offgrid``, 64 markers, on the pin shapes of the supply taps.
+The taps sit at fifths of the die width (344.112, 1,032.336, 2,408.784 and
+3,097.008 um; 1,720.56 is on the grid), so their edges are off the 5 nm
+grid. The drawn bars under them are on the grid. The fix rounds each tap edge
+to the manufacturing grid where the grid step places the pins. In a trial
+build (``build/t3``) it moved 16 pin shapes by 1 to 2 nm, and the files equal
+``build/t2`` up to the routed stage, apart from those pins. The top's
+scan-output ECO then came out different (the final DEF differs in 311,950
+lines, the netlist in 1,104), so the fix waits for the next layout run, with
+a whole run of the top after it. It is not in this commit, and the miss
+stays listed.
