@@ -282,3 +282,20 @@ scan-output ECO then came out different (the final DEF differs in 311,950
 lines, the netlist in 1,104), so the fix waits for the next layout run, with
 a whole run of the top after it. It is not in this commit, and the miss
 stays listed.
+
+Top power and drop
+~~~~~~~~~~~~~~~~~~
+
+With the partition's report in place, ``--only power,ir -D
+power_run=test=bist --out build/signoff_bist/xcm_top`` and ``--only
+power,ir --out build/signoff_top_power`` (both ``-D build=build/t2``) passed.
+Each partition counts at its own run's 35.71 mW::
+
+   build/signoff_top_power: power 170.61 mW, drop 0.357%
+   build/signoff_bist/xcm_top: power 165.86 mW, drop 0.342%
+   largest drop, build/signoff_top_power: at 1.25 times 170.61 mW it is 0.447%, limit 1.0%
+   drop margin passes
+
+(``scripts/ir_margin.py --limits signoff/xcm_top.limits.toml`` on the two
+folders.) The sustained workload, not BIST, is the heavier at the top. Both
+halves of the 1.25-times margin are now measured at both levels.
