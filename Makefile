@@ -84,15 +84,8 @@ signoff:
 	$(MAKE) signoff-xcm_part power-bist-xcm_part
 	$(MAKE) gds-xcm_top
 	$(MAKE) signoff-xcm_top power-bist-xcm_top
-	$(MAKE) ir-margin-xcm_part ir-margin-xcm_top top-drc check-layout gates equiv
+	$(MAKE) ir-margin-xcm_part ir-margin-xcm_top check-layout gates equiv
 	$(MAKE) -j 4 flat-timing
-
-# the kit's DRC deck in its deep mode on the top, with the kit's memories as black boxes: it stands in for
-# sign-off's drc of the top, which stops there (signoff/pending)
-TOP_DRC_BLACK_BOXES = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-top-drc: $(BUILD)/xcm_top/final.gds
-	$(PYTHON) scripts/top_drc.py --gds $< --top xcm_top $(foreach m,$(TOP_DRC_BLACK_BOXES),--black-box $(m)) \
-	  --out $(BUILD)/top_drc --mp $(THREADS)
 
 flat-timing-ci:
 	$(MAKE) -j 4 THREADS=1 flat-timing
@@ -101,7 +94,6 @@ flat-timing-ci:
 test-scripts:
 	$(PYTHON) tests/test_ir_margin.py
 	$(PYTHON) tests/test_flat_summary.py
-	$(PYTHON) tests/test_top_drc.py
 
 # continuous integration
 # each level's bench runs in a lane of its own beside the flow, because the mutants take most of the time; the

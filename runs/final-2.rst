@@ -234,7 +234,7 @@ with an empty home, passed 25 of 25 steps in 41.5 min, and its layouts equal
 
 Partition (``signoff run signoff/xcm_part.toml -j 10 -D build=build/t2
 --record``, 21:39 to 00:20, 9,709 s, nothing else of sign-off beside it but a
-drc run of the top): ``SIGNOFF OPEN``, 27 checks pass, the same figures as
+drc run of the top) ended ``SIGNOFF OPEN``, 27 checks pass, the same figures as
 the runs of 12-23 (power 35.708 mW, setup +0.384 ns, hold +0.104 ns, 82,480
 timed endpoints), drc 3 of 3, lvs 12 of 12, gatesim 24 of 24; mutants stay
 open on their 'tool:' row, 25 of 30 caught, the same five survivors. For
@@ -246,42 +246,82 @@ gives 0.027% at 1.25 times against 0.6%.
 Top DRC
 ~~~~~~~
 
-``--only drc -j 3 --out build/signoff_top_drc`` (21:53 to 23:41) ended in
-error again, and this time every log was read: every rule file of the kit's
-deck but the wells one (front end, back end and the six extra files) stopped
-with ``std::bad_alloc`` in a Region operation, and their report databases
-hold nothing. The record of 12-23 above, that the rule files that ended found
-no violation, was wrong: it read those empty databases. Only the wells file
-runs to its end (1,703 s, 17 GB, no marker).
+``--only drc -j 3 --out build/signoff_top_drc`` (21:53 to 23:41, started
+while the partition's whole run was going, so that
+``build/signoff/xcm_part`` held no report) ended in error again. This time
+every log was read. Every rule file of the kit's deck but the wells one (front
+end, back end and the six extra files) stopped with ``std::bad_alloc`` in a
+Region operation, and their report databases hold nothing. The record of
+12-23 above, that the rule files that ended found no violation, was wrong:
+it read those empty databases. Only the wells file ran to its end (1,703 s,
+17 GB, no marker).
 
-Cause: the GDS that the check builds for the top keeps the kit's SRAM layouts
-inside the partition's GDS. It holds 20.3 million bit cells and 684 million
-Activ shapes when flat (1,203 as drawn), and the deck runs flat on it. The
-partition's own check takes those memories out (its checked GDS has no SRAM
-cell and 438,000 Activ shapes). One extra file, run again alone with the
-same command line, stopped the same way after 18 minutes at 0.62 GB resident
-with over 30 GB free. So it is not the machine's memory, and running the top
-alone cannot mend it. The item's row in ``signoff/pending`` is now a 'tool:'
-row.
+The GDS that the check built held the partition's whole contents, the kit's
+SRAM layouts among them: 20.3 million bit cells, 684 million Activ shapes
+when flat (1,203 as drawn). The partition's own check takes those memories
+out; its checked GDS has 438,000 Activ shapes. One extra file, run again alone
+with the same command line, stopped the same way after 18 minutes, at 0.62 GB
+resident with over 30 GB free. For a while this was taken for a fault of the
+command and listed as a 'tool:' row. A stand-in script ran the kit's deck in
+its deep mode, with the SRAMs taken out. Every table of its main deck ended,
+with the 64 markers below. Its extra rules were stopped after 80 minutes to
+leave memory to the whole run.
 
-Stand-in: ``scripts/top_drc.py`` takes the three SRAM cells out of the top's
-final GDS, as the check does at the partition, and runs the kit's deck with
-the kit's own runner in its deep mode (density left out, as the check leaves
-it out). Its test (``tests/test_top_drc.py``, in ``make test-scripts``) makes
-it fail on a broken Metal1 space and on a memory left in, and pass on a clean
-layout. On ``build/t2`` (``make top-drc``; 00:32 on, ``--mp 4``) every
-table of the main deck ended in about 25 minutes. One rule fails:
+The whole run of the top showed the real cause (next section). With the
+partition's passed report in place, the command takes ``xcm_part`` as a
+black box ("black boxes, not checked inside: xcm_part"), and its rule
+files ran through from 02:20 to 02:33. The partition is only checked inside when no
+report of its own says that its drc passed. Both earlier failures came from
+running the top's drc before that report existed. The 'tool:' row and the
+stand-in script were removed again, since the command serves the top.
+
+Both the whole run and the stand-in find one broken rule,
 ``topmetal2_pin_Offgrid``, 64 markers, on the pin shapes of the supply taps.
 The taps sit at fifths of the die width (344.112, 1,032.336, 2,408.784 and
 3,097.008 um; 1,720.56 is on the grid), so their edges are off the 5 nm
 grid. The drawn bars under them are on the grid. The fix rounds each tap edge
 to the manufacturing grid where the grid step places the pins. In a trial
-build (``build/t3``) it moved 16 pin shapes by 1 to 2 nm, and the files equal
-``build/t2`` up to the routed stage, apart from those pins. The top's
+build (``build/t3``) it moved 16 pin shapes by 1 to 2 nm, and the files
+equal ``build/t2`` up to the routed stage, apart from those pins. The top's
 scan-output ECO then came out different (the final DEF differs in 311,950
 lines, the netlist in 1,104), so the fix waits for the next layout run, with
-a whole run of the top after it. It is not in this commit, and the miss
-stays listed.
+a whole run of the top after it. It is not in this commit. The miss stands in
+``signoff/pending`` with its count.
+
+Top whole run
+~~~~~~~~~~~~~
+
+``signoff run signoff/xcm_top.toml -j 10 -D build=build/t2 --record``,
+started at 00:30, ten minutes after the partition's run had ended, with
+nothing of sign-off beside it but the short power runs below. It ended after
+7,433 s with ``SIGNOFF FAIL``: 28 checks pass, drc fails on the off-grid
+pins, and levels is open because the partition's run is OPEN::
+
+   PASS  slack        96 of 96 items passed, 953 s
+   PASS  gatesim      24 of 24 items passed, 3521 s
+   PASS  power        5 of 5 items passed, 3804 s
+   PASS  ir           2 of 2 items passed, 6654 s
+   PASS  lvs          10 of 10 items passed, 6874 s
+           note: black boxes, not checked inside: xcm_part (passed in .../build/signoff/xcm_part/report.json)
+   FAIL  drc          3 of 4 items passed, 7359 s
+           fail rule/topmetal2_pin_Offgrid: 64 of '3.1 topmetal2_pin_Offgrid: topmetal2_pin layer is
+           Offgrid (All features are on a drawing grid of 5 nm)' at (334.11, 6.00) in xcm_top, ...
+           note: nothing fails under the pending row xcm_top:drc:run in signoff 1.6d: remove the row if its fault is mended
+   PASS  mutants      2 of 2 items passed, 7433 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail xcm_part: build/signoff/xcm_part/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF FAIL xcm_top (not signed off): 28 passed; failed: drc; open: levels; not applicable: frozen, rebuilt, faults, record
+
+Other figures: setup slack 0 ns (lockup latches, time borrowed), hold
++0.093 ns, 30,276 timed endpoints, power 170.61 mW at the workload with each
+partition at 35.71 mW, crossings 17 of 17, electrical 37 of 37, clocks 44 of
+44, coverage 3 of 3, mutants pass (survivors 2, 6, 16 and 29 of the main
+draw, 90, 91 and 96 of the control). The lvs and levels items that the run
+of 12-23 missed, because the partition's report did not yet exist, pass
+(lvs) and are open on the partition's row (levels). Their rows in
+``signoff/pending`` are gone. After the run, the drc row was changed from
+the 'tool:' row to one on ``rule/topmetal2_pin_Offgrid``. No whole run has
+judged that row yet.
 
 Top power and drop
 ~~~~~~~~~~~~~~~~~~

@@ -28,7 +28,7 @@ xcm_top,hold_slack_ns,0.092977
 xcm_top,max_delays_ns,8
 xcm_top,multicycles,3
 xcm_top,period_ns,8
-xcm_top,power_mw,27.7837
+xcm_top,power_mw,170.615
 xcm_top,setup_slack_ns,0
 xcm_top,synth_cells,15876
 xcm_top,timed_endpoints,30276

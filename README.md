@@ -24,13 +24,21 @@ The RTL is frozen as of commit 84300da. Layout figures come from run
 final-2 (`runs/final-2.rst`): the flow of commit 4ee8b18 on that RTL, with
 the thread counts that `flow/flow.mk` fixes; the partition's files equal
 those of final-1 bit for bit, and the top carries the routed ECO that mends
-its scan outputs. Bench figures come from the same commit's testbench.
-Sign-off figures come from the whole runs of 12-23 on that layout
-(`runs/final-2.rst`, commit 6571562 records them). The design is not signed
-off: the partition's whole `signoff run` ends OPEN (27 checks pass; mutants
-open on a 'tool:' row), and the top's whole run ends FAIL on drc, lvs and
-levels, all three from running beside the partition's run (below); the
-misses stand in `signoff/pending`.
+its scan outputs. On the machine that replaced the earlier one, final-2 was
+rebuilt from commit 8863b32 and came out byte for byte the same. Bench
+figures come from the same commit's testbench. Sign-off figures come from
+the whole runs of 12-23 and of the night of 12-23 to 12-24 on that layout
+(`runs/final-2.rst`, section "Whole sign-off runs on a new machine"; this
+commit records them). The design is not signed off:
+- The partition's whole `signoff run` ends OPEN: 27 checks pass, and
+  mutants stay open on a 'tool:' row.
+- The top's whole run, started after the partition's had ended, ends FAIL:
+  28 checks pass. drc fails on 64 off-grid pin shapes of the supply taps,
+  and levels is open on the partition's OPEN.
+
+The misses stand in `signoff/pending`. The drc row was added after the
+run; a drc run of the same layout, started to judge it, is reported in
+`runs/final-2.rst` only if it ended before this commit.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
@@ -44,8 +52,8 @@ misses stand in `signoff/pending`.
 | Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
 | Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
 | Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; also passes on the routed netlists | bench, `make gates` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 and 17 (pass); partition 25 and 17 (open, see below) | whole sign-off runs of 12-23 on final-2 |
-| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% | whole sign-off runs of 12-23 on final-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top passes (whole runs of 12-23 and 12-24: 26 of 30 and 17 of 20 in the first); partition 25 and 17 (open, see below) | final-2 |
+| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% (whole runs of 12-23; the runs of 12-24 pass coverage again) | final-2 |
 | Partition cells, synthesized | planned 28,000 | 35,543 (8,050 registers), `EXCHANGES` = 256 | final-1 |
 | Top's own cells, synthesized | planned 22,000 | 15,880 (3,321 registers) | final-1 |
 | Partition utilization | 62% of core less SRAMs at the floorplan | 62% by construction; 69.0% routed, with tree, hold and repair cells | final-1 |
@@ -53,9 +61,10 @@ misses stand in `signoff/pending`.
 | Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,480 or 1,481 flops, 52 lockup latches (each segment's entry and exit, four clock changes); partition 6 of 1,341 or 1,342; every chain shifted on the routed netlists | final-2, `make gates` |
 | Reset from X | no unknown control output after reset | none, on the routed netlists | `make gates` |
 | Equivalence of the routed netlists with the RTL | proved | the project's equivalence check in CI at both levels; sign-off's `equiv` and `rtl` pass in both levels' whole runs (the partition's `rtl` rests 2 of 26,053 compare points on 20,000 random cycles) | final-2 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (`make ir-margin-xcm_part`). Top on final-2, concurrent BIST with each partition at its own run's 35.71 mW: 0.342%, 0.428% at 1.25 times against 1.0% (`scripts/ir_margin.py` on that run); the top's workload run had not ended | final-2 |
-| Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; whole chip in BIST 165.86 mW, of which the top's own logic 23.0 mW and the four partitions 142.83 mW at their workload figure (sign-off counts each block with its own run's power) | final-2 |
-| DRC, LVS of the GDS | clean | partition: drc 3 of 3 and lvs 12 of 12 pass (the kit's SRAMs as black boxes; density not checked). Top: lvs 10 of 11 (the partition's item unjudged, see Open), drc 2 of 3 (one rule file out of memory; the rule files that ended found nothing) | whole sign-off runs of 12-23 on final-2 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (41.79 mW). Top, each partition at its own run's 35.71 mW: 0.357% at the sustained workload (170.61 mW, the heavier), 0.342% in BIST (165.86 mW); 0.447% at 1.25 times the workload against 1.0% (`scripts/ir_margin.py` on the two `--only power,ir` runs of 12-24) | final-2 |
+| Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; whole chip 170.61 mW at the workload and 165.86 mW in BIST, each partition counted at its workload figure (sign-off counts each block with its own run's power) | final-2 |
+| DRC of the GDS | clean | partition: drc 3 of 3 (the kit's SRAMs as black boxes; density not checked). Top: drc 3 of 4, 64 markers of `topmetal2_pin_Offgrid` on the supply taps' pin shapes (listed; the partition a black box by its passed report) | final-2, whole runs of 12-24 |
+| LVS of the GDS | clean | partition: lvs 12 of 12; top: lvs 10 of 10, the partition a black box by its passed report | final-2, whole runs of 12-24 |
 
 Closed: the specification, the review table with the second review's six
 cases, the reference model and testbench, the whole RTL (frozen), scan
@@ -65,34 +74,30 @@ switching output, clock trees at
 both levels with the top balanced against the partition's measured register
 latency, routing and GDS at both levels with the partition's LEF, GDS and
 timing views feeding the top, flat timing of every mode and corner, the
-gate-level reset and BIST checks, coverage and mutants in CI, and CI through
-detailed routing.
+gate-level reset and BIST checks, coverage and mutants in CI, CI through
+detailed routing, and the drop at 1.25 times the heavier power at both
+levels.
 
 Open:
-- The partition's whole `signoff run` of 12-23 (15:04) ended OPEN: 27
-  checks pass, among them drc, lvs, gatesim 24 of 24 (the item that had
-  timed out in the morning's run passed, and its row went), slack 84 of 84,
-  power and ir. Only mutants stay open (below).
-- The top's whole run of 12-23 (15:50) ended FAIL: 27 checks pass (among
-  them slack 96 of 96, electrical 37 of 37, gatesim 24 of 24, mutants 26
-  of 30 and 17 of 20, coverage, equiv, rtl, crossings, routing, antenna),
-  and three items miss because it ran beside the partition's run to fit the
-  session: `levels` (judged at the run's start) and `lvs` inside/xcm_part
-  read the partition's report before that run had written it, and one of
-  the kit's DRC rule files ran out of memory with nine DRC processes of
-  both runs on the machine. Its power and drop (27.78 mW, 0.306%) leave out
-  the partitions for the same reason. The three items stand in
-  `signoff/pending`; runs of `lvs`, `levels`, `power` and `ir`, and of
-  `drc` alone, were started after the partition's run had ended; by
-  landing, power and ir had passed with the partitions counted at their
-  own run's 35.71 mW (VDD worst drop 0.36% in the analysis log, 0.45% at
-  1.25 times by hand), and lvs, levels and drc had not ended
-  (`runs/final-2.rst`). A new whole run of
-  the top, started only after the partition's, is what closes these.
-- The top's BIST power run passed (165.86 mW, 0.342% drop, 0.428% at 1.25
-  times); it counts each partition with its workload power, 6 mW under its
-  BIST power. The workload half of the 1.25-times margin has the figure
-  above, but `scripts/ir_margin.py` has not yet been run on it.
+- The partition's whole `signoff run` of 12-24 (21:39 to 00:20) ended
+  OPEN: 27 checks pass, among them drc 3 of 3, lvs 12 of 12, gatesim 24 of
+  24, slack 84 of 84, power and ir. Only mutants stay open (below).
+- The top's whole run of 12-24 (00:30 to 02:35) ended FAIL. 28 checks
+  pass, among them slack 96 of 96, lvs 10 of 10, gatesim 24 of 24, power,
+  ir, mutants, coverage, crossings and electrical. drc fails on one rule:
+  64 markers of `topmetal2_pin_Offgrid`. The supply taps' pin shapes are
+  centred at fifths of the die width, so their edges are off the 5 nm grid.
+  Rounding each tap edge to the manufacturing grid in the grid step mends
+  it. In a trial build, though, it changed the top's routed ECO, so the fix
+  waits for the next layout run and a whole top run after it (listed in
+  `signoff/pending`). levels is open because the partition's run is OPEN.
+- The top's drc failures of earlier runs (`std::bad_alloc`) came from
+  running it before the partition's report existed. The check then reads
+  the partition's whole contents, with the kit's SRAMs, flat: 684 million
+  Activ shapes. With that report in place, it takes the partition as a
+  black box. The record of 12-23 said that the rule files that ended found
+  nothing. That was wrong: they had stopped, and their report databases
+  were empty (`runs/final-2.rst`).
 - The partition catches 25 of 30 drawn mutants against a bar of 26
   (`signoff/pending`, 'tool:'). Four survivors change no output, but the
   command's proof runs under a 20-second CPU limit, which `patience = 3`
@@ -128,7 +133,10 @@ equalled those of `build/final`. A fresh-clone run of 4ee8b18 passed all
 25 steps in 41 minutes beside the top's whole run; its top GDS and netlist
 equalled those of final-2 byte for byte. A fresh-clone run of d83f31e (the last
 change that CI reads) passed all 25 steps in 51 minutes beside both
-whole sign-off runs of 12-23, with the same top GDS and netlist.
+whole sign-off runs of 12-23, with the same top GDS and netlist. On the
+machine that replaced that one, a fresh-clone run of 8863b32 passed all 25
+steps in 42 minutes beside the partition's whole run, with the layouts of
+final-2 byte for byte.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition and then the top, the BIST power runs,
