@@ -321,7 +321,10 @@ of 12-23 missed, because the partition's report did not yet exist, pass
 (lvs) and are open on the partition's row (levels). Their rows in
 ``signoff/pending`` are gone. After the run, the drc row was changed from
 the 'tool:' row to one on ``rule/topmetal2_pin_Offgrid``. No whole run has
-judged that row yet.
+judged that row yet. A drc run of the same layout (``--only drc -j 10
+--out build/signoff_top_drc2``, 02:37) was started to judge it. It had not
+reached its rule files by 03:05, and was stopped before landing, so the row is
+unjudged.
 
 Top power and drop
 ~~~~~~~~~~~~~~~~~~

@@ -37,8 +37,8 @@ commit records them). The design is not signed off:
   and levels is open on the partition's OPEN.
 
 The misses stand in `signoff/pending`. The drc row was added after the
-run; a drc run of the same layout, started to judge it, is reported in
-`runs/final-2.rst` only if it ended before this commit.
+run, and no run has judged it yet: a drc run started for it had not ended
+at landing (`runs/final-2.rst`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
