@@ -185,7 +185,69 @@ named by their plusargs (``test=NAME``).
        Found with three due nodes in one partition, since the merge holds
        the first and the second stays marked due.
      - medium
-     - None yet. The interface states the limit. Widening the tick count
-       and each root's deadline removes it.
-     - ``test=stall`` with ``+long_stall``, which fails and is kept out of
-       the listed runs as a known miss.
+     - The tick count and each root's deadline are widened to 32 bits, as
+       given in finding 19.
+     - ``test=stall`` with ``+long_stall``, a listed run once finding 19 is
+       in (see there).
+   * - 19
+     - Found in the third review of the plan. After a stall of 40,000
+       ticks with two partitions holding overdue nodes behind their roots,
+       the next roots read as not due and the merge orders the roots of
+       different partitions wrongly, so events wait up to 2^16 ticks. The
+       widened design has two cases of its own. With the merge's inputs
+       registered, a stale root chosen by the merge and dropped by its
+       partition is replaced while the merge still sees it, and the next
+       root (due at 50) is popped ahead of another partition's root due at
+       40. In the slot after a pop, a check of the new root's 16-bit
+       deadline lets an open in ahead of overdue nodes, and its root time
+       comes out 2^16 ticks early.
+     - high
+     - ``now`` is 32 bits and each partition keeps its root's time in 32
+       bits, updated at every slot edge together with its registered root
+       from the heap's current root, as the old root time plus the signed
+       16-bit difference, or from ``now`` when the registered root was
+       empty. Reset and the clear after BIST empty it. Due, overdue and
+       too late use this time and the 32-bit deadline in every slot,
+       including the one after a pop. The merge compares 32-bit times from
+       an input register, and a partition holds ``pop_ready`` low in the
+       first slot after its root changes. Stalls up to 2^31 ticks are
+       covered.
+     - ``test=stall`` with ``+long_stall``: two partitions overdue behind
+       their roots, the last overdue node popped with an open in the next
+       slot, a BIST run after the stall, an empty heap refilled 70,000
+       ticks later and ``now`` passing 2^32, against the 32-bit reference
+       model. ``test=race``: a stale root chosen by the merge with an
+       earlier due root in another partition.
+   * - 20
+     - Found in the third review of the plan. The top's worst path in every
+       layout run is the same-cycle round trip from a partition's
+       ``rsp_valid`` through the response crossbar's grant into
+       ``rsp_ready``, -0.406 ns in the flow's own timing after the ECO and
+       -2.4 ns after earlier placement changes.
+     - medium
+     - A two-entry queue for each partition at the crossbar's input, whose
+       registered not-full is the partition's ``rsp_ready``. The four
+       queues are placed with the crossbar's arbiters and response
+       registers, so that every long wire runs from register to register.
+       A lookup takes 11 cycles, and the latency table gains a row for the
+       queue.
+     - ``test=basic`` prints ``lookup_latency_cycles`` (11, goal 12 or
+       fewer). ``test=workload`` (495 or more). ``test=backpressure``:
+       random stalls of every port's ``rsp_ready``, with the order per
+       port and partition checked. The top's layout run and the flat
+       timing show no path from ``rsp_valid`` to ``rsp_ready``.
+   * - 21
+     - Found in the third review of the plan. Half of each 512x16
+       handle-state memory is unused at 256 exchanges. Taking the 256x16
+       without changing the BIST enable, addresses 256 to 511 fold onto 0
+       to 255, so the memory fails every BIST run.
+     - low
+     - The handle-state memory is the 256x16 up to 256 exchanges and the
+       512x16 above. The March engine enables it only below its depth, the
+       clear writes it only below its depth, and the wrapper asserts that
+       every access lies below it. The partition's outline stays as
+       frozen.
+     - ``test=bist`` at 256 exchanges, and ``test=bist`` and
+       ``test=capacity`` with the partition built for 512 exchanges and
+       ``+exchanges=512``. The gate-level BIST check with the memory's
+       BIST write enable held low.
