@@ -31,10 +31,10 @@ PART_CHAINS := $(BUILD)/xcm_part/scan_chains.txt
 FLOW_LIBRARY := $(addprefix $(FLOW)/lib/,common.tcl kit.tcl floorplan.tcl scan.tcl grid.tcl report.tcl)
 FLOW_LIBRARY_place := $(FLOW_LIBRARY) $(FLOW)/lib/place.tcl
 FLOW_LIBRARY_clock := $(FLOW_LIBRARY) $(FLOW)/lib/clock.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,clock_tree_options.tcl constraints.tcl))
-FLOW_LIBRARY_route := $(FLOW_LIBRARY) $(FLOW)/lib/route.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,constraints.tcl routed.tcl))
-FLOW_LIBRARY_views := $(FLOW_LIBRARY) $(FLOW)/lib/views.tcl
+FLOW_LIBRARY_route := $(FLOW_LIBRARY) $(FLOW)/lib/route.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,constraints.tcl routed.tcl report.tcl))
+FLOW_LIBRARY_views := $(FLOW_LIBRARY) $(FLOW)/lib/views.tcl $(wildcard $(LAYOUT_HOOKS)/report.tcl)
 
-.PHONY: layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
+.PHONY: retime-xcm_part retime-xcm_top layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
 	clock-xcm_part clock-xcm_top route-xcm_part route-xcm_top eco-routed-xcm_top gds-xcm_part gds-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
@@ -132,6 +132,10 @@ GDS_BLOCKS_xcm_top = $(PART_VIEWS)/xcm_part.gds
 final_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco_routed,routed)
 $(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).odb $$(GDS_BLOCKS_$$*) $(FLOW)/lib/gds.tcl $(LAYOUT_HOOKS)/gds.tcl
 	$(call layout_run,$*,gds,STAGE=$(call final_stage,$*),$(FLOW)/lib/gds.tcl)
+
+# the final reports of a routed level once more, on its last database and without any layout step
+$(foreach level,$(LAYOUT_LEVELS),retime-$(level)): retime-%:
+	$(call layout_run,$*,retime,STAGE=$(call final_stage,$*),$(FLOW)/lib/retime.tcl)
 
 # a round of edits on a saved stage: make eco-LEVEL ECO_EDITS=FILE ECO_STAGE=placed|clocked
 ECO_STAGE ?= placed

@@ -18,6 +18,10 @@ set kit(cell_lib,fast) $kit(platform)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set kit(sram_lib,slow) slow_1p08V_125C
 set kit(sram_lib,typ) typ_1p20V_25C
 set kit(sram_lib,fast) fast_1p32V_m55C
+# wire capacitance of each corner against the extraction rules' nominal, as sign-off takes it
+set kit(wire_cap,slow) 1.12
+set kit(wire_cap,typ) 1.0
+set kit(wire_cap,fast) 0.88
 
 set kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set kit(tie_high) {sg13g2_tiehi L_HI}
@@ -81,6 +85,26 @@ proc kit_wires {corners min_layer max_layer} {
   set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
   # No layer adjustments: global routing then counts its overflow against the tracks themselves, and
   # detailed routing finished clean, and sooner, without the reserve.
+}
+
+# the corner's copy of an extracted SPEF, with its capacitance unit scaled
+proc kit_corner_spef {spef corner} {
+  global kit
+  set scale $kit(wire_cap,$corner)
+  if {$scale == 1.0} {
+    return [kit_file $spef]
+  }
+  set in [open [kit_file $spef] r]
+  set text [read $in]
+  close $in
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+    error "$spef: no capacitance unit of 1 PF"
+  }
+  set path [file rootname $spef]_$corner.spef
+  set out [open $path w]
+  puts -nonewline $out $text
+  close $out
+  return $path
 }
 
 proc kit_dont_use {} {

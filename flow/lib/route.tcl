@@ -151,14 +151,26 @@ proc route_finish {stage} {
   check_antennas -report_file $flow(reports)/antenna_$stage.rpt
   flow_write $stage
   write_def $flow(build)/final.def
+  route_report $stage
+  write_verilog -remove_cells [concat $kit(fill_cells) $kit(diode)] $flow(build)/final.v
+}
 
+# the timer reads the extraction back from the written SPEF, each corner from its own copy
+proc route_report {stage} {
+  global design flow kit
   extract_parasitics -ext_model_file $kit(rc_rules)
   write_spef $flow(build)/final.spef
+  foreach corner $design(place_corners) {
+    read_spef -corner $corner [kit_corner_spef $flow(build)/final.spef $corner]
+  }
+  # The port budgets take their reference register from the clock arrivals at reading, so the constraints
+  # are read again on the extracted wires and with the report's timer settings.
+  flow_hook report
+  read_sdc [kit_file $::env(SDC_FILE)]
   report_timing $stage
   report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_$stage.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow(reports)/electrical_$stage.rpt
   report_write $stage.rpt [report_summary $stage]
-  write_verilog -remove_cells [concat $kit(fill_cells) $kit(diode)] $flow(build)/final.v
 }
 
 # the last setup misses mended on the routed database: fill out, repair and reroute what changed, fill again

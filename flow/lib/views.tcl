@@ -14,8 +14,11 @@ set ::clock_tree_built 1
 read_sdc [kit_file $::env(SDC_FILE)]
 # the top derates the block's arcs itself
 unset_timing_derate
+# The routed database keeps the timer settings of the layout's repair: the view is written as sign-off
+# reads the block instead, or the top inherits the repair's pessimism inside it.
+flow_hook report
 kit_wires [list $corner] $design(min_layer) $design(max_layer)
-read_spef [kit_file $flow(build)/final.spef]
+read_spef [kit_corner_spef $flow(build)/final.spef $corner]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name $design(name)_$corner -cell_name $design(name) \
