@@ -159,3 +159,13 @@ only from layout.
      - none in the route stage; the ECO's incremental route left 158 gcell edges over by 165 tracks, all with free tracks
      - 0
      - 454,103 in 27,126 cells, partitions apart
+   * - `timing-1 <timing-1.rst>`_, xcm_top
+     - 2026-12-24
+     - a112ce7, final-2's routed layout timed again
+     - final reports only, with the partition's views written again
+     - 0.000
+     - 0
+     - 0.092
+     - n/a
+     - n/a
+     - n/a
