@@ -221,10 +221,10 @@ Not checked
   needs a layout run.
 - The partition's own report reads +0.258 ns against sign-off's +0.384 ns
   at its output ports. The arrival at ``rsp_port[0]`` is the same
-  (2.929 ns), but the router's session picks another reference register for
-  the port budgets from the same procedure of sign-off's SDC library (clock at 1.757 ns against
-  1.941 ns), also with one corner loaded and with the aim off. OpenSTA on
-  the same SPEF reads +0.354 ns.
+  (2.929 ns), but the router's session picks another reference register
+  for the port budgets through the same procedure of sign-off's SDC
+  library (clock at 1.757 ns against 1.941 ns), also with one corner
+  loaded and with the aim off. OpenSTA on the same SPEF reads +0.354 ns.
 - Views are written without derates, and the top derates only their delay
   arcs, so the partition's internal capture path of each setup check goes
   without its early derate at the top. Row 12 reads 0.13 ns better than
