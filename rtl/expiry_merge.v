@@ -2,10 +2,10 @@ module expiry_merge (
   input          clk,
   input          rst_n,
   input          tick,
-  output [15:0]  now,
+  output [31:0]  now,
   input  [3:0]   root_valid,
   input  [3:0]   root_due,
-  input  [63:0]  root_deadline,
+  input  [127:0] root_deadline,
   output [3:0]   pop_valid,
   input  [3:0]   pop_ready,
   input  [3:0]   evt_valid,
@@ -23,39 +23,52 @@ module expiry_merge (
 
   // tick count; the pin is registered first so that its late arrival stays off the carry chain
   reg        tick_q;
-  reg [15:0] count;
+  reg [31:0] count;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_q <= 1'b0;
-      count  <= 16'd0;
+      count  <= 32'd0;
     end else begin
       tick_q <= tick;
       if (tick_q)
-        count <= count + 16'd1;
+        count <= count + 32'd1;
     end
   end
 
   assign now = count;
 
-  // earliest due root, lower partition on a tie
-  wire [3:0]  due = root_valid & root_due;
-  wire [15:0] deadline0 = root_deadline[15:0];
-  wire [15:0] deadline1 = root_deadline[31:16];
-  wire [15:0] deadline2 = root_deadline[47:32];
-  wire [15:0] deadline3 = root_deadline[63:48];
+  // partition roots registered at the input, since they cross the band
+  reg [3:0]   due;
+  reg [127:0] root_time;
 
-  wire [15:0] difference10 = deadline1 - deadline0;
-  wire [15:0] difference32 = deadline3 - deadline2;
-  wire        pick1 = due[1] & (~due[0] | difference10[15]);
-  wire        pick3 = due[3] & (~due[2] | difference32[15]);
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due       <= 4'd0;
+      root_time <= 128'd0;
+    end else begin
+      due       <= root_valid & root_due;
+      root_time <= root_deadline;
+    end
+  end
+
+  // earliest due root, lower partition on a tie
+  wire [31:0] time0 = root_time[31:0];
+  wire [31:0] time1 = root_time[63:32];
+  wire [31:0] time2 = root_time[95:64];
+  wire [31:0] time3 = root_time[127:96];
+
+  wire [31:0] difference10 = time1 - time0;
+  wire [31:0] difference32 = time3 - time2;
+  wire        pick1 = due[1] & (~due[0] | difference10[31]);
+  wire        pick3 = due[3] & (~due[2] | difference32[31]);
   wire        low_due  = due[0] | due[1];
   wire        high_due = due[2] | due[3];
-  wire [15:0] low_deadline  = pick1 ? deadline1 : deadline0;
-  wire [15:0] high_deadline = pick3 ? deadline3 : deadline2;
+  wire [31:0] low_time  = pick1 ? time1 : time0;
+  wire [31:0] high_time = pick3 ? time3 : time2;
 
-  wire [15:0] difference_high = high_deadline - low_deadline;
-  wire        pick_high = high_due & (~low_due | difference_high[15]);
+  wire [31:0] difference_high = high_time - low_time;
+  wire        pick_high = high_due & (~low_due | difference_high[31]);
   wire [1:0]  earliest  = pick_high ? {1'b1, pick3} : {1'b0, pick1};
   wire        any_due   = low_due | high_due;
 
@@ -63,7 +76,7 @@ module expiry_merge (
   reg  [1:0]  state;
   reg  [1:0]  part;
   reg  [1:0]  settle;
-  reg  [15:0] chosen;
+  reg  [31:0] chosen;
   reg         still_root;
   reg         out_valid;
   reg  [31:0] out_data;
@@ -74,7 +87,7 @@ module expiry_merge (
       state      <= IDLE;
       part       <= 2'd0;
       settle     <= 2'd0;
-      chosen     <= 16'd0;
+      chosen     <= 32'd0;
       still_root <= 1'b0;
     end else begin
       case (state)
@@ -82,14 +95,15 @@ module expiry_merge (
           still_root <= 1'b1;
           if (any_due && !out_valid) begin
             part   <= earliest;
-            chosen <= pick_high ? high_deadline : low_deadline;
+            chosen <= pick_high ? high_time : low_time;
             state  <= POP;
           end
         end
         POP: begin
           // A bist run may empty the heap under a pending pop, and a stale root may leave unasked.
-          // The root can change only on a partition's issue edge, so the registered compare is in time.
-          still_root <= (root_deadline[16*part +: 16] == chosen);
+          // The compare sees a root change a cycle late, which the partition covers by holding pop_ready
+          // low in the slot after the change.
+          still_root <= (root_time[32*part +: 32] == chosen);
           if (pop_ready[part] && still_root)
             state <= EVENT;
           else if (!due[part] || !still_root)

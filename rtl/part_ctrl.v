@@ -13,10 +13,10 @@ module part_ctrl (
   output     [1:0]  rsp_port,
 
   // expiry side
-  input      [15:0] now,
+  input      [31:0] now,
   output            root_valid,
   output            root_due,
-  output     [15:0] root_deadline,
+  output     [31:0] root_deadline,
   input             pop_valid,
   output            pop_ready,
   output reg        evt_valid,
@@ -150,13 +150,14 @@ module part_ctrl (
   reg  [1:0]  req_source;
   reg  [2:0]  credit_used;
   reg         last_walk;
-  reg  [15:0] now_q;
+  reg  [31:0] now_q;
 
   // root of the heap, captured on issue edges
   reg         root_q_valid;
   reg  [29:0] root_q;
-  reg         due_flag;
-  reg         overdue_flag;
+  reg  [31:0] root_time;
+  reg         root_due_q;
+  reg         root_settled;
   reg  [1:0]  pop_lock;
   reg         root_checked;
   reg  [1:0]  due_lock;
@@ -218,7 +219,7 @@ module part_ctrl (
   reg         f_handle_available;
   reg  [8:0]  f_state_handle;
   reg         f_abort;
-  reg  [15:0] f_deadline;
+  reg  [31:0] f_deadline;
   reg  [39:0] f_evict_key;
   reg  [8:0]  f_evict_handle;
   reg  [4:0]  f_evict_generation;
@@ -241,7 +242,6 @@ module part_ctrl (
   reg  [8:0]  h0_state_handle;
   reg  [15:0] h0_state_word;
   reg         h0_free;
-  reg         h0_pop;
   reg         h0_insert;
 
   reg         h1_table_write;
@@ -347,7 +347,10 @@ module part_ctrl (
   wire walk_spare   = background & walker_ready & ~req_full;
   wire walk_first   = walk_urgent | ~req_full;
 
-  assign pop_ready = slot_end & background & root_q_valid & due_flag & (pop_lock == 2'd0) & ~a_may_insert;
+  // The merge sees a new root two cycles after it is registered here, so no pop is offered in the first slot
+  // after a change. After a pop the due lock already covers that slot.
+  assign pop_ready = slot_end & background & root_q_valid & root_due_q & root_settled & (pop_lock == 2'd0) &
+                     ~a_may_insert;
 
   // A root not yet seen live is probed, and popped if stale. No insert may be ahead of the probe,
   // because an earlier deadline would take the root between the state read and the pop. Probes
@@ -372,7 +375,7 @@ module part_ctrl (
       req_source  <= 2'd0;
       credit_used <= 3'd0;
       last_walk   <= 1'b0;
-      now_q       <= 16'd0;
+      now_q       <= 32'd0;
     end else begin
       if (accept) begin
         req_full   <= 1'b1;
@@ -645,7 +648,7 @@ module part_ctrl (
       f_handle_available <= 1'b0;
       f_state_handle     <= 9'd0;
       f_abort            <= 1'b0;
-      f_deadline         <= 16'd0;
+      f_deadline         <= 32'd0;
       f_evict_key        <= 40'd0;
       f_evict_handle     <= 9'd0;
       f_evict_generation <= 5'd0;
@@ -663,7 +666,7 @@ module part_ctrl (
       f_handle_available <= b_candidate_valid | h0_free;
       f_state_handle     <= state_handle;
       f_abort            <= walk_abort;
-      f_deadline         <= now_q + {2'b00, b_timeout};
+      f_deadline         <= now_q + {18'd0, b_timeout};
       f_evict_key        <= evict_key;
       f_evict_handle     <= evict_handle;
       f_evict_generation <= evict_generation;
@@ -692,15 +695,18 @@ module part_ctrl (
   wire [4:0]  node_age        = state_generation - node_generation;
   wire [9:0]  map_less        = state_map & ~(10'd1 << node_age);
 
-  // deadlines against the current root; a pop entered at the last issue edge gives a new root
-  wire [15:0] root_now     = heap_root_node[29:14];
-  wire [15:0] since_root   = now_q - root_now;
-  wire        due_now      = heap_root_valid & ~since_root[15];
-  wire        root_moved   = h0_pop;
-  wire        due_effect   = due_now | (due_flag & ~root_moved);
-  wire        overdue_effect = overdue_flag & ~root_moved;
-  wire [15:0] beyond_root  = f_deadline - root_now;
-  wire        too_late     = heap_root_valid & (overdue_effect | (due_effect & beyond_root[15]));
+  // 32-bit time of the heap's current root, from the registered root's time or from now when there was none.
+  // The signed 16-bit step is exact because every node stays within 2^15 ticks of the root.
+  wire [31:0] time_base      = root_q_valid ? root_time : now_q;
+  wire [15:0] root_step      = heap_root_node[29:14] - time_base[15:0];
+  wire [31:0] root_time_next = time_base + {{16{root_step[15]}}, root_step};
+
+  // due, overdue and too late against the current root
+  wire [31:0] since_root   = now_q - root_time_next;
+  wire        due_next     = heap_root_valid & ~since_root[31];
+  wire        overdue_next = due_next & (|since_root[30:15]);
+  wire [31:0] beyond_root  = f_deadline - root_time_next;
+  wire        too_late     = overdue_next | (due_next & ~beyond_root[31] & (|beyond_root[30:15]));
 
   // decision
   reg         respond;
@@ -871,7 +877,7 @@ module part_ctrl (
   // heap operation enters at the decision edge
   assign heap_op_valid = slot_end & (insert | pop);
   assign heap_op_pop   = pop;
-  assign heap_op_node  = pop ? root_q : {f_deadline, f_state_handle, generation_next};
+  assign heap_op_node  = pop ? root_q : {f_deadline[15:0], f_state_handle, generation_next};
 
   assign alloc_take    = slot_end & take;
   assign alloc_release = slot_end & free;
@@ -901,7 +907,6 @@ module part_ctrl (
       h0_state_handle     <= 9'd0;
       h0_state_word       <= 16'd0;
       h0_free             <= 1'b0;
-      h0_pop              <= 1'b0;
       h0_insert           <= 1'b0;
       h1_table_write      <= 1'b0;
       h1_table_slot       <= 2'd0;
@@ -937,7 +942,6 @@ module part_ctrl (
       h0_state_handle     <= f_state_handle;
       h0_state_word       <= new_state_word;
       h0_free             <= free;
-      h0_pop              <= pop;
       h0_insert           <= insert;
       h1_table_write      <= h0_table_write;
       h1_table_slot       <= h0_table_slot;
@@ -1003,13 +1007,14 @@ module part_ctrl (
   wire root_touched = new_state_write & ((b_kind == KIND_CLOSE) | (b_kind == KIND_REFRESH)) &
                       ((f_state_handle == root_q[13:5]) | (f_state_handle == heap_root_node[13:5]));
 
-  // root, due and overdue
+  // root, its time and due
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root_q_valid <= 1'b0;
       root_q       <= 30'd0;
-      due_flag     <= 1'b0;
-      overdue_flag <= 1'b0;
+      root_time    <= 32'd0;
+      root_due_q   <= 1'b0;
+      root_settled <= 1'b0;
       pop_lock     <= 2'd0;
       root_checked <= 1'b0;
       due_lock     <= 2'd0;
@@ -1017,8 +1022,9 @@ module part_ctrl (
     end else if (flush) begin
       root_q_valid <= 1'b0;
       root_q       <= 30'd0;
-      due_flag     <= 1'b0;
-      overdue_flag <= 1'b0;
+      root_time    <= 32'd0;
+      root_due_q   <= 1'b0;
+      root_settled <= 1'b0;
       pop_lock     <= 2'd0;
       root_checked <= 1'b0;
       due_lock     <= 2'd0;
@@ -1028,8 +1034,9 @@ module part_ctrl (
                        root_changed & h0_insert) & ~root_touched;
       root_q_valid <= heap_root_valid;
       root_q       <= heap_root_node;
-      due_flag     <= heap_root_valid & due_effect;
-      overdue_flag <= heap_root_valid & (overdue_effect | (due_flag & ~root_moved & ~due_now));
+      root_time    <= root_time_next;
+      root_due_q   <= due_next;
+      root_settled <= ~root_changed;
       heap_count   <= heap_node_count;
       if (issue_pop || issue_probe)
         pop_lock <= 2'd3;
@@ -1043,8 +1050,8 @@ module part_ctrl (
   end
 
   assign root_valid    = root_q_valid;
-  assign root_deadline = root_q[29:14];
-  assign root_due      = due_flag & (due_lock == 2'd0);
+  assign root_deadline = root_time;
+  assign root_due      = root_due_q & (due_lock == 2'd0);
 
   // expiry event
   always @(posedge clk or negedge rst_n) begin

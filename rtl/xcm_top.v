@@ -100,10 +100,10 @@ module xcm_top (
   wire [3:0]   part_rsp_ready;
   wire [127:0] part_rsp_data;
   wire [7:0]   part_rsp_port;
-  wire [15:0]  now;
+  wire [31:0]  now;
   wire [3:0]   root_valid;
   wire [3:0]   root_due;
-  wire [63:0]  root_deadline;
+  wire [127:0] root_deadline;
   wire [3:0]   pop_valid;
   wire [3:0]   pop_ready;
   wire [3:0]   evt_valid;
@@ -304,7 +304,7 @@ module xcm_top (
     .access_rdata   (access_rdata),
     .access_no_reg  (access_no_reg),
     .core_alive     (core_alive),
-    .now            (now),
+    .now            (now[15:0]),
     .part_ready     (part_ready),
     .bist_running   (bist_running),
     .bist_done      (bist_finished),
@@ -369,7 +369,7 @@ module xcm_top (
     .now           (now),
     .root_valid    (root_valid[0]),
     .root_due      (root_due[0]),
-    .root_deadline (root_deadline[15:0]),
+    .root_deadline (root_deadline[31:0]),
     .pop_valid     (pop_valid[0]),
     .pop_ready     (pop_ready[0]),
     .evt_valid     (evt_valid[0]),
@@ -406,7 +406,7 @@ module xcm_top (
     .now           (now),
     .root_valid    (root_valid[1]),
     .root_due      (root_due[1]),
-    .root_deadline (root_deadline[31:16]),
+    .root_deadline (root_deadline[63:32]),
     .pop_valid     (pop_valid[1]),
     .pop_ready     (pop_ready[1]),
     .evt_valid     (evt_valid[1]),
@@ -443,7 +443,7 @@ module xcm_top (
     .now           (now),
     .root_valid    (root_valid[2]),
     .root_due      (root_due[2]),
-    .root_deadline (root_deadline[47:32]),
+    .root_deadline (root_deadline[95:64]),
     .pop_valid     (pop_valid[2]),
     .pop_ready     (pop_ready[2]),
     .evt_valid     (evt_valid[2]),
@@ -480,7 +480,7 @@ module xcm_top (
     .now           (now),
     .root_valid    (root_valid[3]),
     .root_due      (root_due[3]),
-    .root_deadline (root_deadline[63:48]),
+    .root_deadline (root_deadline[127:96]),
     .pop_valid     (pop_valid[3]),
     .pop_ready     (pop_ready[3]),
     .evt_valid     (evt_valid[3]),
