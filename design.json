@@ -26,7 +26,7 @@
       "+test=generation",
       "+test=capacity",
       "+test=heap",
-      "+test=stall",
+      "+test=stall +long_stall +limit_us=3000",
       "+test=ring",
       "+test=bist",
       "+test=race",

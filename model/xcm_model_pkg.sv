@@ -43,7 +43,7 @@ package xcm_model_pkg;
   } expiry_t;
 
   typedef struct {
-    bit [15:0] deadline;
+    bit [31:0] deadline;
     bit [8:0]  handle;
     bit [4:0]  generation;
     longint    due_tick;
@@ -170,15 +170,21 @@ package xcm_model_pkg;
     return seed ^ change;
   endfunction
 
-  // deadlines compare modulo 2^16
-  function automatic bit earlier(bit [15:0] a, bit [15:0] b);
-    bit [15:0] difference = a - b;
-    return difference[15];
+  // times are 32-bit tick counts compared by their signed difference
+  function automatic bit earlier(bit [31:0] a, bit [31:0] b);
+    bit [31:0] difference = a - b;
+    return difference[31];
   endfunction
 
-  function automatic bit reached(bit [15:0] now, bit [15:0] deadline);
-    bit [15:0] difference = now - deadline;
-    return !difference[15];
+  function automatic bit reached(bit [31:0] now, bit [31:0] deadline);
+    bit [31:0] difference = now - deadline;
+    return !difference[31];
+  endfunction
+
+  // b lies 2^15 ticks or more after a
+  function automatic bit window_beyond(bit [31:0] a, bit [31:0] b);
+    bit [31:0] difference = b - a;
+    return !difference[31] && difference >= 32'd32768;
   endfunction
 
   // undo records for trying several serializations
@@ -186,9 +192,8 @@ package xcm_model_pkg;
   localparam int CHANGE_TABLE  = 1;
   localparam int CHANGE_INSERT = 2;
   localparam int CHANGE_REMOVE = 3;
-  localparam int CHANGE_FLAGS  = 4;
-  localparam int CHANGE_CLEAR  = 5;
-  localparam int CHANGE_MARK   = 6;
+  localparam int CHANGE_CLEAR  = 4;
+  localparam int CHANGE_MARK   = 5;
 
   typedef struct {
     int        kind;
@@ -201,8 +206,6 @@ package xcm_model_pkg;
     bit [8:0]  table_handle;
     int        position;
     node_t     node;
-    bit        due;
-    bit        overdue;
   } change_t;
 
   class xcm_partition;
@@ -213,8 +216,6 @@ package xcm_model_pkg;
     bit [4:0]  count [HANDLES_MAX];
     bit [39:0] key_of [HANDLES_MAX];
     node_t     heap [$];
-    bit        root_due;
-    bit        root_overdue;
     change_t   journal [$];
     bit        journal_on;
     int        open_total;
@@ -241,8 +242,6 @@ package xcm_model_pkg;
       end
       heap.delete();
       root_known = 0;
-      root_due = 0;
-      root_overdue = 0;
       open_total = 0;
     endfunction
 
@@ -287,16 +286,6 @@ package xcm_model_pkg;
       journal.push_back(change);
     endfunction
 
-    function void note_flags();
-      change_t change;
-      if (!journal_on)
-        return;
-      change.kind = CHANGE_FLAGS;
-      change.due = root_due;
-      change.overdue = root_overdue;
-      journal.push_back(change);
-    endfunction
-
     function xcm_partition copy();
       xcm_partition other = new(index);
       other.table_handle = table_handle;
@@ -305,8 +294,6 @@ package xcm_model_pkg;
       other.count = count;
       other.key_of = key_of;
       other.heap = heap;
-      other.root_due = root_due;
-      other.root_overdue = root_overdue;
       other.open_total = open_total;
       return other;
     endfunction
@@ -318,8 +305,6 @@ package xcm_model_pkg;
       count = other.count;
       key_of = other.key_of;
       heap = other.heap;
-      root_due = other.root_due;
-      root_overdue = other.root_overdue;
       open_total = other.open_total;
       root_known = 0;
     endfunction
@@ -348,10 +333,6 @@ package xcm_model_pkg;
           CHANGE_REMOVE: begin
             heap.insert(change.position, change.node);
             root_known = 0;
-          end
-          CHANGE_FLAGS: begin
-            root_due = change.due;
-            root_overdue = change.overdue;
           end
           CHANGE_MARK:
             heap[change.position].passed = 0;
@@ -407,36 +388,22 @@ package xcm_model_pkg;
       return open[node.handle] && generation[node.handle] == node.generation;
     endfunction
 
-    // due and overdue are sticky for the root, and start afresh whenever the root changes
-    function void refresh_flags(bit [15:0] now, bit root_changed);
+    // the root is due from its deadline on, and overdue from 2^15 ticks after it
+    function bit root_due(bit [31:0] now);
       int position = root_position();
-      bit due = root_due;
-      bit overdue = root_overdue;
-      if (position < 0) begin
-        due = 0;
-        overdue = 0;
-      end else begin
-        if (root_changed) begin
-          due = 0;
-          overdue = 0;
-        end
-        if (!due && reached(now, heap[position].deadline))
-          due = 1;
-        else if (due && !reached(now, heap[position].deadline))
-          overdue = 1;
-      end
-      if (due != root_due || overdue != root_overdue) begin
-        note_flags();
-        root_due = due;
-        root_overdue = overdue;
-      end
+      return position >= 0 && reached(now, heap[position].deadline);
     endfunction
 
-    function bit too_late(bit [15:0] deadline);
+    function bit root_overdue(bit [31:0] now);
+      int position = root_position();
+      return position >= 0 && window_beyond(heap[position].deadline, now);
+    endfunction
+
+    function bit too_late(bit [31:0] deadline, bit [31:0] now);
       int position = root_position();
       if (position < 0)
         return 0;
-      return root_overdue || (root_due && earlier(deadline, heap[position].deadline));
+      return root_overdue(now) || (root_due(now) && window_beyond(heap[position].deadline, deadline));
     endfunction
 
     // a node of handle h and generation n is in the heap
@@ -468,10 +435,9 @@ package xcm_model_pkg;
       end
     endfunction
 
-    function void insert_node(int h, bit [15:0] deadline, longint due_tick, bit [15:0] now);
+    function void insert_node(int h, bit [31:0] deadline, longint due_tick);
       node_t node;
       change_t change;
-      int old_root = root_position();
       node.deadline = deadline;
       node.handle = h;
       node.generation = generation[h];
@@ -487,14 +453,12 @@ package xcm_model_pkg;
       change.kind = CHANGE_INSERT;
       if (journal_on)
         journal.push_back(change);
-      refresh_flags(now, old_root < 0 || root_position() != old_root);
     endfunction
 
-    function node_t remove_node(int position, bit [15:0] now);
+    function node_t remove_node(int position);
       change_t change;
       node_t node = heap[position];
       int h = node.handle;
-      int old_root = root_position();
       note_handle(h);
       count[h]--;
       change.kind = CHANGE_REMOVE;
@@ -504,7 +468,6 @@ package xcm_model_pkg;
         journal.push_back(change);
       heap.delete(position);
       root_known = 0;
-      refresh_flags(now, position == old_root);
       mark_stale_roots();
       return node;
     endfunction
@@ -524,7 +487,7 @@ package xcm_model_pkg;
     endfunction
 
     // the response the partition must give, without changing anything
-    function response_t expect_response(request_t request, bit [15:0] now);
+    function response_t expect_response(request_t request, bit [31:0] now);
       response_t expected = '0;
       bit found = table_handle.exists(request.key);
       int h = found ? table_handle[request.key] : 0;
@@ -539,7 +502,7 @@ package xcm_model_pkg;
             expected.status = ST_FULL;
           else if (request.timeout != 0 && heap.size() >= HEAP_NODES)
             expected.status = ST_HEAP_FULL;
-          else if (request.timeout != 0 && too_late(now + request.timeout))
+          else if (request.timeout != 0 && too_late(now + request.timeout, now))
             expected.status = ST_TOO_LATE;
           else begin
             expected.status = ST_OK;
@@ -567,7 +530,7 @@ package xcm_model_pkg;
             expected.status = ST_GEN_LIMIT;
           else if (request.timeout != 0 && heap.size() >= HEAP_NODES)
             expected.status = ST_HEAP_FULL;
-          else if (request.timeout != 0 && too_late(now + request.timeout))
+          else if (request.timeout != 0 && too_late(now + request.timeout, now))
             expected.status = ST_TOO_LATE;
           else begin
             expected.status = ST_OK;
@@ -581,7 +544,7 @@ package xcm_model_pkg;
     endfunction
 
     // checks one response and, if it is right, makes the operation; tick is the absolute tick count
-    function bit execute(request_t request, response_t actual, bit [15:0] now, longint tick, output string why);
+    function bit execute(request_t request, response_t actual, bit [31:0] now, longint tick, output string why);
       response_t expected = expect_response(request, now);
       int h;
       int start = mark();
@@ -596,7 +559,7 @@ package xcm_model_pkg;
       // stale roots leave at their own pace, so as few as the response needs have gone before it
       mark_stale_roots();
       while (journal_on && needed_exit(request, actual, expected) >= 0) begin
-        void'(remove_node(needed_exit(request, actual, expected), now));
+        void'(remove_node(needed_exit(request, actual, expected)));
         expected = expect_response(request, now);
       end
 
@@ -632,7 +595,7 @@ package xcm_model_pkg;
           key_of[h] = request.key;
           table_handle[request.key] = h;
           if (request.timeout != 0)
-            insert_node(h, now + request.timeout, tick + request.timeout, now);
+            insert_node(h, now + request.timeout, tick + request.timeout);
           check_rule(h, "open");
         end
         OP_CLOSE: begin
@@ -647,7 +610,7 @@ package xcm_model_pkg;
           note_handle(h);
           generation[h]++;
           if (request.timeout != 0)
-            insert_node(h, now + request.timeout, tick + request.timeout, now);
+            insert_node(h, now + request.timeout, tick + request.timeout);
           check_rule(h, "refresh");
         end
         default: ;
@@ -657,8 +620,9 @@ package xcm_model_pkg;
     endfunction
 
     // an event from this partition: the node must be live, and every earlier node stale
-    function bit take_event(expiry_t event_word, bit [15:0] now, output string why);
+    function bit take_event(expiry_t event_word, bit [31:0] now, output string why);
       int position = -1;
+      bit [31:0] deadline;
       why = "";
       foreach (heap[i])
         if (heap[i].handle == event_word.handle && heap[i].generation == event_word.generation)
@@ -668,9 +632,9 @@ package xcm_model_pkg;
                         event_word.generation);
         return 0;
       end
-      if (heap[position].deadline != event_word.deadline) begin
+      if (heap[position].deadline[15:0] != event_word.deadline) begin
         why = $sformatf("partition %0d handle %0d generation %0d: deadline %0d, expected %0d", index,
-                        event_word.handle, event_word.generation, event_word.deadline, heap[position].deadline);
+                        event_word.handle, event_word.generation, event_word.deadline, heap[position].deadline[15:0]);
         return 0;
       end
       if (!live(heap[position])) begin
@@ -679,29 +643,30 @@ package xcm_model_pkg;
                         open[event_word.handle] ? "open" : "closed");
         return 0;
       end
-      if (!reached(now, event_word.deadline)) begin
+      deadline = heap[position].deadline;
+      if (!reached(now, deadline)) begin
         why = $sformatf("partition %0d handle %0d deadline %0d sent before it was due (now %0d)", index,
-                        event_word.handle, event_word.deadline, now);
+                        event_word.handle, deadline, now);
         return 0;
       end
       foreach (heap[i])
-        if (earlier(heap[i].deadline, event_word.deadline) && live(heap[i])) begin
+        if (earlier(heap[i].deadline, deadline) && live(heap[i])) begin
           why = $sformatf("partition %0d handle %0d deadline %0d sent while live handle %0d deadline %0d waits",
-                          index, event_word.handle, event_word.deadline, heap[i].handle, heap[i].deadline);
+                          index, event_word.handle, deadline, heap[i].handle, heap[i].deadline);
           return 0;
         end
 
       // stale nodes ahead of it have left silently, earliest first
       forever begin
         int root = root_position();
-        if (root < 0 || !earlier(heap[root].deadline, event_word.deadline))
+        if (root < 0 || !earlier(heap[root].deadline, deadline))
           break;
-        void'(remove_node(root, now));
+        void'(remove_node(root));
       end
       foreach (heap[i])
         if (heap[i].handle == event_word.handle && heap[i].generation == event_word.generation)
           position = i;
-      void'(remove_node(position, now));
+      void'(remove_node(position));
       check_rule(event_word.handle, "pop");
       return 1;
     endfunction
@@ -763,19 +728,19 @@ package xcm_model_pkg;
     endfunction
 
     // stale roots leave one after another, with no tick needed
-    function int drop_stale(bit [15:0] now);
+    function int drop_stale();
       int total = 0;
       forever begin
         int i = stale_node();
         if (i < 0)
           break;
-        void'(remove_node(i, now));
+        void'(remove_node(i));
         total++;
       end
       return total;
     endfunction
 
-    function bit tied_live(int position, bit [15:0] now);
+    function bit tied_live(int position, bit [31:0] now);
       if (live(heap[position]) || reached(now, heap[position].deadline))
         return 0;
       foreach (heap[i])
@@ -784,7 +749,7 @@ package xcm_model_pkg;
       return 0;
     endfunction
 
-    function int due_count(bit [15:0] now, bit live_only);
+    function int due_count(bit [31:0] now, bit live_only);
       int total = 0;
       foreach (heap[i])
         if (reached(now, heap[i].deadline) && (!live_only || live(heap[i])))
@@ -794,7 +759,7 @@ package xcm_model_pkg;
 
     // Every due node and every stale root has left, and live ones must already have been taken as events.
     // A stale root that ties with a live node not yet due may stand behind it, so it stays.
-    function int drain(bit [15:0] now, output string why);
+    function int drain(bit [31:0] now, output string why);
       int missed = 0;
       why = "";
       forever begin
@@ -807,7 +772,7 @@ package xcm_model_pkg;
                             index, heap[i].handle, heap[i].generation, heap[i].deadline, now);
           missed++;
         end
-        void'(remove_node(i, now));
+        void'(remove_node(i));
       end
       return missed;
     endfunction
@@ -816,11 +781,12 @@ package xcm_model_pkg;
   // the four partitions, the tick count and the expiry merge
   class xcm_model;
     xcm_partition part [4];
-    bit [15:0]    now;
+    bit [31:0]    now;
     longint       ticks;
     bit           held_valid;
     expiry_t      held;
-    bit [15:0]    last_deadline;
+    bit [31:0]    held_deadline;
+    bit [31:0]    last_deadline;
     expiry_t      last_event;
     bit           last_valid;
 
@@ -844,19 +810,29 @@ package xcm_model_pkg;
     function void tick();
       now++;
       ticks++;
-      for (int q = 0; q < 4; q++)
-        part[q].refresh_flags(now, 0);
+    endfunction
+
+    // the 32-bit deadline of an event's node, from the node still in its heap or the one the merge holds
+    function bit [31:0] event_deadline(expiry_t event_word);
+      xcm_partition source = part[event_word.partition];
+      if (held_valid && event_word == held)
+        return held_deadline;
+      foreach (source.heap[i])
+        if (source.heap[i].handle == event_word.handle && source.heap[i].generation == event_word.generation)
+          return source.heap[i].deadline;
+      return now - 32'(16'(now[15:0] - event_word.deadline));
     endfunction
 
     // events leave in deadline order over all partitions, ties free; the partition's own order is
     // checked where the event is placed among that partition's operations
     function bit merge_order(expiry_t event_word, output string why);
+      bit [31:0] deadline = event_deadline(event_word);
       why = "";
-      if (last_valid && earlier(event_word.deadline, last_deadline))
+      if (last_valid && earlier(deadline, last_deadline))
         why = $sformatf("event %08h (partition %0d deadline %0d) left after %08h (partition %0d deadline %0d)",
-                        event_word, event_word.partition, event_word.deadline, last_event, last_event.partition,
+                        event_word, event_word.partition, deadline, last_event, last_event.partition,
                         last_deadline);
-      last_deadline = event_word.deadline;
+      last_deadline = deadline;
       last_event = event_word;
       last_valid = 1;
       return why == "";
@@ -880,7 +856,7 @@ package xcm_model_pkg;
         int position;
         for (int q = 0; q < 4; q++) begin
           int root = part[q].root_position();
-          if (root >= 0 && part[q].root_due)
+          if (root >= 0 && part[q].root_due(now))
             if (best < 0 || earlier(part[q].heap[root].deadline, part[best].heap[part[best].root_position()].deadline))
               best = q;
         end
@@ -889,17 +865,18 @@ package xcm_model_pkg;
         position = part[best].root_position();
         if (part[best].live(part[best].heap[position])) begin
           node_t node = part[best].heap[position];
-          held = {2'(best), node.handle, node.generation, node.deadline};
+          held = {2'(best), node.handle, node.generation, node.deadline[15:0]};
+          held_deadline = node.deadline;
           held_valid = 1;
         end
-        void'(part[best].remove_node(position, now));
+        void'(part[best].remove_node(position));
       end
     endfunction
 
     // the heap size of partition q once the stale roots that it may drop while idle have gone
     function int settled_size(int q);
       xcm_partition other = part[q].copy();
-      void'(other.drop_stale(now));
+      void'(other.drop_stale());
       return other.heap.size();
     endfunction
 

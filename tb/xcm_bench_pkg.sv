@@ -42,7 +42,7 @@ package xcm_bench_pkg;
     expiry_t   event_word;
     longint    accepted;
     longint    arrived;
-    bit [15:0] now;
+    bit [31:0] now;
     longint    ticks;
   } entry_t;
 
@@ -50,7 +50,7 @@ package xcm_bench_pkg;
     request_t  request;
     int        partition;
     longint    accepted;
-    bit [15:0] now;
+    bit [31:0] now;
     longint    ticks;
   } sent_t;
 

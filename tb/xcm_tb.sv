@@ -623,7 +623,7 @@ module xcm_tb;
       8'h00: check.value = 16'h5843;
       8'h01: check.value = 16'h0001;
       8'h02: check.value = {9'd0, 1'b0, bist_done_seen, 1'b0, 4'hf};
-      8'h03: check.value = model.now;
+      8'h03: check.value = model.now[15:0];
       8'h04: begin
         if (write)
           control_value = data & 16'h0001;

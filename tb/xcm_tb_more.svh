@@ -10,8 +10,8 @@
 
     for (int q = 0; q < 4; q++)
       foreach (model.part[q].heap[n]) begin
-        bit [15:0] ahead = model.part[q].heap[n].deadline - model.now;
-        if (!ahead[15] && ahead + 1 > ticks)
+        bit [31:0] ahead = model.part[q].heap[n].deadline - model.now;
+        if (!ahead[31] && ahead + 1 > ticks)
           ticks = ahead + 1;
       end
     advance(ticks);

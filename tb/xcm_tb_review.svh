@@ -138,30 +138,145 @@
     quiet_check();
   endtask
 
-  // an expiry link stalled for more than 2^15 ticks behind three due nodes of one partition; the merge
-  // holds the first, the second stays the due root, and the third reaches the root only after the stall
-  task automatic review_long_stall();
+  // the link stalled for 40,000 ticks, beyond the 2^15 window of a 16-bit deadline, with partitions 0 and 1
+  // holding overdue nodes behind their roots
+  task automatic long_stall_release();
     longint events;
     longint resumed;
-    advance(16);
-    for (int i = 0; i < 3; i++)
-      single(0, OP_OPEN, spread_key(0, 700 + i), 100 * (i + 1));
+    longint refused;
+    longint granted;
+
+    empty_partitions();
+    stash_free = 1;
+    for (int i = 0; i < 3; i++) begin
+      send(0, OP_OPEN, spread_key(0, 700 + i), 200 + 100 * i);
+      send(1, OP_OPEN, spread_key(1, 700 + i), 150 + 100 * i);
+    end
+    send(2, OP_OPEN, spread_key(2, 700), 100);
+    wait_answered();
     board.pops_stopped = 1;
     exp_stalled = 1;
     advance(110);
     cycles(60);
     if (!model.stall_pop())
       fail("bench: nothing held by the merge");
-    advance(33200 - 110);
+    advance(40000 - 110);
+
+    // an overdue root refuses every timed open
+    refused = board.status_count[ST_TOO_LATE];
+    single(0, OP_OPEN, spread_key(0, 709), 16383);
+    single(1, OP_OPEN, spread_key(1, 709), 1);
+    if (board.status_count[ST_TOO_LATE] != refused + 2)
+      fail("long stall: a timed open behind an overdue root was not refused");
+
+    // Opens and lookups alternate on partition 0 as the link returns. A pop needs a slot with no insert
+    // ahead of it, so every pop of partition 0 is followed by an open in the next slot.
+    for (int i = 0; i < 40; i++) begin
+      send(0, OP_OPEN, spread_key(0, 710 + i), 1000);
+      send(0, OP_LOOKUP, spread_key(0, 700), 0);
+    end
+    refused = board.status_count[ST_TOO_LATE];
+    granted = board.status_count[ST_OK];
     events = board.events_taken;
     exp_stalled = 0;
     board.pops_stopped = 0;
     resumed = cycle;
-    while (board.events_taken < events + 3 && cycle < resumed + 400)
+    while (board.events_taken < events + 7 && cycle < resumed + 400)
       cycles(1);
-    if (board.events_taken < events + 3)
-      fail($sformatf("long stall: %0d of three overdue events left within 400 cycles of the link's return",
+    if (board.events_taken < events + 7)
+      fail($sformatf("long stall: %0d of seven overdue events left within 400 cycles of the link's return",
                      board.events_taken - events));
+    wait_answered();
+    $display("long stall: seven events within %0d cycles, opens behind them %0d refused and %0d granted",
+             cycle - resumed, board.status_count[ST_TOO_LATE] - refused, board.status_count[ST_OK] - granted);
+    if (board.status_count[ST_TOO_LATE] == refused || board.status_count[ST_OK] == granted ||
+        board.status_count[ST_TOO_LATE] + board.status_count[ST_OK] != refused + granted + 40)
+      fail("bench: the opens did not straddle the last overdue pop of partition 0");
+
+    // the opens granted after the last pop fall due 1000 ticks on
+    advance(1000);
+    quiet_check();
+  endtask
+
+  // The link stalled for 70,000 ticks with partitions 0 to 2 empty and an overdue root in partition 3.
+  // BIST then clears partition 3, whose last root time lies 2^16 ticks away from any new deadline.
+  task automatic long_stall_refill();
+    longint refused;
+    bit [39:0] keys [4];
+    int        length;
+
+    empty_partitions();
+    stash_free = 1;
+    send(3, OP_OPEN, spread_key(3, 720), 100);
+    send(3, OP_OPEN, spread_key(3, 721), 150);
+    wait_answered();
+    board.pops_stopped = 1;
+    exp_stalled = 1;
+    advance(110);
+    cycles(60);
+    if (!model.stall_pop())
+      fail("bench: nothing held by the merge");
+    advance(70000 - 110);
+    refused = board.status_count[ST_TOO_LATE];
+    single(3, OP_OPEN, spread_key(3, 722), 20);
+    if (board.status_count[ST_TOO_LATE] != refused + 1)
+      fail("long stall: a timed open behind a root overdue by 70,000 ticks was not refused");
+
+    run_bist(length, 0);
+
+    // timed opens in the cleared partition and in the partitions left empty
+    for (int q = 0; q < 4; q++)
+      keys[q] = spread_key(q, 730);
+    send(3, OP_OPEN, keys[3], 50);
+    send(0, OP_OPEN, keys[0], 40);
+    send(1, OP_OPEN, keys[1], 30);
+    send(2, OP_OPEN, keys[2], 45);
+    wait_answered();
+    if (board.status_count[ST_TOO_LATE] != refused + 1)
+      fail("long stall: a timed open after BIST or into an empty heap was refused");
+    exp_stalled = 0;
+    board.pops_stopped = 0;
+    advance(60);
+    quiet_check();
+    empty_partitions();
+  endtask
+
+  // The merge chooses a root that turns stale, and its partition's root check drops it while the merge still
+  // sees it through its input register. The next root (50) must not leave ahead of partition 1's root (40).
+  // The close that makes the root stale is swept across the merge's choice after the stalled link returns.
+  task automatic review_stale_choice();
+    for (int delay = 0; delay < 16; delay++) begin
+      bit [39:0] stale  = spread_key(0, 800 + delay);
+      bit [39:0] behind = spread_key(0, 820 + delay);
+      bit [39:0] other  = spread_key(1, 800 + delay);
+      bit [39:0] first  = spread_key(2, 800 + delay);
+      stash_free = 1;
+      send(2, OP_OPEN, first, 20);
+      send(0, OP_OPEN, stale, 30);
+      send(0, OP_OPEN, behind, 50);
+      send(1, OP_OPEN, other, 40);
+      wait_answered();
+      board.pops_stopped = 1;
+      exp_stalled = 1;
+      advance(60);
+      cycles(40);
+      if (!model.stall_pop())
+        fail("bench: nothing held by the merge");
+
+      send(0, OP_CLOSE, stale, 0);
+      cycles(delay);
+      exp_stalled = 0;
+      cycles(120);
+
+      // every pop has happened by now, so a root that sent no event was stale when it left
+      wait_answered();
+      board.pops_stopped = 0;
+      settle();
+      send(0, OP_CLOSE, behind, 0);
+      send(1, OP_CLOSE, other, 0);
+      send(2, OP_CLOSE, first, 0);
+      wait_answered();
+    end
     quiet_check();
   endtask
 
@@ -172,12 +287,16 @@
         review_steady_refresh();
         review_close_wrap();
       end
-      "race":       review_refresh_walk();
+      "race":       begin
+        review_refresh_walk();
+        review_stale_choice();
+      end
       "bist":       review_bist_state();
-      // a stall beyond 2^15 ticks still loses the due state of the next root, so this case runs
-      // only on request until the deadlines are widened
-      "stall":      if ($test$plusargs("long_stall"))
-                      review_long_stall();
+      // about 130,000 cycles of ticks, so only on request
+      "stall":      if ($test$plusargs("long_stall")) begin
+                      long_stall_release();
+                      long_stall_refill();
+                    end
       default: ;
     endcase
   endtask
