@@ -26,10 +26,10 @@ module tb_xcm_part;
   logic        rsp_ready = 1'b1;
   logic [31:0] rsp_data;
   logic [1:0]  rsp_port;
-  logic [15:0] now = '0;
+  logic [31:0] now = '0;
   logic        root_valid;
   logic        root_due;
-  logic [15:0] root_deadline;
+  logic [31:0] root_deadline;
   logic        pop_valid = 1'b0;
   logic        pop_ready;
   logic        evt_valid;
@@ -156,11 +156,8 @@ module tb_xcm_part;
   logic [4:0]  m_count [512];
   bit          m_used  [512];
   node_t       m_heap [$];
-  bit          flag_due;
-  bit          flag_overdue;
-  bit          flag_root_valid;
-  node_t       flag_root;
-  logic [15:0] now_q = '0;
+  logic [31:0] m_time [logic [13:0]];
+  logic [31:0] now_q = '0;
   int          lost_keys = 0;
   int          table_full_count = 0;
   int          status_seen [7];
@@ -182,9 +179,7 @@ module tb_xcm_part;
       m_used[h]  = 0;
     end
     m_heap.delete();
-    flag_due = 0;
-    flag_overdue = 0;
-    flag_root_valid = 0;
+    m_time.delete();
     lost_keys = 0;
   endfunction
 
@@ -227,58 +222,55 @@ module tb_xcm_part;
 
   bit due_effect;
   bit overdue_effect;
+  logic [31:0] root_time;
 
-  // sticky due and overdue, evaluated on every issue edge as the partition does
+  // 32-bit time of a node in the heap
+  function automatic logic [31:0] node_time(input node_t n);
+    return m_time[{n.handle, n.generation}];
+  endfunction
+
+  // due and overdue of the root by its 32-bit time, evaluated on every issue edge as the partition does
   function automatic void model_flags(input node_t hint);
     int r;
-    bit fresh;
-    bit due_now;
-    logic [15:0] since;
+    logic [31:0] since;
     r = model_root(hint);
     if (r < 0) begin
       due_effect = 0;
       overdue_effect = 0;
-      flag_due = 0;
-      flag_overdue = 0;
-      flag_root_valid = 0;
       return;
     end
-    fresh = !(flag_root_valid && flag_root == m_heap[r]);
-    since = now_q - m_heap[r].deadline;
-    due_now = !since[15];
-    due_effect = due_now || (!fresh && flag_due);
-    overdue_effect = !fresh && flag_overdue;
-    flag_overdue = overdue_effect || (!fresh && flag_due && !due_now);
-    flag_due = due_effect;
-    flag_root = m_heap[r];
-    flag_root_valid = 1;
+    root_time = node_time(m_heap[r]);
+    since = now_q - root_time;
+    due_effect = !since[31];
+    overdue_effect = due_effect && since >= 32'd32768;
   endfunction
 
-  function automatic bit too_late(logic [15:0] deadline, input node_t hint);
+  function automatic bit too_late(logic [31:0] deadline, input node_t hint);
     int r;
-    logic [15:0] beyond;
+    logic [31:0] beyond;
     r = model_root(hint);
     if (r < 0)
       return 0;
-    beyond = deadline - m_heap[r].deadline;
-    return overdue_effect || (due_effect && beyond[15]);
+    beyond = deadline - root_time;
+    return overdue_effect || (due_effect && !beyond[31] && beyond >= 32'd32768);
   endfunction
 
-  function automatic void insert_node(int h, logic [15:0] deadline);
+  function automatic void insert_node(int h, logic [31:0] deadline);
     node_t n;
-    n.deadline = deadline;
+    n.deadline = deadline[15:0];
     n.handle = h;
     n.generation = m_gen[h];
     m_count[h]++;
     expect_true(m_count[h] <= 9, "a handle holds more than nine nodes");
     m_heap.push_back(n);
+    m_time[{n.handle, n.generation}] = deadline;
   endfunction
 
   function automatic void execute_request(request_t r, int dut_status, bit dut_table_full, input node_t hint);
     int status;
     int h;
     logic [4:0] g;
-    logic [15:0] deadline;
+    logic [31:0] deadline;
     bit timed;
     status = OK;
     h = 0;
@@ -394,6 +386,7 @@ module tb_xcm_part;
     end else
       expect_true(due_effect, "popped a root that is not due");
     m_heap.delete(k);
+    m_time.delete({popped.handle, popped.generation});
     m_count[popped.handle]--;
     if (!m_open[popped.handle] && m_count[popped.handle] == 0)
       m_used[popped.handle] = 0;
@@ -501,6 +494,9 @@ module tb_xcm_part;
       end
       1: begin
         if (pop_valid && pop_ready) begin
+          expect_true(root_deadline == node_time(dut.u_ctrl.root_q),
+                      $sformatf("root time %0d offered for a node due at %0d", root_deadline,
+                                node_time(dut.u_ctrl.root_q)));
           pop_valid <= 1'b0;
           pop_state <= 2;
           pop_accept_cycle = cycle;
@@ -538,7 +534,7 @@ module tb_xcm_part;
   always @(posedge clk) begin
     if (tick_every > 0) begin
       if (tick_left == 0) begin
-        now <= now + 16'd1;
+        now <= now + 32'd1;
         tick_left = tick_every - 1;
       end else begin
         tick_left--;
@@ -892,13 +888,9 @@ module tb_xcm_part;
       repeat (4) @(posedge clk);
     end
     expect_status(OPEN, keys[14], 16000, TOO_LATE, "wrapped deadline behind an overdue root");
-    // the next root counts as due only once now comes round to it
+    // the next root is due at once, 34,900 ticks after its deadline
     pops_enabled = 1;
-    while (heap_count != 1) @(posedge clk);
-    repeat (20) @(posedge clk);
-    expect_true(root_valid && !root_due, "the next root is due at once");
-    now <= now + 16'd32768;
-    drain_pops();
+    drain_pops(200);
     for (int i = 0; i < 15; i++)
       send(CLOSE, keys[i]);
     settle();
@@ -923,6 +915,32 @@ module tb_xcm_part;
       send(CLOSE, keys[i]);
     settle();
     check_counts("deadlines");
+  endtask
+
+  // now passes 2^32 during a stall of 40,000 ticks
+  task automatic test_wrap();
+    logic [39:0] keys [$];
+    for (int i = 0; i < 8; i++)
+      keys.push_back(random_key());
+    pops_enabled = 0;
+    now <= 32'hffff_ff00;
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 4; i++)
+      send(OPEN, keys[i], 100 + 200 * i);
+    settle();
+    now <= now + 32'd40000;
+    repeat (10) @(posedge clk);
+    expect_true(root_due, "root not due past the wrap");
+    expect_status(OPEN, keys[4], 1, TOO_LATE, "open behind an overdue root past the wrap");
+    pops_enabled = 1;
+    drain_pops(400);
+    expect_status(OPEN, keys[5], 300, OK, "open into the emptied heap past the wrap");
+    now <= now + 32'd301;
+    drain_pops(400);
+    for (int i = 0; i < 6; i++)
+      send(CLOSE, keys[i]);
+    settle();
+    check_counts("wrap");
   endtask
 
   task automatic test_parity();
@@ -1082,6 +1100,7 @@ module tb_xcm_part;
     test_heap_full();
     test_generation();
     test_deadlines();
+    test_wrap();
     test_parity();
     run_bist(7'b0010100, 1);
     test_basic();

@@ -392,7 +392,7 @@ module tb_xcm_top;
 
   typedef struct {
     int          partition;
-    logic [15:0] deadline;
+    logic [31:0] deadline;
     logic [8:0]  handle;
     logic [4:0]  generation;
     bit          live;
@@ -409,9 +409,9 @@ module tb_xcm_top;
   endtask
 
   // expected event order: deadline from base, then partition, then order of insertion
-  function automatic bit goes_first(node_t a, node_t b, logic [15:0] base);
-    logic [15:0] ka;
-    logic [15:0] kb;
+  function automatic bit goes_first(node_t a, node_t b, logic [31:0] base);
+    logic [31:0] ka;
+    logic [31:0] kb;
     ka = a.deadline - base;
     kb = b.deadline - base;
     if (ka != kb)
@@ -421,7 +421,7 @@ module tb_xcm_top;
     return a.order < b.order;
   endfunction
 
-  task automatic check_events(node_t nodes[$], logic [15:0] base, string what);
+  task automatic check_events(node_t nodes[$], logic [31:0] base, string what);
     node_t live[$];
     foreach (nodes[i])
       if (nodes[i].live)
@@ -436,7 +436,7 @@ module tb_xcm_top;
         end
     check(events_seen.size() == live.size(), $sformatf("%s: %0d events, expected %0d", what, events_seen.size(), live.size()));
     for (int i = 0; i < live.size() && i < events_seen.size(); i++)
-      check(events_seen[i] == {2'(live[i].partition), live[i].handle, live[i].generation, live[i].deadline},
+      check(events_seen[i] == {2'(live[i].partition), live[i].handle, live[i].generation, live[i].deadline[15:0]},
             $sformatf("%s: event %0d is %08h, expected partition %0d deadline %0d", what, i, events_seen[i],
                       live[i].partition, live[i].deadline));
   endtask
@@ -607,7 +607,7 @@ module tb_xcm_top;
   task automatic test_expiry_fixed();
     node_t nodes[$];
     node_t n;
-    logic [15:0] base;
+    logic [31:0] base;
     $display("-- expiry order with a stalled link");
     events_seen.delete();
     base = dut.now;
@@ -622,7 +622,7 @@ module tb_xcm_top;
     exp_gap = 100;
     run_ticks(60, 0);
     repeat (20) @(posedge clk);
-    check(exp_valid && exp_data[15:0] == base + 16'd50, "first due event held while stalled");
+    check(exp_valid && exp_data[15:0] == 16'(base + 32'd50), "first due event held while stalled");
     check(dut.u_part0.nodes.size() == 1 && dut.u_part2.nodes.size() == 1, "no pop while the event is held");
     run_ticks(100, 0);
     repeat (20) @(posedge clk);
@@ -632,16 +632,21 @@ module tb_xcm_top;
     check_events(nodes, base, "fixed");
   endtask
 
-  task automatic test_expiry_random(int count, logic [15:0] start_now);
+  // a start beyond the next 70,000 ticks is deposited into the tick counter
+  task automatic test_expiry_random(int count, logic [31:0] start_now);
     node_t nodes[$];
     node_t n;
-    logic [15:0] base;
+    logic [31:0] base;
     int waited;
     $display("-- expiry order, %0d random nodes from now = %0d", count, start_now);
     events_seen.delete();
+    if (start_now - dut.now > 32'd70000) begin
+      @(posedge clk);
+      dut.u_expiry_merge.count = start_now;
+    end
     while (dut.now != start_now) begin
       @(posedge clk);
-      tick <= (dut.now != start_now - 16'd1) || !tick;
+      tick <= (dut.now != start_now - 32'd1) || !tick;
     end
     @(posedge clk);
     tick <= 1'b0;
@@ -649,7 +654,7 @@ module tb_xcm_top;
     base = dut.now;
     for (int i = 0; i < count; i++) begin
       n.partition  = $urandom_range(0, 3);
-      n.deadline   = base + 16'($urandom_range(1, 400));
+      n.deadline   = base + 32'($urandom_range(1, 400));
       n.handle     = 9'($urandom);
       n.generation = 5'($urandom);
       n.live       = $urandom_range(0, 3) != 0;
@@ -682,7 +687,7 @@ module tb_xcm_top;
     ring_expect(0, 8'h00, 16'h1234, 0, 16'h5843, "ID");
     ring_expect(0, 8'h01, 16'h0000, 0, 16'h0001, "VERSION");
     ring_expect(0, 8'h02, 16'h0000, 0, 16'h000f, "STATUS");
-    ring_expect(0, 8'h03, 16'h0000, 0, dut.now, "NOW");
+    ring_expect(0, 8'h03, 16'h0000, 0, dut.now[15:0], "NOW");
     ring_expect(1, 8'h00, 16'hffff, 0, 16'h5843, "write to ID ignored");
     ring_expect(0, 8'h04, 16'h0000, 0, 16'h0000, "CONTROL after reset");
     ring_expect(1, 8'h04, 16'hffff, 0, 16'h0001, "CONTROL write");
@@ -701,8 +706,8 @@ module tb_xcm_top;
     ring_expect(0, 8'h10, 16'h0000, 0, 16'd513, "OPEN_COUNT[0]");
     ring_expect(0, 8'h13, 16'h0000, 0, 16'd7, "OPEN_COUNT[3]");
     ring_expect(0, 8'h1a, 16'h0000, 0, 16'd16, "STASH_COUNT[2]");
-    dut.u_part1.add_node(dut.now + 16'd30000, 9'd1, 5'd1, 1'b1);
-    dut.u_part1.add_node(dut.now + 16'd30001, 9'd2, 5'd1, 1'b1);
+    dut.u_part1.add_node(dut.now + 32'd30000, 9'd1, 5'd1, 1'b1);
+    dut.u_part1.add_node(dut.now + 32'd30001, 9'd2, 5'd1, 1'b1);
     repeat (4) @(posedge clk);
     ring_expect(0, 8'h15, 16'h0000, 0, 16'd2, "HEAP_COUNT[1]");
     dut.u_part1.clear_nodes();
@@ -1046,12 +1051,12 @@ module tb_xcm_top;
     dut.u_part0.pop_stall = 1'b0;
     check(dut.u_expiry_merge.state == 2'd0 && dut.pop_valid == 4'b0000, "merge gave up the pop");
     events_seen.delete();
-    n.partition = 0; n.deadline = dut.now + 16'd3; n.handle = 9'd8; n.generation = 5'd9; n.live = 1; n.order = 0;
+    n.partition = 0; n.deadline = dut.now + 32'd3; n.handle = 9'd8; n.generation = 5'd9; n.live = 1; n.order = 0;
     nodes.push_back(n);
     add_node(n);
     run_ticks(6, 0);
     repeat (30) @(posedge clk);
-    check_events(nodes, dut.now - 16'd6, "after bist");
+    check_events(nodes, dut.now - 32'd6, "after bist");
   endtask
 
   initial begin
@@ -1072,8 +1077,9 @@ module tb_xcm_top;
     test_ring_core_reset();
     test_ring_reset();
     test_expiry_fixed();
-    test_expiry_random(120, 16'd200);
-    test_expiry_random(120, 16'd65400);
+    test_expiry_random(120, 32'd200);
+    test_expiry_random(120, 32'd65400);
+    test_expiry_random(120, 32'hffff_ff80);
     test_tap_basic();
     test_bist();
     test_bist_core_reset();

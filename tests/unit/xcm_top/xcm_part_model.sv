@@ -16,10 +16,10 @@ module xcm_part #(
   input               rsp_ready,
   output logic [31:0] rsp_data,
   output logic [1:0]  rsp_port,
-  input        [15:0] now,
+  input        [31:0] now,
   output logic        root_valid,
   output logic        root_due,
-  output logic [15:0] root_deadline,
+  output logic [31:0] root_deadline,
   input               pop_valid,
   output logic        pop_ready,
   output logic        evt_valid,
@@ -63,7 +63,7 @@ module xcm_part #(
   } response_t;
 
   typedef struct {
-    logic [15:0] deadline;
+    logic [31:0] deadline;
     logic [8:0]  handle;
     logic [4:0]  generation;
     bit          live;
@@ -83,6 +83,9 @@ module xcm_part #(
   int        bist_left;
   bit        draining;
   longint    last_pop;
+  node_t     shown;
+  bit        shown_valid;
+  int        unsettled;
 
   assign scan_out = scan_in;
 
@@ -94,10 +97,10 @@ module xcm_part #(
     return {status, request[61:54], 21'd0};
   endfunction
 
-  function automatic bit earlier(logic [15:0] a, logic [15:0] b);
-    logic [15:0] d;
+  function automatic bit earlier(logic [31:0] a, logic [31:0] b);
+    logic [31:0] d;
     d = a - b;
-    return d[15];
+    return d[31];
   endfunction
 
   function automatic int root_index();
@@ -109,7 +112,7 @@ module xcm_part #(
     return best;
   endfunction
 
-  task automatic add_node(logic [15:0] deadline, logic [8:0] handle, logic [4:0] generation, bit live);
+  task automatic add_node(logic [31:0] deadline, logic [8:0] handle, logic [4:0] generation, bit live);
     node_t n;
     n.deadline   = deadline;
     n.handle     = handle;
@@ -150,13 +153,15 @@ module xcm_part #(
       evt_live      <= 1'b0;
       evt_data      <= 30'd0;
       last_pop      <= -100;
+      shown_valid   = 0;
+      unsettled     = 0;
       req_ready     <= 1'b0;
       rsp_valid     <= 1'b0;
       rsp_data      <= 32'd0;
       rsp_port      <= 2'd0;
       root_valid    <= 1'b0;
       root_due      <= 1'b0;
-      root_deadline <= 16'd0;
+      root_deadline <= 32'd0;
       pop_ready     <= 1'b0;
       heap_count    <= 9'd0;
       open_count    <= 10'd0;
@@ -204,7 +209,7 @@ module xcm_part #(
       if (events.size() > 0 && events[0].at <= cycle) begin
         evt_valid <= 1'b1;
         evt_live  <= events[0].node.live;
-        evt_data  <= {events[0].node.handle, events[0].node.generation, events[0].node.deadline};
+        evt_data  <= {events[0].node.handle, events[0].node.generation, events[0].node.deadline[15:0]};
         void'(events.pop_front());
       end
 
@@ -261,11 +266,20 @@ module xcm_part #(
       rsp_valid <= responses.size() > 0 && responses[0].ready_at <= next_cycle;
       rsp_data  <= responses.size() > 0 ? responses[0].word : 32'd0;
       rsp_port  <= responses.size() > 0 ? responses[0].port : 2'd0;
+      // as the partition, no pop offered in the first slot after the root changes
       i = root_index();
+      if ((i >= 0) != shown_valid || i >= 0 && (nodes[i].deadline != shown.deadline ||
+          nodes[i].handle != shown.handle || nodes[i].generation != shown.generation))
+        unsettled = 2;
+      else if (unsettled > 0)
+        unsettled--;
+      shown_valid = i >= 0;
+      if (i >= 0)
+        shown = nodes[i];
       root_valid    <= i >= 0;
-      root_deadline <= i >= 0 ? nodes[i].deadline : 16'd0;
+      root_deadline <= i >= 0 ? nodes[i].deadline : 32'd0;
       root_due      <= i >= 0 && !earlier(now, nodes[i].deadline);
-      pop_ready     <= i >= 0 && !earlier(now, nodes[i].deadline) && !pop_stall &&
+      pop_ready     <= i >= 0 && !earlier(now, nodes[i].deadline) && !pop_stall && unsettled == 0 &&
                        next_cycle - (pop_taken ? cycle : last_pop) >= pop_gap &&
                        events.size() == 0 && !next_draining && next_left == 0;
       heap_count    <= 9'(nodes.size());
