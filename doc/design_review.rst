@@ -210,14 +210,17 @@ named by their plusargs (``test=NAME``).
        too late use this time and the 32-bit deadline in every slot,
        including the one after a pop. The merge compares 32-bit times from
        an input register, and a partition holds ``pop_ready`` low in the
-       first slot after its root changes. Stalls up to 2^31 ticks are
+       first slot after its root changes. Stalls below 2^31 ticks are
        covered.
      - ``test=stall`` with ``+long_stall``: two partitions overdue behind
        their roots, the last overdue node popped with an open in the next
-       slot, a BIST run after the stall, an empty heap refilled 70,000
-       ticks later and ``now`` passing 2^32, against the 32-bit reference
-       model. ``test=race``: a stale root chosen by the merge with an
-       earlier due root in another partition.
+       slot, a BIST run after the stall, and an empty heap refilled 70,000
+       ticks later, against the 32-bit reference model. ``test=race``: a
+       stale root chosen by the merge with an earlier due root in another
+       partition. ``now`` passing 2^32 is covered by the unit benches,
+       since the testbench cannot set the tick counter: the partition's
+       with a 40,000-tick stall across the wrap, and the top's with the
+       counter set near 2^32 and random nodes past it.
    * - 20
      - Found in the third review of the plan. The top's worst path in every
        layout run is the same-cycle round trip from a partition's

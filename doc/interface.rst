@@ -305,7 +305,7 @@ uniform over the keys of one partition.
 Operations
 ----------
 
-``now`` is the 16-bit tick count (see `Expiry link and timer tick`_) at the
+``now`` is the 32-bit tick count (see `Expiry link and timer tick`_) at the
 time the partition executes the operation. Each partition executes its
 operations one at a time in the order of its arbiter. The checks of each
 operation are made in the order listed, and the first that fails gives the
@@ -320,9 +320,9 @@ Open (key, timeout)
      `Deadlines`_): ``TOO_LATE``.
   5. Otherwise the lowest free handle ``h`` is taken. Its generation ``g``
      becomes ``g + 1`` modulo 32 and the exchange is marked open. With a
-     non-zero timeout a heap node with deadline ``now + timeout`` (modulo
-     2^16), handle ``h`` and the new generation is inserted. Response
-     ``OK`` with ``h`` and the new generation.
+     non-zero timeout a heap node with deadline ``now + timeout``, handle
+     ``h`` and the new generation is inserted. Response ``OK`` with ``h``
+     and the new generation.
 
 Lookup (key)
   ``OK`` with the handle and generation of the open key, else
@@ -370,21 +370,23 @@ advance of a generation.
 Deadlines
 ~~~~~~~~~
 
-Deadlines are 16-bit tick values compared modulo 2^16: ``a`` is earlier
-than ``b`` when ``(a - b) mod 2^16`` is 2^15 or more. A partition's root is
-the earliest node in its heap. The root is due from the first cycle in
-which ``(now - root) mod 2^16`` is below 2^15, and stays due until it
-leaves the heap, however long that takes. The root is overdue from the
-first cycle in which it is due and ``(now - root) mod 2^16`` is 2^15 or
-more, and stays overdue until it leaves.
+A deadline is a 32-bit tick value, ``now + timeout`` when the node is
+inserted, and wraps at 2^32 like ``now``. Times are compared by their
+signed difference: ``a`` is earlier than ``b`` when ``(a - b) mod 2^32`` is
+2^31 or more. A partition's root is the earliest node in its heap. The root
+is due while ``(now - root) mod 2^32`` is below 2^31. It is overdue while
+that difference is 2^15 or more and below 2^31.
 
 A new deadline ``d`` is too late when the root is overdue, or when the root
-is due and ``(d - root) mod 2^16`` is 2^15 or more. This keeps every node of
-a partition within 2^15 ticks of its root while the expiry link is stalled.
+is due and ``(d - root) mod 2^32`` is 2^15 or more and below 2^31. This
+keeps every node of a partition within 2^15 ticks of its root while the
+expiry link is stalled.
 
-A root that reaches the top of the heap after a stall of more than 2^15
-ticks can read as not due until ``now`` comes round to it, up to 2^16 ticks
-later. This is a known limit of the 16-bit deadline.
+While the link is stalled the due nodes stay in the heaps and ``now``
+advances. When the link returns, every node that is due leaves at once, in
+deadline order across the partitions, provided that the stall lasted less
+than 2^31 ticks. After a longer stall a root reads as not due until ``now``
+comes round to it again.
 
 Heap capacity
 ~~~~~~~~~~~~~
@@ -446,7 +448,7 @@ Expiry link and timer tick
      - in
      - 1
      - One-cycle pulse in ``clk``. Each cycle in which it is high advances
-       ``now`` by one. ``now`` is zero after reset.
+       ``now``, a 32-bit count, by one. ``now`` is zero after reset.
    * - ``exp_valid``
      - out
      - 1
@@ -470,16 +472,17 @@ Expiry link and timer tick
    * - 20:16
      - generation of the node
    * - 15:0
-     - deadline
+     - deadline, low 16 bits
 
 An event is sent for each live node that leaves a heap: a node whose
 exchange is open and whose generation is the exchange's current one. Stale
 nodes leave without an event, as described under `Heap capacity`_. A live
 node leaves when it is the due root of its partition and the expiry merge
 selects it. The merge holds at most one
-event, so a stalled link stops all pops. Events leave in order of deadline
-within the window of 2^15 ticks described under `Deadlines`_. The count
-``now`` used by the partitions lags ``tick`` by at most three cycles.
+event, so a stalled link stops all pops. Events leave in order of their
+32-bit deadlines, after any stall below the limit given under
+`Deadlines`_. The count ``now`` used by the partitions lags ``tick`` by at
+most three cycles.
 
 An expiry leaves the exchange open with no deadline. The host may refresh
 or close it.
@@ -571,7 +574,7 @@ Writes to read-only registers are ignored and answered ``OK``.
      - ``NOW``
      - RO
      - 0x0000
-     - The tick count.
+     - Bits 15:0 of the tick count.
    * - 0x04
      - ``CONTROL``
      - RW
@@ -754,7 +757,7 @@ instance. It sets the number of handles of the partition. Its default is
      - The request's port.
    * - ``now``
      - in
-     - 16
+     - 32
      - Tick count.
    * - ``root_valid``
      - out
@@ -766,13 +769,14 @@ instance. It sets the number of handles of the partition. Its default is
      - The root is due, as defined under `Deadlines`_.
    * - ``root_deadline``
      - out
-     - 16
-     - The root's deadline.
+     - 32
+     - The root's deadline as a 32-bit time.
    * - ``pop_valid``, ``pop_ready``
      - in, out
      - 1
      - Pop request from the merge. Ready is high only while the root is
-       due and the heap can take a pop.
+       due and the heap can take a pop, and is low in the first slot after
+       the root changes.
    * - ``evt_valid``
      - out
      - 1
@@ -786,7 +790,8 @@ instance. It sets the number of handles of the partition. Its default is
    * - ``evt_data``
      - out
      - 30
-     - Local handle (29:21), generation (20:16), deadline (15:0).
+     - Local handle (29:21), generation (20:16), low 16 bits of the
+       deadline (15:0).
    * - ``bist_start``
      - in
      - 1

@@ -97,7 +97,7 @@ Memory words
      - map of the generations ``g`` to ``g - 9`` with a node in the heap
    * - Heap node (32 bits)
      - 31:16
-     - deadline
+     - deadline, low 16 bits
    * -
      - 15:7
      - handle
@@ -164,6 +164,10 @@ was not a walker move; a root check, when the heap holds 256 nodes or more
 or no handle is free; a request; a root check in a slot that no request
 needs; and a walker move in such a slot.
 
+On every even edge the partition also registers the heap's root together
+with its 32-bit time and its due bit (see `Deadline window`_), and these
+registers drive the partition's root outputs to the merge.
+
 Heap
 ~~~~
 
@@ -217,8 +221,9 @@ root to be due and an insert could take the root between the state read and
 the pop. It counts as a pop for the spacing of pops. A root is checked when
 it has come up from below by a pop, and again when a close or refresh
 advances its handle's generation. A root that an insert has just placed is
-live and needs no check. The merge remembers the deadline of the root it
-chose, and chooses again if that root has left before its pop was taken.
+live and needs no check. The merge remembers the time of the root it
+chose, and chooses again if that root has left before its pop was taken
+(see `Expiry merge`_).
 
 Handle state and generations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,12 +259,35 @@ handles can be open at once.
 Deadline window
 ~~~~~~~~~~~~~~~
 
-Deadlines are 16 bits compared modulo 2^16, and a timeout is at most
-16,383 ticks. A stalled expiry link keeps a due root in the heap while
-``now`` advances (review finding 9). The partition keeps its root marked as
-due, and refuses an insert whose deadline lies 2^15 ticks or more after a
-due root, so that all nodes of a partition stay within 2^15 ticks of each
-other and the modulo compare stays true.
+The tick count ``now`` is 32 bits and a timeout is at most 16,383 ticks.
+A heap node keeps only the low 16 bits of its deadline, so the node format
+and the SRAM words are those of a 16-bit design. A stalled expiry link
+keeps a due root in the heap while ``now`` advances (review finding 9). The
+partition refuses an insert whose deadline lies 2^15 ticks or more after a
+due root, and every insert behind an overdue root, so that all nodes of a
+partition stay within 2^15 ticks of the root and the heap's 16-bit compare
+stays true.
+
+Each partition keeps its root's deadline as a 32-bit time (``root_time``),
+registered on every even edge together with the root. The next value is
+formed from the heap's current root: the signed 16-bit difference between
+the root's deadline and the low half of a base is added to the base. The
+base is the registered root's time when a root was registered, and
+``now`` when the heap was empty. The step is exact because each new root
+lies within 2^15 ticks of the one before. A pop or a root check brings up a
+node of the window, an insert takes the root only from a root that is not
+yet due, by less than 16,383 ticks, and a node inserted into an empty heap
+lies less than 16,384 ticks after ``now``. Reset and the clear after BIST
+empty the registered root, so a time from before a BIST run is never used
+as a base.
+
+Due, overdue and too late are computed in every slot from 32-bit
+differences with this next time, which includes the slot right after a
+pop, when the registered time still belongs to the popped root (review
+finding 19). A 16-bit test in that slot would let an open in ahead of
+overdue nodes, and the step would then place its time 2^16 ticks early.
+The differences are signed, so a root must never wait 2^31 ticks or more,
+which bounds a stall of the expiry link.
 
 Stash and walker
 ~~~~~~~~~~~~~~~~
@@ -361,6 +389,30 @@ head, round-robin, and registers the request at the partition's input. The
 response crossbar returns each partition's response to the port that sent
 the request, round-robin between partitions for each port.
 
+Expiry merge
+~~~~~~~~~~~~
+
+The merge counts ``tick`` into ``now`` and picks the earliest due root of
+the four partitions, the lower partition between equal times. The
+partitions' root times and due bits come from up to 3 mm along the band,
+so the merge registers them at its input, and the two-level compare of
+signed 32-bit differences runs from that register into the chosen-root
+register in the next cycle. The merge asks the chosen partition for a pop,
+waits for its event, and waits four more cycles before it chooses again,
+so that the popped partition's next root has reached the input register.
+The input register adds one cycle to each event and nothing to the rate of
+pops.
+
+While it waits for ``pop_ready``, the merge compares the chosen
+partition's registered time with the one it chose, and gives up the pop
+when they differ, because BIST may empty a heap and a root check may drop a
+stale root under a pending pop. Through the input register the compare sees
+a root change two cycles after the partition has registered it. A
+partition therefore holds ``pop_ready`` low in the first slot after its
+root changes (review finding 19), so that a pop aimed at a root that has
+left is never taken by the next root. After a pop the merge does not ask
+again within that slot anyway, so only a root check loses a slot.
+
 Crossings
 ~~~~~~~~~
 
@@ -432,6 +484,32 @@ need a reason from a report, a review or a failing test. At 62%
 utilization of the partition's core less its memories, the frozen RTL gives
 the outline of the table below: partitions of 835.20 x 2,362.50 um and a
 die of 3,441.12 x 2,752.68 um (1.2501:1).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Effect
+   * - 32-bit tick count and root times, the merge's input register, and
+       ``pop_ready`` held low after a root change (see `Deadline window`_
+       and `Expiry merge`_)
+     - Review findings 18 and 19. After an expiry link stall of more than
+       2^15 ticks, a node that reached its root only after the stall read
+       as not due, and its event waited up to 2^16 ticks.
+     - 32 more partition pins. The partition synthesizes to 36,581 cells
+       and 8,113 registers (35,543 and 8,050 before), 672,758 um2 of cells
+       against 657,960 um2. The top's own logic synthesizes to 16,442 cells
+       and 3,485 registers with the partition as a black box (15,874 and
+       3,321 in the same run before). Each event leaves one cycle later.
+
+The outline stays as frozen. Grown by the same 5.6% as before, the
+partition's cells fill about 63.4% of its core less the SRAMs instead of
+62%. The layout figures and the scan chain lengths in this plan belong to
+the frozen RTL until the next layout run.
 
 Floorplan
 ---------

@@ -20,7 +20,11 @@ freeze). The review of the architecture plan and its coverage is
 
 ## Status
 
-The RTL is frozen as of commit 84300da. Layout figures come from run
+The RTL is frozen as of commit 84300da, with one later change: the 32-bit
+tick count and root times of design review finding 19 (the plan, section
+"Changes after the freeze"). No layout has been run on that change yet, so
+the layout and sign-off figures below belong to the frozen RTL; the bench
+figures hold for both. Layout figures come from run
 final-2 (`runs/final-2.rst`): the flow of commit 4ee8b18 on that RTL, with
 the thread counts that `flow/flow.mk` fixes; the partition's files equal
 those of final-1 bit for bit, and the top carries the routed ECO that mends
