@@ -10,8 +10,7 @@ module part_rsp_queue #(
   output [WIDTH-1:0] data
 );
 
-  // The outputs come straight from the head register, because the top's response crossbar turns them into
-  // this partition's rsp_ready within the same cycle. Three entries wait behind the head.
+  // head register drives the outputs, three entries wait behind it
   reg [WIDTH-1:0] head;
   reg             head_valid;
   reg [WIDTH-1:0] entry0;

@@ -13,19 +13,41 @@ module rsp_xbar (
   localparam [2:0] STATUS_OK     = 3'd0;
   localparam [2:0] STATUS_EXISTS = 3'd2;
 
-  // each partition's word with its number in bits 20:19 where the status carries a handle
+  // queue heads, each partition's word with its number in bits 20:19 where the status carries a handle
+  wire [3:0]   head_valid;
+  wire [7:0]   head_port;
   wire [127:0] marked;
-  wire [15:0]  ready_by_port;
+  wire [15:0]  pop_by_port;
 
   genvar p;
   genvar q;
   generate
-    for (p = 0; p < 4; p = p + 1) begin : g_mark
+    // The partition's ready is the queue's registered not-full, so that no path runs from a partition's
+    // rsp_valid back into its rsp_ready across the band. Two entries keep one response a cycle.
+    for (p = 0; p < 4; p = p + 1) begin : g_queue
       localparam [1:0] NUMBER = p;
-      wire [31:0] word = part_rsp_data[32*p +: 32];
+      wire        full;
+      wire [33:0] head;
+      wire [31:0] word = head[31:0];
       wire        has_handle = (word[31:29] == STATUS_OK) || (word[31:29] == STATUS_EXISTS);
+      wire        pop = pop_by_port[p] | pop_by_port[4 + p] | pop_by_port[8 + p] | pop_by_port[12 + p];
 
-      assign marked[32*p +: 32] = {word[31:21], has_handle ? NUMBER : 2'd0, word[18:0]};
+      two_entry_queue #(
+        .WIDTH (34)
+      ) u_queue (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .push       (part_rsp_valid[p] & ~full),
+        .push_data  ({part_rsp_port[2*p +: 2], part_rsp_data[32*p +: 32]}),
+        .pop        (pop),
+        .head_valid (head_valid[p]),
+        .head_data  (head),
+        .full       (full)
+      );
+
+      assign part_rsp_ready[p]     = ~full;
+      assign head_port[2*p +: 2]   = head[33:32];
+      assign marked[32*p +: 32]    = {word[31:21], has_handle ? NUMBER : 2'd0, word[18:0]};
     end
 
     for (q = 0; q < 4; q = q + 1) begin : g_port
@@ -38,8 +60,8 @@ module rsp_xbar (
       integer     k;
 
       for (p = 0; p < 4; p = p + 1) begin : g_request
-        assign request[p]          = part_rsp_valid[p] && part_rsp_port[2*p +: 2] == q;
-        assign ready_by_port[4*q + p] = grant[p] & load;
+        assign request[p]           = head_valid[p] && head_port[2*p +: 2] == q;
+        assign pop_by_port[4*q + p] = grant[p] & load;
       end
 
       assign load = ~valid | port_rsp_ready[q];
@@ -71,13 +93,8 @@ module rsp_xbar (
           data <= chosen_data;
       end
 
-      assign port_rsp_valid[q]        = valid;
+      assign port_rsp_valid[q]         = valid;
       assign port_rsp_data[32*q +: 32] = data;
-    end
-
-    for (p = 0; p < 4; p = p + 1) begin : g_ready
-      assign part_rsp_ready[p] = ready_by_port[p] | ready_by_port[4 + p] |
-                                 ready_by_port[8 + p] | ready_by_port[12 + p];
     end
   endgenerate
 
