@@ -22,6 +22,7 @@
     "plusargs": [
       "+test=basic",
       "+test=workload",
+      "+test=backpressure",
       "+test=random",
       "+test=generation",
       "+test=capacity",
@@ -30,8 +31,7 @@
       "+test=ring",
       "+test=bist",
       "+test=race",
-      "+test=resets",
-      "+test=crossings"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=basic",
       "+test=workload",
+      "+test=backpressure",
       "+test=random",
       "+test=generation",
       "+test=capacity",
@@ -71,8 +72,7 @@
       "+test=ring",
       "+test=bist",
       "+test=race",
-      "+test=resets",
-      "+test=crossings"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -171,6 +171,9 @@ module xcm_tb;
   bit [3:0]  traffic_ports = 4'hf;
   int        offer_percent = 100;
   int        rsp_ready_percent = 100;
+  int        port_ready_percent [4] = '{-1, -1, -1, -1};
+  bit [3:0]  steer_mask [4] = '{4'hf, 4'hf, 4'hf, 4'hf};
+  longint    rsp_stalled [4];
   int        exp_ready_percent = 100;
   bit        exp_stalled = 0;
   int        timeout_percent = 25;
@@ -212,8 +215,11 @@ module xcm_tb;
     request_t request;
     bit [39:0] key;
     if (traffic == TRAFFIC_STEERED) begin
-      int q = (steered_count[p] + p) % 4;
-      steered_count[p]++;
+      int q;
+      do begin
+        q = (steered_count[p] + p) % 4;
+        steered_count[p]++;
+      end while (!steer_mask[p][q]);
       key = port_pool[p][q][random.below(port_pool[p][q].size())];
     end else
       key = shared_pool[random.below(shared_pool.size())];
@@ -333,6 +339,9 @@ module xcm_tb;
       if (latency_watch && latency_accept >= 0 && latency_response < 0 && rsp_valid[0])
         latency_response = cycle;
       for (int p = 0; p < 4; p++)
+        if (rsp_valid[p] && !rsp_ready[p])
+          rsp_stalled[p]++;
+      for (int p = 0; p < 4; p++)
         if (rsp_valid[p] && rsp_ready[p]) begin
           last_response[p] = response_t'(rsp_data[p]);
           if (trace)
@@ -378,7 +387,7 @@ module xcm_tb;
         end else
           req_valid[p] <= 0;
       end
-      rsp_ready[p] <= random.chance(rsp_ready_percent);
+      rsp_ready[p] <= random.chance(port_ready_percent[p] >= 0 ? port_ready_percent[p] : rsp_ready_percent);
     end
     exp_ready <= !exp_stalled && random.chance(exp_ready_percent);
 

@@ -259,6 +259,62 @@
     quiet_check();
   endtask
 
+  // responses held back at the ports, with the order of each port and partition checked by the scoreboard
+  task automatic test_backpressure();
+    int        length = 2000;
+    int        rate;
+    longint    stalled [4];
+    fill_pools(24);
+    timeout_percent = 30;
+    timeout_limit = 600;
+    offer_percent = 100;
+
+    // every port to every partition, each port held at its own share of cycles
+    port_ready_percent = '{35, 55, 75, 90};
+    start_traffic(TRAFFIC_STEERED);
+    cycles(2000);
+    stop_traffic();
+    quiet_check();
+
+    // one partition answering all four ports
+    for (int p = 0; p < 4; p++)
+      steer_mask[p] = 4'b0100;
+    port_ready_percent = '{40, 60, 80, 50};
+    start_traffic(TRAFFIC_STEERED);
+    cycles(1500);
+    stop_traffic();
+    quiet_check();
+
+    // ports 0 to 2 mostly stalled on partitions 0 to 2, port 3 alone on partition 3 and never stalled
+    for (int p = 0; p < 3; p++) begin
+      steer_mask[p] = 4'b0111;
+      port_ready_percent[p] = 30;
+    end
+    steer_mask[3] = 4'b1000;
+    port_ready_percent[3] = 100;
+    for (int p = 0; p < 4; p++)
+      stalled[p] = rsp_stalled[p];
+    start_traffic(TRAFFIC_STEERED);
+    measure(300, length);
+    stop_traffic();
+    for (int q = 0; q < 4; q++)
+      $display("partition %0d: %0d operations in %0d cycles", q, board.window_count[q], length);
+    rate = board.window_count[3] * 1000 / length;
+    $display("FIGURE unstalled_partition_ops_per_kcycle %0d", rate);
+    if (rate < 495)
+      fail($sformatf("partition 3 with its port never stalled gives %0d operations per 1000 cycles", rate));
+    for (int p = 0; p < 3; p++)
+      if (rsp_stalled[p] - stalled[p] < length / 4)
+        fail($sformatf("port %0d held a response in only %0d cycles", p, rsp_stalled[p] - stalled[p]));
+
+    for (int p = 0; p < 4; p++) begin
+      steer_mask[p] = 4'hf;
+      port_ready_percent[p] = -1;
+    end
+    advance(timeout_limit + 2);
+    quiet_check();
+  endtask
+
   task automatic test_random();
     int length = 3000;
     longint total = 0;
@@ -1069,12 +1125,17 @@
     case (test_name)
       "basic":      test_basic();
       "workload":   test_workload();
+      "backpressure": test_backpressure();
       "random":     test_random();
       "generation": test_generation();
       "capacity":   test_capacity();
       "heap":       test_heap();
       "stall":      test_stall();
-      "ring":       test_ring();
+      // the crossing cases share the ring's run, since the bench is held to twelve runs
+      "ring": begin
+        test_ring();
+        test_crossings();
+      end
       "bist":       test_bist();
       "race":       test_race();
       "resets":     test_resets();

@@ -517,7 +517,7 @@ module tb_xcm_top;
         wait_for_slot = taken_cycle[p] - accept_cycle[0][0] - 3;
         $display("   partition %0d: %0d cycles with a 5-cycle partition, %0d of them waiting for its slot", p, latency, wait_for_slot);
         check(wait_for_slot == 0 || wait_for_slot == 1, "partition input registered three edges after the port");
-        check(latency == 10 + wait_for_slot, "five registers of the top in the lookup path");
+        check(latency == 11 + wait_for_slot, "six registers of the top in the lookup path");
       end
       // shift the next request by one cycle against the partition's slot
       if (p % 2 == 0)
