@@ -15,7 +15,8 @@ KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_CELL_LIB_SLOW ?= $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 KIT_TECH_LEF ?= $(KIT_PLATFORM)/lef/sg13g2_tech.lef
 KIT_CELL_LEF ?= $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
-KIT_SRAMS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+KIT_SRAMS ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist
 KIT_SRAM_LIBS_SLOW ?= $(foreach m,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 KIT_SRAM_LEFS ?= $(foreach m,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 
@@ -129,3 +130,11 @@ GATE_MODELS ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg1
 gate_sim = mkdir -p $(dir $(4)) && \
   $(SIM) sim $(GATE_SIM_FLAGS) $(foreach dir,$(5),-I $(dir)) --top $(1) $(2) $(GATE_MODELS) $(3) > $(4) 2>&1 && \
   grep -q '^GATES PASS' $(4) && ! grep -qE '^(GATES|BENCH) FAIL' $(4)
+
+# testbench at the RTL, outside sign-off, with the SRAMs' functional models
+# arguments: tops, sources, plusargs, log and include folders
+# a run passes only with the bench's pass line and without a failure line
+RTL_SIM_FLAGS = $(SIM_FLAGS) +define+FUNCTIONAL --timescale 1ns/1ps
+rtl_sim = mkdir -p $(dir $(4)) && \
+  $(SIM) sim $(RTL_SIM_FLAGS) $(foreach dir,$(5),-I $(dir)) $(foreach top,$(1),--top $(top)) $(2) $(GATE_MODELS) $(3) > $(4) 2>&1 && \
+  grep -q '^BENCH PASS' $(4) && ! grep -q '^BENCH FAIL' $(4)
