@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.v",
     "rtl/sram_256x64.v",
+    "rtl/sram_256x16.v",
     "rtl/sram_512x16.v",
     "rtl/sram_64x64.v",
     "rtl/part_hash.v",
@@ -79,6 +80,7 @@
   "model": null,
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],

@@ -1,4 +1,6 @@
-module part_bist (
+module part_bist #(
+  parameter STATE_DEPTH = 512
+) (
   input             clk,
   input             rst_n,
   input             start,
@@ -97,7 +99,7 @@ module part_bist (
 
   // every macro only below its depth
   wire       marching = (state == MARCH);
-  wire [6:0] in_depth = {address < 9'd256, address < 9'd64, 1'b1, {4{address < 9'd256}}};
+  wire [6:0] in_depth = {address < 9'd256, address < 9'd64, address < STATE_DEPTH, {4{address < 9'd256}}};
   wire [63:0] pattern = background ? {32{2'b01}} : 64'd0;
 
   assign bist_en   = (state == ENABLE) || (state == MARCH) || (state == DISABLE);

@@ -40,6 +40,9 @@ module xcm_part #(
   // scan chains are stitched in the layout
   assign scan_out = 6'd0;
 
+  // handle-state memory deep enough for every handle
+  localparam STATE_DEPTH = (EXCHANGES <= 256) ? 256 : 512;
+
   wire         flush;
   wire         slot_end;
 
@@ -323,7 +326,9 @@ module xcm_part #(
     .second_valid (free_second_valid)
   );
 
-  handle_state u_state (
+  handle_state #(
+    .DEPTH (STATE_DEPTH)
+  ) u_state (
     .clk          (clk),
     .rst_n        (rst_n),
     .read_enable  (state_read),
@@ -367,7 +372,9 @@ module xcm_part #(
     .bist_dout_l8 (heap_bist_dout_l8)
   );
 
-  part_bist u_bist (
+  part_bist #(
+    .STATE_DEPTH (STATE_DEPTH)
+  ) u_bist (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (bist_run),

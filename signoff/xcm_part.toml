@@ -74,6 +74,9 @@ sdc = ["constraints/xcm_part/bist.sdc"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]

@@ -54,6 +54,9 @@ sdc = ["constraints/xcm_top/bist.sdc"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]

@@ -25,9 +25,10 @@ verilator --binary --timing -j 4 -O1 \
   "$root"/rtl/xcm_part.v "$root"/rtl/part_ctrl.v "$root"/rtl/part_hash.v "$root"/rtl/part_bist.v \
   "$root"/rtl/part_rsp_queue.v "$root"/rtl/cuckoo_table.v "$root"/rtl/cuckoo_stash.v \
   "$root"/rtl/cuckoo_walker.v "$root"/rtl/handle_alloc.v "$root"/rtl/handle_state.v \
-  "$root"/rtl/sram_256x64.v "$root"/rtl/sram_512x16.v "$root"/rtl/sram_64x64.v "$root"/rtl/clock_gate.v \
+  "$root"/rtl/sram_256x64.v "$root"/rtl/sram_256x16.v "$root"/rtl/sram_512x16.v "$root"/rtl/sram_64x64.v "$root"/rtl/clock_gate.v \
   $heap \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

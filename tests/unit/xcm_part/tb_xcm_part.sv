@@ -634,7 +634,7 @@ module tb_xcm_part;
     if (inject) begin
       repeat (3000) @(posedge clk);
       dut.u_table.g_slot[2].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[17] ^= 64'h10;
-      dut.u_state.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[300] ^= 16'h4;
+      dut.u_state.g_memory.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[200] ^= 16'h4;
     end
     while (bist_busy) begin
       expect_true(!req_ready, "bist: ready while busy");
