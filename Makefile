@@ -99,7 +99,7 @@ test-scripts:
 # each level's bench runs in a lane of its own beside the flow, because the mutants take most of the time; the
 # partition's views are built before the top's synthesis, which reads them, so that later steps find the top up to date.
 CI_BENCH_STEPS ?= lock bench-xcm_top
-CI_PART_BENCH_STEPS ?= bench-xcm_part
+CI_PART_BENCH_STEPS ?= bench-xcm_part bench-512
 CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part clock-xcm_part route-xcm_part views-xcm_part gds-xcm_part \
 	synth-xcm_top place-xcm_top clock-xcm_top route-xcm_top gds-xcm_top \
 	$(foreach level,$(LEVELS),early-$(level)) check-layout $(if $(wildcard tests/test_check_layout.py),test-layout-check) \
@@ -108,6 +108,19 @@ CI_FLOW_STEPS ?= synth-xcm_part place-xcm_part clock-xcm_part route-xcm_part vie
 ci:
 	@rm -rf $(BUILD)/ci
 	@CI_OUT=$(BUILD)/ci bash .ci/steps "$(CI_BENCH_STEPS)" "$(CI_PART_BENCH_STEPS)" "$(CI_FLOW_STEPS)"
+
+# the testbench with every partition built for 512 exchanges, in the simulator
+# Sign-off's bench runs the design at its own parameters, so this run stands beside it.
+BENCH_512_TESTS ?= bist capacity
+BENCH_512_OUT ?= $(BUILD)/bench_512
+BENCH_512_SOURCES = $(RTL_FILES_xcm_top) $(GATES_BENCH) tests/bench_512/exchanges_512.v
+
+.PHONY: bench-512
+bench-512:
+	@$(foreach test,$(BENCH_512_TESTS),start=$$(date +%s); \
+	  if $(call rtl_sim,xcm_tb exchanges_512,$(BENCH_512_SOURCES),+test=$(test) +exchanges=512,$(BENCH_512_OUT)/$(test).log,tb); \
+	  then grep -E '^FIGURE' $(BENCH_512_OUT)/$(test).log; echo "$(test) at 512 exchanges: pass, $$(( $$(date +%s) - start )) s"; \
+	  else grep -E '^(ERROR|BENCH)' $(BENCH_512_OUT)/$(test).log | head -n 10; echo "$(test) at 512 exchanges: FAIL, log $(BENCH_512_OUT)/$(test).log"; exit 1; fi;)
 
 # gate-level checks of the whole chip
 # GATES_STAGE=placed takes the placed netlists of both levels.
@@ -172,5 +185,5 @@ gates-reset-fails: $(GATES_TOP) $(GATES_PART)
 
 gates-bist-fails: $(GATES_TOP) $(GATES_PART)
 	@mkdir -p $(GATES_BROKEN)
-	$(PYTHON) tests/gates/break_netlist.py $(GATES_PART) $(GATES_BROKEN)/part_bist.v --tie u_state.u_sram.u_macro A_BIST_WEN "1'b0"
+	$(PYTHON) tests/gates/break_netlist.py $(GATES_PART) $(GATES_BROKEN)/part_bist.v --tie u_state.g_memory.u_sram.u_macro A_BIST_WEN "1'b0"
 	$(call gates_expect_fail,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_BROKEN)/part_bist.v $(GATES_BENCH),+test=bist,$(GATES_BROKEN)/bist.log,$(GATES_BIST_INCLUDE)),$(GATES_BROKEN)/bist.log,BIST_RESULT of macro 4 reads 11)

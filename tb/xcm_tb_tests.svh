@@ -474,7 +474,8 @@
     wait_answered();
     check_registers();
     expect_count(ST_HEAP_FULL, 2, 10);
-    expect_count(ST_FULL, 5, 12);
+    // at 512 exchanges partitions 0 and 2 fill the heap's 511 nodes before they run out of handles
+    expect_count(ST_FULL, handles < 512 ? 5 : 4, 12);
 
     // everything leaves, and every handle opens again with no timeout
     advance(4520);
