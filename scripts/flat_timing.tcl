@@ -10,7 +10,8 @@ foreach name {MODE CORNER SDC TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF REPORT
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set partitions {u_part0 u_part1 u_part2 u_part3}
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist}
 array set cell_lib {slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C}
 array set sram_lib {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 

@@ -7,7 +7,7 @@ flow_read_netlist {slow}
 set tables [fp_macros $design(table_master) $design(table_pattern) 4]
 set heap8 [fp_macros $design(heap8_master) $design(heap8_pattern) 1]
 set heap7 [fp_macros $design(heap7_master) * 1]
-set state [fp_macros $design(state_master) * 1]
+set state [fp_macros RM_IHPSG13_1P_* $design(state_pattern) 1]
 
 set long [fp_um [[[lindex $tables 0] getMaster] getWidth]]
 set wide [fp_um [[[lindex $tables 0] getMaster] getHeight]]

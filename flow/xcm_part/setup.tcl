@@ -1,5 +1,6 @@
 set design(name) xcm_part
-set design(srams) {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+# the handle-state memory follows EXCHANGES, so a build above 256 takes RM_IHPSG13_1P_512x16_c2_bm_bist here
+set design(srams) {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set design(min_layer) Metal2
 set design(max_layer) Metal5
 set design(utilization) 0.62
@@ -32,7 +33,7 @@ set design(table_pattern) *table*
 set design(heap8_master) RM_IHPSG13_1P_256x64_c2_bm_bist
 set design(heap8_pattern) *heap*
 set design(heap7_master) RM_IHPSG13_1P_64x64_c2_bm_bist
-set design(state_master) RM_IHPSG13_1P_512x16_c2_bm_bist
+set design(state_pattern) u_state*
 
 # pins on the western two thirds of the north edge
 set design(pin_layer) Metal4
