@@ -655,8 +655,9 @@ captures ``0001``. There is no boundary register.
      - 1 bit, captures 0.
 
 Macro ``m`` of partition ``p``: 0 to 3 the table memories of way 0 slot 0,
-way 0 slot 1, way 1 slot 0 and way 1 slot 1, 4 the handle-state memory, 5
-heap level 7, 6 heap level 8.
+way 0 slot 1, way 1 slot 0 and way 1 slot 1, 4 the handle-state memory
+(256 words when ``EXCHANGES`` is 256, else 512), 5 heap level 7, 6 heap
+level 8.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -664,7 +665,7 @@ Memory BIST
 A BIST run first holds every port's request ready low and lets the
 partitions finish the operations they hold. It then runs March C- with the
 backgrounds ``0x...00`` and ``0x...55`` on all 28 SRAMs at once through
-their BIST ports, within 20,000 ``clk`` cycles from the start request to
+their BIST ports, each over its own depth, within 20,000 ``clk`` cycles from the start request to
 done. BIST destroys the memories' contents, so every partition then starts
 again as after reset: no exchange is open, every heap is empty, every
 handle is free with generation zero, and ``now`` is kept. Ports accept
@@ -704,7 +705,8 @@ Partition ``xcm_part``
 
 The partition is hardened once and placed four times. It has one
 parameter, ``EXCHANGES`` (range 256 to 512), which is never overridden at an
-instance. It sets the number of handles of the partition. Its default is
+instance. It sets the number of handles of the partition and the depth of
+its handle-state memory. Its default is
 256, the value that the first synthesis chose (see the plan). All signals are synchronous to ``clk`` except
 ``rst_n``, which is the core reset after the top's release synchronizer.
 
@@ -743,7 +745,8 @@ instance. It sets the number of handles of the partition. Its default is
    * - ``rsp_valid``, ``rsp_ready``
      - out, in
      - 1
-     - Response handshake.
+     - Response handshake. The top drives ``rsp_ready`` from a register,
+       so it never depends on ``rsp_valid`` in the same cycle.
    * - ``rsp_data``
      - out
      - 32

@@ -44,7 +44,8 @@ Units
      - 512 flops
    * - Handle state and generation
      - ``handle_state``
-     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist`` up to 256 exchanges,
+       ``RM_IHPSG13_1P_512x16_c2_bm_bist`` above
    * - Pipelined min-heap of 511 deadlines
      - ``timer_heap``
      - levels 0 to 6 in flops, level 7 in ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
@@ -53,9 +54,10 @@ Units
      - ``part_bist``
      -
 
-Every SRAM is used through a wrapper (``sram_256x64``, ``sram_512x16``,
-``sram_64x64``) that ties ``A_DLY`` high, clocks the BIST port from the
-core clock and registers the read data in a flop beside the pins. The
+Every SRAM is used through a wrapper (``sram_256x64``, ``sram_256x16``,
+``sram_512x16``, ``sram_64x64``) that ties ``A_DLY`` high, clocks the BIST
+port from the core clock and registers the read data in a flop beside the
+pins. The
 kit's read access is about 5.3 ns at the slow corner (6.6 ns for the
 512x16), so nothing but that register follows a macro output.
 
@@ -294,8 +296,12 @@ range that brings the partition nearest its planned 28,000 cells. The
 partition had 36,164 cells at 256 and 38,875 at 512. No value reaches the
 estimate, because the heap alone holds about 20,800 cells and only the
 free-handle map scales with the parameter, so 256 was chosen. The four table
-memories stay at 256 buckets, which the eight bucket masks fix, and half of
-the handle-state memory is unused. The counts are recorded in the runs.
+memories stay at 256 buckets, which the eight bucket masks fix. The
+handle-state memory has one word per handle and takes the depth that
+``EXCHANGES`` needs: the 256x16 up to 256 exchanges and the 512x16 above.
+At 256 the smaller memory saves 17,182 um2 in each partition
+(236.8 x 118.78 um against 236.8 x 191.34 um). The counts are recorded in
+the runs.
 
 Reset and clearing
 ~~~~~~~~~~~~~~~~~~
@@ -305,13 +311,15 @@ passes two more register stages beside each partition, so the partition's
 ``rst_n`` is released two ``clk`` cycles after the top's own logic, in the
 same cycle for all four. In test mode every stage is bypassed.
 
-``rst_n`` clears every flop of the partition. The partition then writes
-zero to all 256 words of each table memory and all 512 words of the
-handle-state memory, in parallel, one word a cycle, and only then raises
-``req_ready``. SRAM contents are random at power-up and hold the March
-background after BIST, so nothing in an SRAM is trusted until it has been
-written (review finding 8). The heap's SRAM words need no clearing, since
-the occupancy bits say which positions hold a node.
+``rst_n`` clears every flop of the partition. The partition then counts
+through 512 addresses, one a cycle, and writes zero to each table memory
+and to the handle-state memory at every address below the memory's depth,
+in parallel, and only then raises ``req_ready``. The handle-state wrapper
+asserts that no access reaches its depth or beyond. SRAM contents are
+random at power-up and hold the March background after BIST, so nothing in
+an SRAM is trusted until it has been written (review finding 8). The
+heap's SRAM words need no clearing, since the occupancy bits say which
+positions hold a node.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -319,7 +327,10 @@ Memory BIST
 ``part_bist`` runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; up r0``) with two backgrounds over 512 addresses. All seven
 macros run at once from one address sequence, and each macro is enabled
-only at addresses below its depth. A run takes about 10,300 cycles. Each
+only at addresses below its depth. The handle-state memory's depth is a
+parameter of ``part_bist``, set by the partition with the memory, because
+a 256-word memory enabled above its depth would fold addresses 256 to 511
+onto 0 to 255 and fail every run. A run takes about 10,300 cycles. Each
 macro's read data is compared with the expected background from its read
 register, and a failure is sticky.
 
@@ -342,7 +353,8 @@ Top
      - ``port_queue`` (four)
    * - 4x4 request crossbar, round-robin per partition
      - ``req_xbar``
-   * - 4x4 response crossbar, round-robin per port
+   * - Two-entry response queue per partition, 4x4 response crossbar
+       round-robin per port
      - ``rsp_xbar``
    * - Tick counter, four-way earliest-deadline merge, pop requests, expiry
        output
@@ -357,9 +369,14 @@ Top
 A port's request is registered, its partition is computed, and it waits in
 the queue for that partition, so that a busy partition blocks only requests
 for itself. The request crossbar grants each partition to one port's queue
-head, round-robin, and registers the request at the partition's input. The
-response crossbar returns each partition's response to the port that sent
-the request, round-robin between partitions for each port.
+head, round-robin, and registers the request at the partition's input. Each
+partition's response enters a two-entry queue (``two_entry_queue``) at the
+response crossbar, and the partition's ``rsp_ready`` is the queue's
+registered not-full, so no path runs from a partition's ``rsp_valid`` to
+its ``rsp_ready`` in the same cycle. Two entries cover the delay of that
+register and keep one response a cycle per partition. The crossbar returns
+the queue heads to the ports that sent the requests, round-robin between
+partitions for each port.
 
 Crossings
 ~~~~~~~~~
@@ -410,12 +427,14 @@ alignment.
    * - Partition: input register, table read, compare with the stash and
        forwarding, output register
      - 5
-   * - Response crossbar and wire
+   * - Response queue and wire
+     - 1
+   * - Response crossbar
      - 1
    * - Port output register
      - 1
    * - Total
-     - 10
+     - 11
 
 Each partition accepts one operation every two cycles. With port ``p``'s
 n-th request steered to partition ``(n + p) mod 4``, no port waits behind
@@ -432,6 +451,23 @@ need a reason from a report, a review or a failing test. At 62%
 utilization of the partition's core less its memories, the frozen RTL gives
 the outline of the table below: partitions of 835.20 x 2,362.50 um and a
 die of 3,441.12 x 2,752.68 um (1.2501:1).
+
+Changes after the freeze
+------------------------
+
+Each change below answers a finding of the design review.
+
+- Response queues at the crossbar (finding 20). The top's worst path in
+  every layout run was the same-cycle turn from a partition's
+  ``rsp_valid`` through the response crossbar's grant into its
+  ``rsp_ready``. Each partition now has a two-entry queue at the crossbar,
+  whose registered not-full is its ``rsp_ready``. A lookup takes 11
+  cycles, and the queues are placed with the crossbar.
+- Handle-state memory by depth (finding 21). Half of the 512x16 was
+  unused at 256 exchanges. The memory is now the 256x16 up to 256
+  exchanges and the 512x16 above, the March engine and the clear enable
+  it only below its depth, and its path is
+  ``u_state.g_memory.u_sram.u_macro``.
 
 Floorplan
 ---------
@@ -484,7 +520,11 @@ order, with ``clk`` and ``rst_n`` between port 1 and port 2. The expiry link
 and ``tick`` are on the east edge below the keep-out, and the ring, TAP and
 scan pins on the west edge. Each port's queue is placed under its pins, the
 merge at the band's east end and the ring, TAP and BIST sequencer at its
-west end.
+west end. The four response queues, the response crossbar's arbiters and
+its response registers (all of ``u_rsp_xbar``) are placed together as one
+group in the band, so that the grant's path from the queue heads back into
+their pops stays short and every wire to a partition or to a port queue
+runs from register to register.
 
 Clock trees
 -----------
@@ -504,9 +544,9 @@ chip measures the arrival at every register of both levels.
 
 The partition's port budgets count from its mean register arrival, so
 they follow the tree. ``rsp_valid`` and ``rsp_port`` leave the partition
-within 1.6 ns of it, from the response queue's head register, because the
-top's crossbar turns them into another partition's ``rsp_ready`` in the
-same cycle.
+within 1.6 ns of it, from the response queue's head register. The top
+registers them in its response queue, so this budget holds more margin
+than the path needs.
 
 Power
 -----

@@ -48,7 +48,7 @@ at landing (`runs/final-2.rst`).
 | Clock arrival across the hierarchy, slow | registers of both levels together | top registers mean 3.108 ns, partitions' 2.878 to 2.998 ns; spread 0.25 ns in the top, 0.33 ns in a partition | final-2 |
 | Global route | no overflow | none in the route stage at either level; the top's ECO left 158 gcell edges over by 165 tracks, all with free tracks | final-2 |
 | Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-2 |
-| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 10 | bench |
+| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11, with the response queues of the plan's changes after the freeze | bench, `test=basic` |
 | Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
 | Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
 | Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; also passes on the routed netlists | bench, `make gates` |
@@ -117,8 +117,9 @@ The tests that CI runs:
     bash .ci/run
 
 It runs `make ci` in three lanes side by side: the lock check and the top's
-bench, the partition's bench (each `signoff run ... --only
-lock,design,bench,coverage,mutants`), and the flow at full size:
+bench, the partition's bench followed by `make bench-512` (each bench a
+`signoff run ... --only lock,design,bench,coverage,mutants`), and the flow
+at full size:
 synthesis, floorplan, placement, clock tree, routing and GDS of the
 partition, its views, the same for the top with its routed ECO, `signoff
 run --early` on each placed DEF, the floorplan and scan check with its own
@@ -143,7 +144,10 @@ whole `signoff run` of the partition and then the top, the BIST power runs,
 the drop margin at 1.25 times the heavier workload, and the project's
 layout, gate-level, equivalence and flat timing checks. Other targets:
 `make synth`, `make route-xcm_part`, `make gds-xcm_top`, `make
-flat-timing`, `make gates`, `make equiv`. Unit benches of the heap, the
+flat-timing`, `make gates`, `make equiv`. `make bench-512` runs the
+testbench's `test=bist` and `test=capacity` in the simulator with every
+partition built for 512 exchanges, since sign-off's bench runs the design
+at its own parameters. Unit benches of the heap, the
 partition and the top's units are in `tests/unit/`.
 
 The project needs the tools named in `tools/README.rst` (synthesis, place
