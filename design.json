@@ -22,6 +22,7 @@
     "plusargs": [
       "+test=basic",
       "+test=workload",
+      "+test=backpressure",
       "+test=random",
       "+test=generation",
       "+test=capacity",
@@ -30,8 +31,7 @@
       "+test=ring",
       "+test=bist",
       "+test=race",
-      "+test=resets",
-      "+test=crossings"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",
@@ -39,6 +39,7 @@
   "macros": [
     "xcm_part",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],

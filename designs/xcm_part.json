@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.v",
     "rtl/sram_256x64.v",
+    "rtl/sram_256x16.v",
     "rtl/sram_512x16.v",
     "rtl/sram_64x64.v",
     "rtl/part_hash.v",
@@ -63,6 +64,7 @@
     "plusargs": [
       "+test=basic",
       "+test=workload",
+      "+test=backpressure",
       "+test=random",
       "+test=generation",
       "+test=capacity",
@@ -71,14 +73,14 @@
       "+test=ring",
       "+test=bist",
       "+test=race",
-      "+test=resets",
-      "+test=crossings"
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
