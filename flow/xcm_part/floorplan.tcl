@@ -21,26 +21,21 @@ set cell_area [expr {[dict get $sizes cells] * $design(placement_growth)}]
 set needed [expr {$cell_area / $design(utilization) + [dict get $sizes macros]}]
 set least [expr {2 * $long + $design(level_gap) + $state_h + $design(control_band_min)}]
 
-# width: the narrowest at which four partitions and the top's margins reach the top's aspect
+# outline as frozen with the RTL; the derived width and height stay as a check that the cells still fit
 namespace eval top {
   variable design
   source $::env(FLOW_DIR)/xcm_top/setup.tcl
 }
-set top_height_extra [expr {$top::design(south_margin) + $top::design(band_gap) + $top::design(band_min) \
-  + $top::design(north_margin)}]
-set top_width_extra [expr {2 * $top::design(side_margin_min) + 3 * $top::design(channel_min)}]
-set least_width [expr {4 * $wide + 2 * $design(channel_min) + $design(back_gap) + $left + $right}]
-# in steps of 2.4 um, which keep both the site grid and the grid's pitches on the manufacturing grid
-for {set width [expr {ceil($least_width / 2.4) * 2.4}]} {1} {set width [expr {$width + 2.4}]} {
-  if {$width > 2 * $least_width} {
-    error "no width up to [format %.0f $width] um gives the top its aspect"
-  }
-  set core_w [expr {$width - $left - $right}]
-  set core_h [expr {ceil(max($needed / $core_w, $least) / 3.78 - 1e-6) * 3.78}]
-  set part_h [expr {$core_h + $bottom + $top}]
-  if {4 * $width + $top_width_extra >= $top::design(aspect) * ($part_h + $top_height_extra)} {
-    break
-  }
+lassign $design(outline) width part_h
+set core_w [expr {$width - $left - $right}]
+set core_h [expr {$part_h - $bottom - $top}]
+if {$core_h < $least} {
+  error "frozen core height [format %.2f $core_h] is below the memories' least [format %.2f $least]"
+}
+set utilization [expr {$cell_area / ($core_w * $core_h - [dict get $sizes macros])}]
+if {abs($utilization - $design(utilization)) > $design(utilization_tolerance)} {
+  error "cells fill [format %.1f [expr {100 * $utilization}]]% of the frozen core less its memories, planned\
+    [expr {100 * $design(utilization)}]% within [expr {100 * $design(utilization_tolerance)}] points"
 }
 set design(die) [list 0 0 $width $part_h]
 set top1_pitch [expr {($width + $top::design(channel_min)) / [dict get $design(grid) top1_count]}]
@@ -111,9 +106,9 @@ grid_partition $design(grid) [grid_masters [concat $tables $heap8 $heap7]] [grid
 
 grid_check
 
-flow_floorplan_report "compare channel $channel" "width [format %.2f $width] for the top's aspect" \
+flow_floorplan_report "compare channel $channel" "frozen outline [format %.2f $width] x [format %.2f $part_h]" \
   "netlist cell area with scan flops [format %.0f [dict get $sizes cells]]" \
   "grown by $design(placement_growth) [format %.0f $cell_area]" \
   "core for [expr {100 * $design(utilization)}]% [format %.0f $needed], least height [format %.2f $least]" \
-  "core height [format %.2f $core_h]" 
+  "utilization of the core less its memories [format %.2f [expr {100 * $utilization}]]%"
 flow_write floorplan

@@ -16,8 +16,10 @@ set design(clock_root_buffer) sg13g2_buf_16
 set design(clock_max_skew) 0.2
 set design(hold_margin) 0.1
 
-# outline: the area follows from the cells, and the width from the top's aspect, with four partitions
-# in a row under the top's band
+# outline: frozen with the RTL at 62% of the core less its memories, the width from the top's aspect with four
+# partitions in a row under the top's band; later RTL must stay within a point of that
+set design(outline) {835.20 2362.50}
+set design(utilization_tolerance) 0.01
 set design(core_margins) {3.78 7.56 0.96 0.96}
 set design(placement_growth) 1.056
 set design(control_band_min) 220.0
