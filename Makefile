@@ -174,3 +174,4 @@ gates-bist-fails: $(GATES_TOP) $(GATES_PART)
 	@mkdir -p $(GATES_BROKEN)
 	$(PYTHON) tests/gates/break_netlist.py $(GATES_PART) $(GATES_BROKEN)/part_bist.v --tie u_state.u_sram.u_macro A_BIST_WEN "1'b0"
 	$(call gates_expect_fail,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_BROKEN)/part_bist.v $(GATES_BENCH),+test=bist,$(GATES_BROKEN)/bist.log,$(GATES_BIST_INCLUDE)),$(GATES_BROKEN)/bist.log,BIST_RESULT of macro 4 reads 11)
+include scripts/handoff/handoff.mk

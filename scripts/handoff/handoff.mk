@@ -1,0 +1,195 @@
+# hand-off of both levels to the chip: build/handoff/LEVEL/ holds each level's files, build/handoff/bist/ the
+# gate-level BIST run
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SCRIPTS := scripts/handoff
+HANDOFF_LEVELS := xcm_part xcm_top
+HANDOFF_MODES := func shift capture bist
+HANDOFF_VIEW_CORNERS := slow typ fast
+HANDOFF_CHAINS_xcm_part := 6
+HANDOFF_CHAINS_xcm_top := 24
+
+# the timing corner that each extraction corner goes with
+HANDOFF_RC_CORNERS := max min
+HANDOFF_TIMING_max := slow
+HANDOFF_TIMING_min := fast
+HANDOFF_KIT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+HANDOFF_FLOW_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
+
+# what the layout left at each level
+handoff_stage = $(if $(filter xcm_top,$(1)),eco_routed,routed)
+HANDOFF_CHAIN_LIST_xcm_part := $(BUILD)/xcm_part/scan_chains.txt
+HANDOFF_CHAIN_LIST_xcm_top := $(BUILD)/xcm_top/scan_chains_final.txt
+handoff_inputs = $(addprefix $(BUILD)/$(1)/,final.gds final.v final.def final.spef $(call handoff_stage,$(1)).odb) \
+  $(HANDOFF_CHAIN_LIST_$(1))
+
+# the layout's files are read, never made here, so that no layout stage reruns behind the hand-off
+define handoff_stamp
+	@mkdir -p $(dir $@)
+	@for file in $(2); do test -r $$file || { echo "hand-off of $(1): no $$file, build the layout first"; exit 1; }; done
+	@sha256sum $(2) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# arguments: level, step, environment, script
+define handoff_run
+	@mkdir -p $(HANDOFF_WORK)/$(1)/logs
+	@echo "hand-off $(1) $(2)"
+	@start=$$(date +%s); \
+	env FLOW_DIR=$(FLOW) BUILD_DIR=$(HANDOFF_WORK)/$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v LEVEL=$(1) \
+	  SDC_FILE=constraints/$(1)/func.sdc VIEWS_DIR=$(HANDOFF)/xcm_part $(3) \
+	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) $(4) > $(HANDOFF_WORK)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/times.txt
+endef
+
+.PHONY: handoff handoff-inputs-changed handoff-bist \
+	$(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+
+handoff-inputs-changed:
+
+$(HANDOFF_WORK)/%/inputs: handoff-inputs-changed
+	$(call handoff_stamp,$*,$(call handoff_inputs,$*))
+	@mkdir -p $(HANDOFF)/$*
+	@ln -sfn $(abspath $(BUILD)/$*/$(call handoff_stage,$*).odb) $(HANDOFF_WORK)/$*/$(call handoff_stage,$*).odb
+	@ln -sfn $(abspath $(BUILD)/$*/final.spef) $(HANDOFF_WORK)/$*/final.spef
+
+# layout and final netlist as the flow wrote them
+define handoff_copy_rule
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/inputs
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/inputs
+	cp $(BUILD)/$(1)/final.v $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rule,$(level))))
+
+# netlist with supplies for the chip's LVS, and the top's own abstract
+$(HANDOFF)/xcm_part/xcm_part_pg.v: $(HANDOFF_WORK)/xcm_part/inputs $(HANDOFF_SCRIPTS)/physical.tcl
+	$(call handoff_run,xcm_part,physical,STAGE=$(call handoff_stage,xcm_part) PG_NETLIST_OUT=$@,$(HANDOFF_SCRIPTS)/physical.tcl)
+
+$(HANDOFF)/xcm_top/xcm_top_pg.v $(HANDOFF)/xcm_top/xcm_top.lef &: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_SCRIPTS)/physical.tcl \
+    $(HANDOFF)/xcm_part/xcm_part.lef $(HANDOFF)/xcm_part/xcm_part_slow.lib
+	$(call handoff_run,xcm_top,physical,STAGE=$(call handoff_stage,xcm_top) PG_NETLIST_OUT=$(HANDOFF)/xcm_top/xcm_top_pg.v \
+	  LEF_OUT=$(HANDOFF)/xcm_top/xcm_top.lef,$(HANDOFF_SCRIPTS)/physical.tcl)
+
+# The kit's corner rule files give about three times the capacitance of the rules that the flow extracts
+# with, so each corner takes the flow's rules with the kit's spread from its own nominal file, entry by entry.
+$(HANDOFF_WORK)/rules/%.rules: $(HANDOFF_SCRIPTS)/rc_rules.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/rc_rules.py $(HANDOFF_FLOW_RULES) $(HANDOFF_KIT_RULES)/ihp-sg13g2.nom.magic.rules \
+	  $(HANDOFF_KIT_RULES)/ihp-sg13g2.$*.magic.rules -o $@ 2> $@.log || { cat $@.log; exit 1; }
+	@echo "$* rules: $$(cat $@.log)"
+
+define handoff_spef_rule
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/inputs $(HANDOFF_WORK)/rules/$(2).rules $(HANDOFF_SCRIPTS)/extract.tcl \
+    $(if $(filter xcm_top,$(1)),$(HANDOFF)/xcm_part/xcm_part.lef $(HANDOFF)/xcm_part/xcm_part_slow.lib)
+	$$(call handoff_run,$(1),extract_$(2),STAGE=$(call handoff_stage,$(1)) RULES=$(HANDOFF_WORK)/rules/$(2).rules \
+	  SPEF_OUT=$$@.tmp,$(HANDOFF_SCRIPTS)/extract.tcl)
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach rc,$(HANDOFF_RC_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(rc)))))
+
+# The partition's views come from the flow's own view step on its routed database, one corner a session, and
+# must equal those that the top was built with.
+$(HANDOFF)/xcm_part/xcm_part_%.lib: $(HANDOFF_WORK)/xcm_part/inputs $(FLOW)/lib/views.tcl
+	$(call handoff_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
+	@if [ -r $(PART_VIEWS)/xcm_part_$*.lib ] && ! cmp -s $(HANDOFF_WORK)/xcm_part/views/xcm_part_$*.lib $(PART_VIEWS)/xcm_part_$*.lib; then \
+	  echo "xcm_part_$*.lib differs from the view that the top was built with, $(PART_VIEWS)/xcm_part_$*.lib"; exit 1; fi
+	cp $(HANDOFF_WORK)/xcm_part/views/xcm_part_$*.lib $@
+
+$(HANDOFF)/xcm_part/xcm_part.lef: $(HANDOFF)/xcm_part/xcm_part_slow.lib
+	@if [ -r $(PART_VIEWS)/xcm_part.lef ] && ! cmp -s $(HANDOFF_WORK)/xcm_part/views/xcm_part.lef $(PART_VIEWS)/xcm_part.lef; then \
+	  echo "xcm_part.lef differs from the abstract that the top was built with, $(PART_VIEWS)/xcm_part.lef"; exit 1; fi
+	cp $(HANDOFF_WORK)/xcm_part/views/xcm_part.lef $@
+
+# The top's own views, one corner a session, from its written functional constraints without the driving cells.
+$(HANDOFF_WORK)/xcm_top/func_views.sdc: $(HANDOFF)/xcm_top/xcm_top_func.sdc
+	grep -v '^set_driving_cell ' $< > $@
+
+$(HANDOFF)/xcm_top/xcm_top_%.lib: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_WORK)/xcm_top/func_views.sdc $(HANDOFF_SCRIPTS)/liberty.tcl \
+    $(HANDOFF)/xcm_part/xcm_part_%.lib $(HANDOFF)/xcm_part/xcm_part.lef
+	$(call handoff_run,xcm_top,views_$*,CORNER=$* STAGE=$(call handoff_stage,xcm_top) SDC_FILE=$(HANDOFF_WORK)/xcm_top/func_views.sdc \
+	  SPEF=$(HANDOFF_WORK)/xcm_top/final.spef LIB_OUT=$@.tmp,$(HANDOFF_SCRIPTS)/liberty.tcl)
+	mv $@.tmp $@
+
+# Each mode's constraints, read on the final netlist with both extraction corners and written out whole.
+handoff_timing_env = CORNERS="$(foreach rc,$(HANDOFF_RC_CORNERS),$(HANDOFF_TIMING_$(rc)))" \
+  $(foreach rc,$(HANDOFF_RC_CORNERS),SPEF_$(HANDOFF_TIMING_$(rc))=$(HANDOFF)/$(1)/$(1)_$(rc).spef)
+handoff_timing_inputs = $(HANDOFF)/$(1)/$(1).v $(foreach rc,$(HANDOFF_RC_CORNERS),$(HANDOFF)/$(1)/$(1)_$(rc).spef) \
+  $(HANDOFF_SCRIPTS)/timing.tcl $(if $(filter xcm_top,$(1)),$(HANDOFF)/xcm_part/xcm_part.lef \
+  $(foreach rc,$(HANDOFF_RC_CORNERS),$(HANDOFF)/xcm_part/xcm_part_$(HANDOFF_TIMING_$(rc)).lib))
+
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call handoff_timing_inputs,$(1)) $(wildcard constraints/$(1)/*.sdc) $(HANDOFF_SCRIPTS)/sdc_check.py
+	$$(call handoff_run,$(1),sdc_$(2),$(call handoff_timing_env,$(1)) SDC=constraints/$(1)/$(2).sdc \
+	  SDC_OUT=$(HANDOFF_WORK)/$(1)/$(2).written.sdc,$(HANDOFF_SCRIPTS)/timing.tcl)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/sdc_check.py $(HANDOFF_WORK)/$(1)/$(2).written.sdc -o $$@ \
+	  --note "$(1), mode $(2): constraints/$(1)/$(2).sdc as read on the final netlist with the max and min extractions"
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+# scan chains in shift order, each hop traced in the final netlist, and read back by the router's DEF reader
+$(HANDOFF)/xcm_part/xcm_part_scan.txt $(HANDOFF)/xcm_part/xcm_part_scan.def &: $(HANDOFF_WORK)/xcm_part/inputs \
+    $(HANDOFF_SCRIPTS)/scan_order.py $(HANDOFF_SCRIPTS)/netlist.py $(HANDOFF_SCRIPTS)/scan_readback.tcl
+	$(PYTHON) $(HANDOFF_SCRIPTS)/scan_order.py --design xcm_part --chains $(HANDOFF_CHAIN_LIST_xcm_part) \
+	  --netlist $(BUILD)/xcm_part/final.v --layout $(BUILD)/xcm_part/final.def --expect-chains $(HANDOFF_CHAINS_xcm_part) \
+	  --table $(HANDOFF)/xcm_part/xcm_part_scan.txt --def $(HANDOFF)/xcm_part/xcm_part_scan.def
+	$(call handoff_scan_readback,xcm_part)
+
+$(HANDOFF)/xcm_top/xcm_top_scan.txt $(HANDOFF)/xcm_top/xcm_top_scan.def &: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_WORK)/xcm_part/inputs \
+    $(HANDOFF_SCRIPTS)/scan_order.py $(HANDOFF_SCRIPTS)/netlist.py $(HANDOFF_SCRIPTS)/scan_readback.tcl $(HANDOFF)/xcm_part/xcm_part.lef
+	$(PYTHON) $(HANDOFF_SCRIPTS)/scan_order.py --design xcm_top --chains $(HANDOFF_CHAIN_LIST_xcm_top) \
+	  --netlist $(BUILD)/xcm_top/final.v --layout $(BUILD)/xcm_top/final.def \
+	  --block xcm_part $(HANDOFF_CHAIN_LIST_xcm_part) $(BUILD)/xcm_part/final.v --expect-chains $(HANDOFF_CHAINS_xcm_top) \
+	  --table $(HANDOFF)/xcm_top/xcm_top_scan.txt --def $(HANDOFF)/xcm_top/xcm_top_scan.def
+	$(call handoff_scan_readback,xcm_top)
+
+define handoff_scan_readback
+	{ sed '/^END DESIGN/d' $(BUILD)/$(1)/final.def; sed -n '/^SCANCHAINS/,$$p' $(HANDOFF)/$(1)/$(1)_scan.def; } \
+	  > $(HANDOFF_WORK)/$(1)/scan_readback.def
+	$(call handoff_run,$(1),scan_readback,DEF_FILE=$(HANDOFF_WORK)/$(1)/scan_readback.def CHAINS=$(HANDOFF_CHAINS_$(1)),$(HANDOFF_SCRIPTS)/scan_readback.tcl)
+	@grep '^scan chains read back' $(HANDOFF_WORK)/$(1)/logs/scan_readback.log
+	rm $(HANDOFF_WORK)/$(1)/scan_readback.def
+endef
+
+handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v \
+  $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib) $(foreach rc,$(HANDOFF_RC_CORNERS),_$(rc).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.txt _scan.def)
+
+$(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: $$(call handoff_level_files,$$*)
+
+# The gate-level BIST run is whatever 'make gates-bist' runs, on the hand-off netlists. A run with a faulty
+# memory is named by HANDOFF_BIST_FAULT_TARGET (a make target that runs it), HANDOFF_BIST_FAULT_LOG (its log)
+# and HANDOFF_BIST_FAULT_MACROS (the macro numbers that must read failed, 7 times the partition plus the memory).
+HANDOFF_BIST_TARGET ?= gates-bist
+HANDOFF_BIST_LOG ?= bist.log
+HANDOFF_BIST_FAULT_TARGET ?=
+HANDOFF_BIST_FAULT_LOG ?=
+HANDOFF_BIST_FAULT_MACROS ?=
+
+handoff_bist_make = $(MAKE) --no-print-directory $(1) GATES_TOP=$(HANDOFF)/xcm_top/xcm_top.v \
+  GATES_PART=$(HANDOFF)/xcm_part/xcm_part.v GATES_OUT=$(2) > $(2)/make.log 2>&1
+
+handoff-bist: $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_part/xcm_part.v $(HANDOFF_SCRIPTS)/bist_summary.py
+	@mkdir -p $(HANDOFF)/bist $(HANDOFF_WORK)/bist/fault
+	@start=$$(date +%s); status=0; fault_status=; \
+	$(call handoff_bist_make,$(HANDOFF_BIST_TARGET),$(HANDOFF_WORK)/bist) || status=$$?; \
+	if [ -n "$(HANDOFF_BIST_FAULT_TARGET)" ]; then \
+	  fault_status=0; $(call handoff_bist_make,$(HANDOFF_BIST_FAULT_TARGET),$(HANDOFF_WORK)/bist/fault) || fault_status=$$?; \
+	fi; \
+	echo "bist $$(( $$(date +%s) - start )) s, exit $$status$${fault_status:+, faulty-memory run exit $$fault_status}" \
+	  >> $(HANDOFF_WORK)/times.txt; \
+	$(PYTHON) $(HANDOFF_SCRIPTS)/bist_summary.py --target $(HANDOFF_BIST_TARGET) --log $(HANDOFF_WORK)/bist/$(HANDOFF_BIST_LOG) \
+	  --exit $$status --part-netlist $(HANDOFF)/xcm_part/xcm_part.v \
+	  $(if $(HANDOFF_BIST_FAULT_TARGET),--fault-target $(HANDOFF_BIST_FAULT_TARGET) \
+	    --fault-log $(HANDOFF_WORK)/bist/fault/$(HANDOFF_BIST_FAULT_LOG) --fault-exit $$fault_status \
+	    --fault-macros "$(HANDOFF_BIST_FAULT_MACROS)") \
+	  -o $(HANDOFF)/bist/summary.txt
+
+$(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,$(level))) $(HANDOFF_SCRIPTS)/manifest.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF) $(HANDOFF_LEVELS) -o $@
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) handoff-bist $(HANDOFF)/MANIFEST.txt
+	@cat $(HANDOFF)/bist/summary.txt | sed -n '1,/^$$/p'
+	@echo "hand-off in $(HANDOFF); step times in $(HANDOFF_WORK)/times.txt"
