@@ -1,5 +1,5 @@
 # hand-off of both levels to the chip: build/handoff/LEVEL/ holds each level's files, build/handoff/bist/ the
-# gate-level BIST run
+# gate-level BIST run and build/handoff/check/ the constraint check
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SCRIPTS := scripts/handoff
@@ -43,7 +43,7 @@ define handoff_run
 	echo "$(1) $(2) $$(( $$(date +%s) - start )) s" >> $(HANDOFF_WORK)/times.txt
 endef
 
-.PHONY: handoff handoff-inputs-changed handoff-bist \
+.PHONY: handoff handoff-inputs-changed handoff-bist handoff-check handoff-check-fails handoff-test \
 	$(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
 handoff-inputs-changed:
@@ -193,3 +193,45 @@ $(HANDOFF)/MANIFEST.txt: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) handoff-bist $(HANDOFF)/MANIFEST.txt
 	@cat $(HANDOFF)/bist/summary.txt | sed -n '1,/^$$/p'
 	@echo "hand-off in $(HANDOFF); step times in $(HANDOFF_WORK)/times.txt"
+
+# The written constraints against the project's own, each read afresh on the hand-off netlist and extractions
+# with the same corners; every endpoint's worst slack must agree. The check first fails a broken SDC.
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_BROKEN_LEVEL := xcm_top
+HANDOFF_BROKEN_MODE := func
+HANDOFF_BROKEN_EDIT := s/^set_clock_uncertainty -hold 0.050000 clk$$/set_clock_uncertainty -hold 0.150000 clk/
+
+define handoff_check_rule
+$(HANDOFF_CHECK)/$(1)_$(2).$(3).slacks: $(call handoff_timing_inputs,$(1)) $(if $(filter written,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+	@mkdir -p $(HANDOFF_CHECK)
+	$$(call handoff_run,$(1),check_$(2)_$(3),$(call handoff_timing_env,$(1)) \
+	  SDC=$(if $(filter written,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,constraints/$(1)/$(2).sdc) SLACKS_OUT=$$@,$(HANDOFF_SCRIPTS)/timing.tcl)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach kind,written source,\
+  $(eval $(call handoff_check_rule,$(level),$(mode),$(kind))))))
+
+handoff_check_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(level):$(mode):$(HANDOFF_CHECK)/$(level)_$(mode).written.slacks:$(HANDOFF_CHECK)/$(level)_$(mode).source.slacks))
+
+handoff-check-fails: $(call handoff_timing_inputs,$(HANDOFF_BROKEN_LEVEL)) $(HANDOFF_CHECK)/$(HANDOFF_BROKEN_LEVEL)_$(HANDOFF_BROKEN_MODE).source.slacks
+	@mkdir -p $(HANDOFF_CHECK)/broken
+	sed '$(HANDOFF_BROKEN_EDIT)' $(HANDOFF)/$(HANDOFF_BROKEN_LEVEL)/$(HANDOFF_BROKEN_LEVEL)_$(HANDOFF_BROKEN_MODE).sdc \
+	  > $(HANDOFF_CHECK)/broken/$(HANDOFF_BROKEN_MODE).sdc
+	@if cmp -s $(HANDOFF_CHECK)/broken/$(HANDOFF_BROKEN_MODE).sdc $(HANDOFF)/$(HANDOFF_BROKEN_LEVEL)/$(HANDOFF_BROKEN_LEVEL)_$(HANDOFF_BROKEN_MODE).sdc; then \
+	  echo "handoff-check-fails: the edit '$(HANDOFF_BROKEN_EDIT)' changed nothing"; exit 1; fi
+	$(call handoff_run,$(HANDOFF_BROKEN_LEVEL),check_broken,$(call handoff_timing_env,$(HANDOFF_BROKEN_LEVEL)) \
+	  SDC=$(HANDOFF_CHECK)/broken/$(HANDOFF_BROKEN_MODE).sdc SLACKS_OUT=$(HANDOFF_CHECK)/broken/$(HANDOFF_BROKEN_MODE).slacks,$(HANDOFF_SCRIPTS)/timing.tcl)
+	@if $(PYTHON) $(HANDOFF_SCRIPTS)/compare_slacks.py -o $(HANDOFF_CHECK)/broken/summary.txt \
+	    $(HANDOFF_BROKEN_LEVEL):$(HANDOFF_BROKEN_MODE):$(HANDOFF_CHECK)/broken/$(HANDOFF_BROKEN_MODE).slacks:$(HANDOFF_CHECK)/$(HANDOFF_BROKEN_LEVEL)_$(HANDOFF_BROKEN_MODE).source.slacks \
+	    > $(HANDOFF_CHECK)/broken/compare.log 2>&1; then \
+	  cat $(HANDOFF_CHECK)/broken/compare.log; echo "handoff-check-fails: a broken SDC passed"; exit 1; fi
+	@grep -m 1 'differ' $(HANDOFF_CHECK)/broken/compare.log || { cat $(HANDOFF_CHECK)/broken/compare.log; \
+	  echo "handoff-check-fails: failed, but not on a difference"; exit 1; }
+	@echo "handoff-check-fails: the broken SDC fails the check, as it should"
+
+handoff-check: handoff-check-fails $(foreach pair,$(handoff_check_pairs),$(word 3,$(subst :, ,$(pair))) $(word 4,$(subst :, ,$(pair))))
+	$(PYTHON) $(HANDOFF_SCRIPTS)/compare_slacks.py -o $(HANDOFF_CHECK)/summary.txt $(handoff_check_pairs)
+
+# the tests of the hand-off scripts, each against inputs that must fail
+handoff-test:
+	$(PYTHON) tests/handoff/test_handoff_scripts.py
