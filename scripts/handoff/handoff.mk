@@ -234,4 +234,4 @@ handoff-check: handoff-check-fails $(foreach pair,$(handoff_check_pairs),$(word 
 
 # the tests of the hand-off scripts, each against inputs that must fail
 handoff-test:
-	$(PYTHON) tests/handoff/test_handoff_scripts.py
+	$(PYTHON) tests/test_handoff.py

@@ -37,7 +37,7 @@ def derive(base, nominal, corner):
         if len(set(kinds)) != 1:
             raise SystemExit(f"line {index + 1}: a table row in one file and not in another")
         if not kinds[0] and (a.split()[:3] != b.split()[:3] or a.split()[:3] != c.split()[:3]):
-            raise SystemExit(f"line {index + 1}: the tables differ ('{a.strip()}', '{b.strip()}')")
+            raise SystemExit(f"line {index + 1}: the tables differ ('{a.strip()}', '{b.strip()}', '{c.strip()}')")
 
     # columns after the spacing: coupling, ground and resistance
     out = list(base)

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""The hand-off scripts pass good inputs and fail broken ones: SDC that reads files or computes values, slacks
+that moved or went missing, scan chains out of order or inverted, BIST logs with a failed or missing macro, and
+rule files whose tables differ."""
+import pathlib
+import subprocess
+import sys
+import tempfile
+
+HERE = pathlib.Path(__file__).resolve().parent
+SCRIPTS = HERE.parent / "scripts" / "handoff"
+CASES = HERE / "cases" / "handoff"
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *[str(arg) for arg in args]],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def sdc(name, out):
+    return run("sdc_check.py", CASES / name, "-o", out / name, "--note", "test")
+
+
+def slacks(name, out):
+    return run("compare_slacks.py", "-o", out / "summary.txt", f"top:func:{CASES / name}:{CASES / 'slacks_source.txt'}")
+
+
+def scan(chains, netlist, out):
+    return run("scan_order.py", "--design", "top", "--chains", CASES / chains, "--netlist", CASES / netlist,
+               "--layout", CASES / "chip.def", "--block", "blk", CASES / "blk_chains.txt", CASES / netlist,
+               "--expect-chains", "2", "--table", out / "scan.txt", "--def", out / "scan.def")
+
+
+def bist(log, out, *extra):
+    return run("bist_summary.py", "--target", "gates-bist", "--log", CASES / log, "--exit", "0",
+               "--part-netlist", CASES / "part.v", "-o", out / "bist.txt", *extra)
+
+
+def rules(corner, out):
+    return run("rc_rules.py", CASES / "base.rules", CASES / "nominal.rules", CASES / corner, "-o", out / "corner.rules")
+
+
+def main():
+    failures = []
+    with tempfile.TemporaryDirectory() as scratch:
+        out = pathlib.Path(scratch)
+        cases = [
+            ("a written SDC of plain values and names", sdc("clean.sdc", out), 0, "nothing sourced"),
+            ("an SDC that sources a helper", sdc("sources.sdc", out), 1, "reads another file"),
+            ("an SDC that computes a delay", sdc("computes.sdc", out), 1, "computes a value"),
+            ("an SDC that reads a variable", sdc("variable.sdc", out), 1, "uses a variable"),
+            ("equal slacks", slacks("slacks_source.txt", out), 0, "2 of 2 mode and corner pairs the same"),
+            ("one hold slack moved by 1 fs", slacks("slacks_moved.txt", out), 1, "differ"),
+            ("an endpoint missing", slacks("slacks_missing.txt", out), 1, "untimed"),
+            ("chains through a buffer, an inverter pair, a block and the output gate",
+             scan("top_chains.txt", "chip.v", out), 0, "every hop traced"),
+            ("a lockup latch listed before its flop", scan("top_chains_swapped.txt", "chip.v", out), 1,
+             "the list says"),
+            ("a chain through one inverter", scan("top_chains.txt", "chip_inverted.v", out), 1,
+             "odd number of inverters"),
+            ("28 good macros", bist("bist_good.log", out), 0, "BIST on the final netlists: PASS"),
+            ("macro 4 failed", bist("bist_macro4.log", out), 1, "macros [4] not good"),
+            ("20 macros reported", bist("bist_short.log", out), 1, "20 macros reported"),
+            ("macro 4 failed where a faulty memory was expected there",
+             bist("bist_good.log", out, "--fault-target", "gates-bist", "--fault-log", CASES / "bist_macro4.log",
+                  "--fault-exit", "0", "--fault-macros", "4"), 0, "BIST with a faulty memory: PASS"),
+            ("a faulty memory expected in macro 5", bist("bist_good.log", out, "--fault-target", "gates-bist",
+             "--fault-log", CASES / "bist_macro4.log", "--fault-exit", "0", "--fault-macros", "5"), 1,
+             "[5] expected"),
+            ("corner rules from the same tables", rules("corner.rules", out), 0, "resistance x1.200"),
+            ("corner rules with another table", rules("corner_other.rules", out), 1, "the tables differ"),
+        ]
+        for name, (got, text), expected, message in cases:
+            good = got == expected and message in text
+            print(f"{name}: exit {got}, {'as expected' if good else 'WRONG'}")
+            if not good:
+                print(text)
+                failures.append(name)
+
+        # the derived corner is the flow's value times the kit's ratio, or the table's mean ratio where the
+        # kit's nominal value is zero
+        if rules("corner.rules", out)[0] == 0:
+            derived = (out / "corner.rules").read_text().split("\n")
+            expected = {4: "0.18 0 0.00024 0.00048", 11: "0.4 2.4e-05 0.00022 0.00024"}
+            for index, line in expected.items():
+                state = "as expected" if derived[index] == line else f"WRONG, '{derived[index]}'"
+                print(f"derived rules, line {index + 1}: {state}")
+                if derived[index] != line:
+                    failures.append(f"derived rules, line {index + 1}")
+
+        # the DEF names the block's segment with its shift stages, and the lockup latch with none
+        if scan("top_chains.txt", "chip.v", out)[0] == 0:
+            text = (out / "scan.def").read_text()
+            for line in ("u_blk ( IN scan_in[0] ) ( OUT scan_out[0] ) ( BITS 2 )", "lock_0 ( IN D ) ( OUT Q ) ( BITS 0 )",
+                         "+ START PIN scan_in[1]", "+ STOP PIN scan_out[1] ;"):
+                state = "as expected" if line in text else "WRONG"
+                print(f"scan DEF holds '{line}': {state}")
+                if line not in text:
+                    failures.append(line)
+    print(f"{len(failures)} failed" if failures else "hand-off script tests pass")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
