@@ -50,6 +50,8 @@ def main():
             ("an SDC that sources a helper", sdc("sources.sdc", out), 1, "reads another file"),
             ("an SDC that computes a delay", sdc("computes.sdc", out), 1, "computes a value"),
             ("an SDC that reads a variable", sdc("variable.sdc", out), 1, "uses a variable"),
+            ("a driving cell of the slow library", sdc("driver.sdc", out), 0, "nothing sourced"),
+            ("a wire load of the slow library", sdc("library.sdc", out), 1, "names the library of one corner"),
             ("equal slacks", slacks("slacks_source.txt", out), 0, "2 of 2 mode and corner pairs the same"),
             ("one hold slack moved by 1 fs", slacks("slacks_moved.txt", out), 1, "differ"),
             ("an endpoint missing", slacks("slacks_missing.txt", out), 1, "untimed"),
@@ -77,6 +79,14 @@ def main():
             if not good:
                 print(text)
                 failures.append(name)
+
+        # the driving cell is left to the library of the session's corner
+        if sdc("driver.sdc", out)[0] == 0:
+            written = (out / "driver.sdc").read_text()
+            good = "-library" not in written and "set_driving_cell -lib_cell sg13g2_buf_4" in written
+            print(f"driving cell without its library: {'as expected' if good else 'WRONG'}")
+            if not good:
+                failures.append("driving cell without its library")
 
         # the derived corner is the flow's value times the kit's ratio, or the table's mean ratio where the
         # kit's nominal value is zero

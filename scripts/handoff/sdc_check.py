@@ -15,7 +15,11 @@ REFUSED = [
     (re.compile(r"(^|[\s\"])(/|~)[A-Za-z0-9_.]"), "names a path"),
     (re.compile(r"\.(tcl|sdc)\b"), "names a script"),
     (re.compile(r"^\s*(proc|namespace|if|foreach|for|while)\b"), "holds Tcl control"),
+    (re.compile(r"\s-library\s"), "names the library of one corner"),
 ]
+# The timer writes the first corner's library into each driving cell, which a session of another corner
+# refuses; the project's constraints name none, so the cell is left to the session's library.
+DRIVER_LIBRARY = re.compile(r"^(set_driving_cell) -library \S+ ")
 
 
 def problems(lines):
@@ -42,6 +46,7 @@ def main():
 
     with open(args.sdc) as handle:
         lines = handle.read().split("\n")
+    lines = [DRIVER_LIBRARY.sub(r"\1 ", line) for line in lines]
     found = problems(lines)
     if not any(line.startswith("create_clock ") for line in lines):
         found.append("no clock is created")
