@@ -153,9 +153,13 @@ define handoff_scan_readback
 	rm $(HANDOFF_WORK)/$(1)/scan_readback.def
 endef
 
+# outline, blocks, keep-outs and pins by side and layer, read from the final DEF
+$(HANDOFF)/%_floorplan.txt: $$(HANDOFF_WORK)/$$(notdir $$*)/inputs $(HANDOFF_SCRIPTS)/floorplan_facts.py
+	$(PYTHON) $(HANDOFF_SCRIPTS)/floorplan_facts.py $(BUILD)/$(notdir $*)/final.def -o $@
+
 handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _pg.v \
   $(foreach corner,$(HANDOFF_VIEW_CORNERS),_$(corner).lib) $(foreach rc,$(HANDOFF_RC_CORNERS),_$(rc).spef) \
-  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.txt _scan.def)
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _scan.txt _scan.def _floorplan.txt)
 
 $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: $$(call handoff_level_files,$$*)
 

@@ -18,6 +18,7 @@ KINDS = [
     ("_scan.txt", "scan chains in shift order"),
     ("_scan.def", "scan chains as DEF SCANCHAINS"),
     (".sdc", "constraints of one mode"),
+    ("_floorplan.txt", "outline, blocks, keep-outs and pins by side and layer"),
 ]
 
 
