@@ -1,0 +1,578 @@
+Barathea-XCM integration
+========================
+
+Barathea-XCM is delivered to the chip as one hard block, ``xcm_top``, built
+in IHP SG13G2 for a 125 MHz core clock. It holds four copies of the hardened
+partition ``xcm_part`` with 28 single-port SRAMs between them, and a band of
+top-level logic along its north edge. This document gives what the chip
+needs to place, supply, time and test the block. Behaviour at the ports is
+defined in the Barathea-XCM interface, and the architecture in the
+Barathea-XCM plan.
+
+Figures marked final-2 come from that layout run and its whole sign-off runs
+(run record final-2). Figures marked README come from the status table of the
+project README. Outline, pins and supply taps were read from the final DEF
+and LEF by ``make handoff``, which writes them to ``xcm_top_floorplan.txt``.
+
+Hand-off files
+--------------
+
+``make handoff`` builds each level from its final database into
+``build/handoff/xcm_top`` and ``build/handoff/xcm_part``. The partition's
+files are needed only where the chip flattens the block or checks it from
+inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``xcm_top.gds``
+     - Layout with the cells', SRAMs' and partitions' own layouts
+   * - ``xcm_top.lef``
+     - Abstract, every layer blocked over the outline
+   * - ``xcm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, one corner
+       written per session, without input drivers and without derates
+   * - ``xcm_top.v``
+     - Final netlist, as the router wrote it (no fill cells, no antenna
+       diodes)
+   * - ``xcm_top_pg.v``
+     - Netlist with ``VDD`` and ``VSS`` on every cell and partition, antenna
+       diodes included, for the chip's LVS
+   * - ``xcm_top_max.spef``, ``xcm_top_min.spef``
+     - Parasitics of the maximum-RC and minimum-RC extraction
+   * - ``xcm_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - Constraints of each mode, with plain values and resolved object names
+   * - ``xcm_top_scan.txt``, ``xcm_top_scan.def``
+     - Scan chains in shift order, as a table and as DEF ``SCANCHAINS``
+   * - ``xcm_top_floorplan.txt``
+     - Outline, partitions, keep-out, pins by side and layer, supply taps
+   * - ``bist/summary.txt``
+     - Gate-level BIST run on the final netlists, with a verdict per macro
+
+The slow corner goes with the maximum-RC extraction and the fast corner with
+the minimum-RC one. Both come from the router's extraction with the flow's
+rules, in which every coupling, ground and resistance entry is scaled by the
+ratio of the kit's maximum (or minimum) rule file to the kit's nominal one.
+On average that is 1.07 and 0.93 on coupling, 1.15 and 0.86 on ground
+capacitance and 1.19 and 0.81 on wire resistance. The kit's corner files
+cannot be used as they stand, because their nominal set gives 2.9 times the
+capacitance of the flow's rules on the partition. The timing views are
+written with the flow's nominal extraction at every corner, as the top
+itself was built.
+
+``make handoff-check`` reads every written SDC and the project's own
+constraints afresh on the hand-off netlist and extractions, and compares the
+worst slack at every endpoint. It first shows that an SDC with the hold
+uncertainty of ``clk`` raised to 0.15 ns fails.
+
+Placement and keep-out
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 3,441.12 x 2,752.68 um, origin at the lower left corner
+   * - Partitions
+     - ``u_part0`` to ``u_part3`` from west to east, lower left corners at
+       x = 20.16, 875.36, 1,730.56 and 2,585.76 um, y = 40 um, unrotated,
+       each 835.20 x 2,362.50 um
+   * - Top-level band
+     - North of the partitions, 299 um of rows (Barathea-XCM plan,
+       Floorplan)
+   * - Keep-out
+     - (3,191.12, 2,502.68) to (3,441.12, 2,752.68) um at the north-east
+       corner, blocked for placement and for Metal1 to TopMetal1, left for
+       the chip's process monitor
+   * - Abstract
+     - Metal1 to TopMetal2 blocked over the whole outline
+
+Only TopMetal2 crosses the keep-out, and only the block's own supply bars
+use it there. The block must be placed unrotated, since its pin sides and
+supply taps are given for that orientation.
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.4 um wide and 1 um deep. Spans are
+centres along the edge, in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Ports, in order
+     - Span
+   * - North
+     - Metal4
+     - ``port0_*``, ``port1_*``, ``clk``, ``rst_n``, ``port2_*``,
+       ``port3_*``; each port as ``req_valid``, ``req_ready``,
+       ``req_data[63:0]``, ``rsp_valid``, ``rsp_ready``, ``rsp_data[31:0]``
+     - x = 13.92 to 3,182.40
+   * - East
+     - Metal3
+     - ``exp_data[31:0]``, ``exp_ready``, ``exp_valid``, ``tick``, from south
+       to north
+     - y = 2,416.26 to 2,499.42
+   * - West
+     - Metal3
+     - ``scan_out[23:0]``, ``scan_in[23:0]``, ``scan_en``, ``test_mode``,
+       ``tdo``, ``tdi``, ``tms``, ``trst_n``, ``tck``, ``ring_out_*``,
+       ``ring_in_*``, ``ring_rst_n``, ``ring_clk``, from south to north
+     - y = 2,416.68 to 2,707.74
+   * - South
+     - none
+     -
+
+``clk`` is at x = 1,594.08 um and ``rst_n`` at 1,602.24 um on the north
+edge, between port 1 and port 2. Every output that switches is driven by
+its own port buffer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk``
+     - 8 ns (125 MHz)
+     - Core clock of the port links, expiry link, ``tick``, register file
+       and scan
+   * - ``ring_clk``
+     - 20 ns (50 MHz)
+     - Asynchronous to ``clk`` and ``tck``
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - Asynchronous to ``clk`` and ``ring_clk``
+
+In shift mode all three clocks come from one 40 ns tester source and are
+timed together. Every crossing passes a two-stage synchronizer or holds its
+data still while a synchronized level qualifies it (Barathea-XCM plan,
+Crossings). The constraints bound each crossing to one ``clk`` period
+without clock latency and leave its hold check out, so the chip needs no
+relation between the three clocks.
+
+Each level builds its own clock tree with a skew bound of 0.2 ns. At the
+slow corner the top's registers see ``clk`` at a mean of 3.108 ns after the
+pin, and the partitions' registers at 2.878 to 2.998 ns (README, flat
+timing of final-2). The timing views carry that insertion delay, so the
+chip balances the block's ``clk`` pin against its own registers by the
+views' clock latency, not by the pin.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Release
+   * - ``rst_n``
+     - ``clk``
+     - 80 ns (10 ``clk`` cycles)
+     - Through a two-stage synchronizer, then two more stages beside each
+       partition
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 80 ns (4 ``ring_clk`` cycles)
+     - Through a two-stage synchronizer
+   * - ``trst_n``
+     - ``tck``
+     - 100 ns (2 ``tck`` cycles)
+     - Directly; recovery and removal timed against ``tck``
+
+The three resets may be asserted and released in any order, and each may be
+applied alone (Barathea-XCM interface, Clocks and resets). All are asserted
+asynchronously. With ``test_mode`` high the synchronizers are bypassed and
+the pins act directly.
+
+After ``rst_n`` is released the partitions clear their memories, and
+``port<p>_req_ready`` rises within 530 ``clk`` cycles. On the final netlists
+it rose at edge 516 on all four ports (final-2, gate-level reset check).
+``ring_in_ready`` rises at the third ``ring_clk`` edge after ``ring_rst_n``
+is released, and the TAP acts on the first ``tck`` edge after ``trst_n``
+rises.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 1.2 V, with ground ``VSS``. Both enter
+on TopMetal2 taps on bars that run along the north and south edges. Each bar
+is 10 um wide, ``VSS`` 6 um inside the edge and ``VDD`` 22 um inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Tap centres, x (um)
+     - Tap centres, y (um)
+     - Tap size
+   * - ``VDD``
+     - 344.112, 1,032.336, 1,720.56, 2,408.784, 3,097.008
+     - 27.00 (south), 2,725.68 (north)
+     - 20 x 10 um
+   * - ``VSS``
+     - the same
+     - 11.00 (south), 2,741.68 (north)
+     - 20 x 10 um
+
+Every tap must be connected, because the drop figures below assume all ten
+taps of each rail. Inside the block TopMetal2 straps run north to south over
+each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule or figure
+     - Value
+   * - TopMetal2 width and space, least
+     - 2 um and 2 um
+   * - TopMetal2 density
+     - 25% to 70% in 200 um windows
+   * - TopMetal2 current density, average
+     - 16 mA per um of width, so 160 mA on a 10 um bar
+   * - TopVia2 cut, space and current
+     - 0.9 um, 1.06 um, 10 mA per cut
+   * - Block power, sustained workload
+     - 170.61 mW, 142.2 mA at 1.2 V (final-2)
+   * - Block power, memory BIST
+     - 165.86 mW (final-2)
+   * - Current per tap
+     - 14.2 mA if shared evenly over ten taps; largest current in one grid
+       segment 13.8 mA (final-2, the top's whole sign-off run)
+   * - Drop in the block
+     - 0.357% (4.29 mV) at the workload, 0.447% at 1.25 times it, limit 1.0%
+       (final-2)
+   * - Drop in a partition
+     - 0.027% at 1.25 times its BIST power, limit 0.6% (final-2)
+
+The plan's limit of 2% per rail at 1.25 times the larger of workload and
+BIST power is shared as 0.6% in the partition and 1.0% in the block
+(Barathea-XCM plan, Power), which leaves 0.4% to the chip's own grid.
+
+Port budgets
+------------
+
+Budgets are in ns. They count from the mean arrival of the port's clock at
+the block's own registers, which the written SDC names as a reference
+register, not from the clock pin. Inputs are driven by ``sg13g2_buf_4`` and
+outputs load 20 fF. The setup and hold uncertainty is 0.24 and 0.05 ns, with
+5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, capture, bist (max, min)
+     - shift (max, min)
+   * - ``port<p>_req_valid``, ``_req_data``, ``_rsp_ready`` in
+     - ``clk``
+     - 3.6, 0
+     - 20, 0
+   * - ``port<p>_req_ready``, ``_rsp_valid``, ``_rsp_data`` out
+     - ``clk``
+     - 3.2, 0
+     - 20, 0
+   * - ``exp_ready`` in
+     - ``clk``
+     - 4.4, 0
+     - 20, 0
+   * - ``exp_valid``, ``exp_data`` out
+     - ``clk``
+     - 4.4, 0
+     - 20, 0
+   * - ``tick`` in
+     - ``clk``
+     - 4.0, 0
+     - 20, 0
+   * - ``test_mode``, ``scan_en``, ``scan_in`` in; ``scan_out`` out
+     - ``clk``
+     - 4.0, 0
+     - 20, 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in; ring
+       outputs
+     - ``ring_clk``
+     - 10, 0
+     - 20, 0
+   * - ``tms``, ``tdi``, ``trst_n`` in
+     - ``tck``
+     - 25, 0
+     - 20, 0
+   * - ``tdo`` out, from the falling edge
+     - ``tck``
+     - 25, 0
+     - 20, 0
+   * - ``rst_n``, ``ring_rst_n`` in
+     - none
+     - arrival within 8 ns, no hold check
+     - 20, 0 (``clk``, ``ring_clk``)
+
+The recovery of ``trst_n`` at the ``tdo`` flop is checked at the second
+falling edge of ``tck``, since that flop loads zero until the controller
+leaves Test-Logic-Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 8, 20 and 50 ns
+   * - shift
+     - 1
+     - 1
+     - all 40 ns
+   * - capture
+     - 1
+     - 0
+     - 8, 20 and 50 ns
+   * - bist
+     - 0
+     - 0
+     - 8, 20 and 50 ns
+
+With the hand-off netlist and extractions, ``make handoff-check`` reads the
+following worst slacks, equal for the written and the project's
+constraints. Setup at the slow corner is 0 ns where the lockup latches
+borrow time, and no path misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - func, capture, bist
+     - 0.000
+     - 1.018
+     - 0.260
+     - 0.094
+   * - shift
+     - 11.412
+     - 16.094
+     - 0.260
+     - 0.094
+
+Scan
+----
+
+Every flop of both levels is a scan flop. The block has 24 chains of 1,480
+or 1,481 flops, shifted at 25 MHz (40 ns) with ``test_mode`` and
+``scan_en`` high. Capture runs at speed with ``scan_en`` low. ``scan_out``
+is held low while ``test_mode`` is low.
+
+Each chain starts on top-level flops, with those of ``ring_clk`` and
+``tck`` last, passes one of the six segments of a partition (1,341 or 1,342
+flops), and ends on a ``clk`` flop beside the west-edge scan pins. A lockup
+latch (``sg13g2_dllrq_1``, 52 in all) sits at each clock change and at the
+entry and exit of each segment (Barathea-XCM plan, Scan). Chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]`` through segment ``n mod 6`` of
+``u_part<n div 6>``.
+
+``xcm_top_scan.txt`` lists every chain in shift order from its scan input,
+with the partition's flops under their hierarchical names, each flop's scan
+input (``SCD``) and output (``Q``), the clock of each element and the
+latches, which take no shift stage. ``xcm_top_scan.def`` gives the same
+order as DEF ``SCANCHAINS``, with each partition segment as one element of
+its length and each latch with ``BITS 0``. ``make handoff`` traces every hop
+of both lists through the final netlists, buffers and inverter pairs
+included, and reads the DEF back with the router's DEF reader. All 24 chains
+shifted on the final netlists at gate level (final-2, 1,737 shifts).
+
+Memory BIST
+-----------
+
+BIST runs March C- with two backgrounds on all 28 SRAMs at once, and is
+started and read through the TAP (Barathea-XCM interface, TAP and Memory
+BIST). The instruction register is 4 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0x1
+     - ``IDCODE``, after reset
+     - 32 bits, reads 0x15843001
+   * - 0x8
+     - ``BIST_START``
+     - 1 bit; Update-DR with 1 starts a run
+   * - 0x9
+     - ``BIST_STATUS``
+     - 18 bits; bit 17 done, bit 16 running, bits 15:0 cycles of the last run
+   * - 0xA
+     - ``BIST_SELECT``
+     - 5 bits; selects macro ``7p + m``
+   * - 0xB
+     - ``BIST_RESULT``
+     - 2 bits; bit 1 tested in the last run, bit 0 failed
+   * - others
+     - ``BYPASS``
+     - 1 bit
+
+A run is started by shifting 1 into ``BIST_START``, then 0 again, since the
+start request must be low for two ``clk`` cycles before the next run. The
+block first holds every port's request ready low and lets the partitions
+drain. ``BIST_STATUS`` is then polled until done is set and running is
+clear. A run must end within 20,000 ``clk`` cycles, and took 10,763 on the
+final netlists (final-2, and ``make handoff``). Each macro is then read with
+``BIST_SELECT`` followed by ``BIST_RESULT``. A pass reads 10 and a fail
+11, and bit 1 clear marks a macro that was not tested. BIST destroys the memories' contents, and the
+partitions start again as after reset. ``STATUS`` in the register ring shows
+the same run in bits 4 to 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory ``m``
+     - Use
+     - Instance in ``u_part<p>``
+     - Macro
+   * - 0
+     - Table, way 0 slot 0
+     - ``u_table.g_slot[0].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 1
+     - Table, way 0 slot 1
+     - ``u_table.g_slot[1].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 2
+     - Table, way 1 slot 0
+     - ``u_table.g_slot[2].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 3
+     - Table, way 1 slot 1
+     - ``u_table.g_slot[3].u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+   * - 4
+     - Handle state
+     - ``u_state.u_sram.u_macro``
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+   * - 5
+     - Heap level 7
+     - ``u_heap.u_memory.u_level7.u_macro``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+   * - 6
+     - Heap level 8
+     - ``u_heap.u_memory.u_level8.u_macro``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+
+On the final netlists all 28 macros read tested and good (``make handoff``,
+``bist/summary.txt``). With the handle-state memory's BIST write enable tied
+low in the partition, macros 4, 11, 18 and 25 read 11 and all others 10
+(``make gates-bist-fails``). A fault inside a memory array has not been
+simulated yet.
+
+Register ring
+-------------
+
+The block is node 1 of a 16-bit register ring in ``ring_clk``. Words travel
+in frames of a header and a data word, with valid and ready on each side.
+Frames for other nodes pass unchanged and in order, and a request to node 1
+is answered in its place with the register's value (Barathea-XCM interface,
+Register ring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 15:12
+     - Node
+   * - 11
+     - Write
+   * - 10
+     - Response
+   * - 9:8
+     - Status in a response: 0 ``OK``, 1 ``ERROR`` (core in reset), 2
+       ``NO_REG``
+   * - 7:0
+     - Address
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5843
+   * - 0x01
+     - ``VERSION``
+     - RO
+     - 0x0001
+   * - 0x02
+     - ``STATUS``: partitions ready (3:0), BIST running (4), done (5),
+       failed (6)
+     - RO
+     - 0x0000
+   * - 0x03
+     - ``NOW``
+     - RO
+     - 0x0000
+   * - 0x04
+     - ``CONTROL``: bit 0 holds every request ready low
+     - RW
+     - 0x0000
+   * - 0x10 to 0x1F
+     - ``OPEN_COUNT``, ``HEAP_COUNT``, ``STASH_COUNT`` and ``ERROR`` of
+       each partition, four addresses each
+     - RO, RW1C for ``ERROR``
+     - 0x0000
+
+While ``rst_n`` holds the core in reset, requests to node 1 are answered
+with ``ERROR``.
+
+Known limitations
+-----------------
+
+- The design is not signed off. The top's whole sign-off run on final-2
+  fails on one rule, ``topmetal2_pin_Offgrid``, with 64 markers on the pin
+  shapes of the supply taps, whose edges lie off the 5 nm grid because the
+  taps are centred at fifths of the die width. The chip's DRC will show the
+  same markers until the next layout run rounds them. The partition's run
+  is open on its mutation score alone (README).
+- The abstract blocks TopMetal2 over the whole outline, and each ``VDD``
+  tap lies behind the ``VSS`` bar on the same layer. How the chip reaches
+  the ``VDD`` taps (a pad opening over each tap, or a lower layer under the
+  ``VSS`` bar, which the abstract does not offer) must be agreed before
+  the chip's floorplan.
+- A root that reaches the top of a heap after an expiry-link stall of more
+  than 2^15 ticks can read as not due for up to 2^16 ticks (Barathea-XCM
+  interface, Deadlines).
+- The timing views are written from the nominal extraction at every corner.
+  The maximum- and minimum-RC parasitics come from the flow's rules scaled
+  by the kit's spread, not from a calibrated corner deck.
+- The hand-off SDC chooses its reference registers with the slow and fast
+  corners loaded together. Read one corner at a time, the project's own
+  constraints choose another register near the mean, and port slacks then
+  move by a few picoseconds.
+- ``xcm_top.v`` leaves out the antenna diodes, so a timing run with it and
+  the SPEF warns that the diodes' pins are missing. Their load is then left
+  out. ``xcm_top_pg.v`` holds them.
+- Some port buffers stand up to about 500 um from their pins, where the
+  top's ECO legalized them in the crowded west of the band (final-2).
+- The router's own timing of the top after its ECO reads -0.406 ns at the
+  response grant, where sign-off's timing, like the table above, passes
+  (final-2).
