@@ -146,6 +146,14 @@ layout, gate-level, equivalence and flat timing checks. Other targets:
 flat-timing`, `make gates`, `make equiv`. Unit benches of the heap, the
 partition and the top's units are in `tests/unit/`.
 
+`make handoff` writes what the chip needs of each level from its final
+layout into `build/handoff/`: GDS, abstract, timing views, netlists, maximum-
+and minimum-RC parasitics, self-contained constraints of each mode, the scan
+order and the gate-level BIST verdict per macro. `make handoff-check` reads
+each written SDC back against the project's constraints, and `make
+handoff-test` tests the scripts behind both. The chip team's reference is
+`doc/integration.rst`.
+
 The project needs the tools named in `tools/README.rst` (synthesis, place
 and route, simulation and equivalence, with their versions), the
 `signoff` command, Verilator 5, OpenROAD, KLayout and the IHP SG13G2 kit in
