@@ -152,7 +152,7 @@ and minimum-RC parasitics, self-contained constraints of each mode, the scan
 order and the gate-level BIST verdict per macro. `make handoff-check` reads
 each written SDC back against the project's constraints, and `make
 handoff-test` tests the scripts behind both. The chip team's reference is
-`doc/integration.rst`.
+the document Barathea-XCM integration.
 
 The project needs the tools named in `tools/README.rst` (synthesis, place
 and route, simulation and equivalence, with their versions), the
