@@ -92,8 +92,7 @@ Placement and keep-out
      - Metal1 to TopMetal2 blocked over the whole outline
 
 Only TopMetal2 crosses the keep-out, and only the block's own supply bars
-use it there. The block must be placed unrotated, since its pin sides and
-supply taps are given for that orientation.
+use it there.
 
 Pins
 ----
