@@ -565,8 +565,10 @@ Known limitations
   by the kit's spread, not from a calibrated corner deck.
 - The hand-off SDC chooses its reference registers with the slow and fast
   corners loaded together. Read one corner at a time, the project's own
-  constraints choose another register near the mean, and port slacks then
-  move by a few picoseconds.
+  constraints choose another register near the mean. On the final layouts
+  the worst slacks of each mode then moved by 1.3 ps at most, but single
+  port paths by up to 74 ps at the slow corner, since the other register
+  shares a different part of the clock tree with the launching flops.
 - ``xcm_top.v`` leaves out the antenna diodes, so a timing run with it and
   the SPEF warns that the diodes' pins are missing. Their load is then left
   out. ``xcm_top_pg.v`` holds them.
