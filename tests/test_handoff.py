@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The hand-off scripts pass good inputs and fail broken ones: SDC that reads files or computes values, slacks
-that moved or went missing, scan chains out of order or inverted, BIST logs with a failed or missing macro, and
-rule files whose tables differ."""
+that moved or went missing, scan chains out of order or inverted, BIST logs with a failed or missing macro,
+netlists with supplies that lose a supply, gain a cell or move a pin, and rule files whose tables differ."""
 import pathlib
 import subprocess
 import sys
@@ -37,6 +37,10 @@ def bist(log, out, *extra):
                "--part-netlist", CASES / "part.v", "-o", out / "bist.txt", *extra)
 
 
+def supplies(name):
+    return run("pg_check.py", "top", CASES / "pg_final.v", CASES / name)
+
+
 def rules(corner, out):
     return run("rc_rules.py", CASES / "base.rules", CASES / "nominal.rules", CASES / corner, "-o", out / "corner.rules")
 
@@ -70,6 +74,10 @@ def main():
             ("a faulty memory expected in macro 5", bist("bist_good.log", out, "--fault-target", "gates-bist",
              "--fault-log", CASES / "bist_macro4.log", "--fault-exit", "0", "--fault-macros", "5"), 1,
              "[5] expected"),
+            ("supplies on every instance, a diode besides", supplies("pg_good.v"), 0, "1 sg13g2_antennanp besides"),
+            ("an instance without ground", supplies("pg_no_ground.v"), 1, "u2 (sg13g2_inv_1) has no VSS"),
+            ("a buffer that the final netlist lacks", supplies("pg_extra.v"), 1, "extra_0 (sg13g2_buf_2) is not in"),
+            ("an input moved to another net", supplies("pg_rewired.v"), 1, "u2: its signal connections differ"),
             ("corner rules from the same tables", rules("corner.rules", out), 0, "resistance x1.200"),
             ("corner rules with another table", rules("corner_other.rules", out), 1, "the tables differ"),
         ]

@@ -64,14 +64,19 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/inputs
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rule,$(level))))
 
-# netlist with supplies for the chip's LVS, and the top's own abstract
-$(HANDOFF)/xcm_part/xcm_part_pg.v: $(HANDOFF_WORK)/xcm_part/inputs $(HANDOFF_SCRIPTS)/physical.tcl
-	$(call handoff_run,xcm_part,physical,STAGE=$(call handoff_stage,xcm_part) PG_NETLIST_OUT=$@,$(HANDOFF_SCRIPTS)/physical.tcl)
+# netlist with supplies for the chip's LVS, held to the final netlist, and the top's own abstract
+$(HANDOFF)/xcm_part/xcm_part_pg.v: $(HANDOFF_WORK)/xcm_part/inputs $(HANDOFF_SCRIPTS)/physical.tcl $(HANDOFF_SCRIPTS)/pg_check.py \
+    $(HANDOFF)/xcm_part/xcm_part.v
+	$(call handoff_run,xcm_part,physical,STAGE=$(call handoff_stage,xcm_part) PG_NETLIST_OUT=$@.tmp,$(HANDOFF_SCRIPTS)/physical.tcl)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/pg_check.py xcm_part $(HANDOFF)/xcm_part/xcm_part.v $@.tmp
+	mv $@.tmp $@
 
 $(HANDOFF)/xcm_top/xcm_top_pg.v $(HANDOFF)/xcm_top/xcm_top.lef &: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_SCRIPTS)/physical.tcl \
-    $(HANDOFF)/xcm_part/xcm_part.lef $(HANDOFF)/xcm_part/xcm_part_slow.lib
-	$(call handoff_run,xcm_top,physical,STAGE=$(call handoff_stage,xcm_top) PG_NETLIST_OUT=$(HANDOFF)/xcm_top/xcm_top_pg.v \
+    $(HANDOFF_SCRIPTS)/pg_check.py $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_part/xcm_part.lef $(HANDOFF)/xcm_part/xcm_part_slow.lib
+	$(call handoff_run,xcm_top,physical,STAGE=$(call handoff_stage,xcm_top) PG_NETLIST_OUT=$(HANDOFF)/xcm_top/xcm_top_pg.v.tmp \
 	  LEF_OUT=$(HANDOFF)/xcm_top/xcm_top.lef,$(HANDOFF_SCRIPTS)/physical.tcl)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/pg_check.py xcm_top $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_top/xcm_top_pg.v.tmp
+	mv $(HANDOFF)/xcm_top/xcm_top_pg.v.tmp $(HANDOFF)/xcm_top/xcm_top_pg.v
 
 # The kit's corner rule files give about three times the capacitance of the rules that the flow extracts
 # with, so each corner takes the flow's rules with the kit's spread from its own nominal file, entry by entry.
