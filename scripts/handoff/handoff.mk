@@ -238,7 +238,26 @@ handoff-check-fails: $(call handoff_timing_inputs,$(HANDOFF_BROKEN_LEVEL)) $(HAN
 	  echo "handoff-check-fails: failed, but not on a difference"; exit 1; }
 	@echo "handoff-check-fails: the broken SDC fails the check, as it should"
 
-handoff-check: handoff-check-fails $(foreach pair,$(handoff_check_pairs),$(word 3,$(subst :, ,$(pair))) $(word 4,$(subst :, ,$(pair))))
+# Each written SDC must also read in a session of one corner, as sign-off reads the constraints. There the
+# project's own pick their reference registers at that corner alone, so the slacks are compared but may differ.
+define handoff_single_rule
+$(HANDOFF_CHECK)/one_corner/$(1)_$(2)_$(HANDOFF_TIMING_$(3)).$(4).slacks: $(call handoff_timing_inputs,$(1)) \
+    $(if $(filter written,$(4)),$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+	@mkdir -p $(HANDOFF_CHECK)/one_corner
+	$$(call handoff_run,$(1),one_corner_$(2)_$(HANDOFF_TIMING_$(3))_$(4),CORNERS=$(HANDOFF_TIMING_$(3)) \
+	  SPEF_$(HANDOFF_TIMING_$(3))=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  SDC=$(if $(filter written,$(4)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,constraints/$(1)/$(2).sdc) SLACKS_OUT=$$@,$(HANDOFF_SCRIPTS)/timing.tcl)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach rc,$(HANDOFF_RC_CORNERS),$(foreach kind,written source,\
+  $(eval $(call handoff_single_rule,$(level),$(mode),$(rc),$(kind)))))))
+
+handoff_single_pairs = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach rc,$(HANDOFF_RC_CORNERS),\
+  $(level):$(mode):$(HANDOFF_CHECK)/one_corner/$(level)_$(mode)_$(HANDOFF_TIMING_$(rc)).written.slacks:$(HANDOFF_CHECK)/one_corner/$(level)_$(mode)_$(HANDOFF_TIMING_$(rc)).source.slacks)))
+
+handoff-check: handoff-check-fails $(foreach pair,$(handoff_check_pairs) $(handoff_single_pairs),\
+    $(word 3,$(subst :, ,$(pair))) $(word 4,$(subst :, ,$(pair))))
+	$(PYTHON) $(HANDOFF_SCRIPTS)/compare_slacks.py --measure -o $(HANDOFF_CHECK)/one_corner.txt $(handoff_single_pairs) > /dev/null
+	@echo "one corner a session, measured only: $(HANDOFF_CHECK)/one_corner.txt"
 	$(PYTHON) $(HANDOFF_SCRIPTS)/compare_slacks.py -o $(HANDOFF_CHECK)/summary.txt $(handoff_check_pairs)
 
 # the tests of the hand-off scripts, each against inputs that must fail
