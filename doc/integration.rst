@@ -63,9 +63,11 @@ written with the flow's nominal extraction at every corner, as the top
 itself was built.
 
 ``make handoff-check`` reads every written SDC and the project's own
-constraints afresh on the hand-off netlist and extractions, and compares the
-worst slack at every endpoint. It first shows that an SDC with the hold
-uncertainty of ``clk`` raised to 0.15 ns fails.
+constraints afresh on the hand-off netlist and extractions, with both
+corners loaded, and requires the same worst slack at every endpoint. It
+first shows that an SDC with the hold uncertainty of ``clk`` raised to
+0.15 ns fails. It also reads each written SDC in sessions of one corner,
+and measures its slacks there against the project's constraints.
 
 Placement and keep-out
 ----------------------
@@ -568,7 +570,8 @@ Known limitations
   constraints choose another register near the mean. On the final layouts
   the worst slacks of each mode then moved by 1.3 ps at most, but single
   port paths by up to 74 ps at the slow corner, since the other register
-  shares a different part of the clock tree with the launching flops.
+  shares a different part of the clock tree with the launching flops
+  (``make handoff-check``, one corner a session).
 - ``xcm_top.v`` leaves out the antenna diodes, so a timing run with it and
   the SPEF warns that the diodes' pins are missing. Their load is then left
   out. ``xcm_top_pg.v`` holds them.

@@ -59,6 +59,8 @@ def main():
             ("equal slacks", slacks("slacks_source.txt", out), 0, "2 of 2 mode and corner pairs the same"),
             ("one hold slack moved by 1 fs", slacks("slacks_moved.txt", out), 1, "differ"),
             ("an endpoint missing", slacks("slacks_missing.txt", out), 1, "untimed"),
+            ("a moved slack, measured only", run("compare_slacks.py", "--measure", "-o", out / "measured.txt",
+             f"top:func:{CASES / 'slacks_moved.txt'}:{CASES / 'slacks_source.txt'}"), 0, "measured, not judged"),
             ("chains through a buffer, an inverter pair, a block and the output gate",
              scan("top_chains.txt", "chip.v", out), 0, "every hop traced"),
             ("a lockup latch listed before its flop", scan("top_chains_swapped.txt", "chip.v", out), 1,
