@@ -50,6 +50,8 @@ inside.
      - Outline, partitions, keep-out, pins by side and layer, supply taps
    * - ``bist/summary.txt``
      - Gate-level BIST run on the final netlists, with a verdict per macro
+   * - ``MANIFEST.txt``
+     - Every file of both levels with its size and SHA-256
 
 The slow corner goes with the maximum-RC extraction and the fast corner with
 the minimum-RC one. Both come from the router's extraction with the flow's
