@@ -104,7 +104,7 @@ Other results
    * - Step times
      - every session of ``make handoff`` took 0 to 11 s; the whole target
        took 1.5 to 2.2 minutes from an empty hand-off folder, the check
-       (66 sessions) 1.0 to 2.4 minutes and the tests 3 s, the longer times
+       (49 sessions) 1.0 to 2.4 minutes and the tests 3 s, the longer times
        beside other jobs on the machine
 
 Not checked
