@@ -263,3 +263,6 @@ handoff-check: handoff-check-fails $(foreach pair,$(handoff_check_pairs) $(hando
 # the tests of the hand-off scripts, each against inputs that must fail
 handoff-test:
 	$(PYTHON) tests/test_handoff.py
+
+# continuous integration runs the hand-off and its check on the layouts that its flow lane has just built
+CI_FLOW_STEPS += handoff-test handoff handoff-check
