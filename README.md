@@ -125,9 +125,9 @@ run --early` on each placed DEF, the floorplan and scan check with its own
 test, sign-off's constraint, macro, grid, routing, antenna and slack checks
 on each routed layout (misses not in `signoff/pending` fail), the
 equivalence of each routed netlist with the RTL, the gate-level scan, reset
-and BIST checks with their broken-input tests, flat timing, and the tests of
-the project's report checks. Its last line counts the steps that passed and
-failed. A run from a fresh clone of 34d8c5c with an empty home passed all
+and BIST checks with their broken-input tests, flat timing, the tests of
+the project's report checks, and the hand-off with its tests and check. Its
+last line counts the steps that passed and failed. A run from a fresh clone of 34d8c5c with an empty home passed all
 25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
 equalled those of `build/final`. A fresh-clone run of 4ee8b18 passed all
 25 steps in 41 minutes beside the top's whole run; its top GDS and netlist
