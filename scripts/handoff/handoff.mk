@@ -97,7 +97,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach rc,$(HANDOFF_RC_CORNERS),$(eval $(ca
 
 # The partition's views come from the flow's own view step on its routed database, one corner a session, and
 # must equal those that the top was built with.
-$(HANDOFF)/xcm_part/xcm_part_%.lib: $(HANDOFF_WORK)/xcm_part/inputs $(FLOW)/lib/views.tcl
+$(HANDOFF)/xcm_part/xcm_part_%.lib: $(HANDOFF_WORK)/xcm_part/inputs $(FLOW)/lib/views.tcl $(wildcard constraints/xcm_part/*.sdc)
 	$(call handoff_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
 	@if [ -r $(PART_VIEWS)/xcm_part_$*.lib ] && ! cmp -s $(HANDOFF_WORK)/xcm_part/views/xcm_part_$*.lib $(PART_VIEWS)/xcm_part_$*.lib; then \
 	  echo "xcm_part_$*.lib differs from the view that the top was built with, $(PART_VIEWS)/xcm_part_$*.lib"; exit 1; fi
@@ -211,7 +211,8 @@ HANDOFF_BROKEN_MODE := func
 HANDOFF_BROKEN_EDIT := s/^set_clock_uncertainty -hold 0.050000 clk$$/set_clock_uncertainty -hold 0.150000 clk/
 
 define handoff_check_rule
-$(HANDOFF_CHECK)/$(1)_$(2).$(3).slacks: $(call handoff_timing_inputs,$(1)) $(if $(filter written,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+$(HANDOFF_CHECK)/$(1)_$(2).$(3).slacks: $(call handoff_timing_inputs,$(1)) \
+    $(if $(filter written,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(wildcard constraints/$(1)/*.sdc))
 	@mkdir -p $(HANDOFF_CHECK)
 	$$(call handoff_run,$(1),check_$(2)_$(3),$(call handoff_timing_env,$(1)) \
 	  SDC=$(if $(filter written,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,constraints/$(1)/$(2).sdc) SLACKS_OUT=$$@,$(HANDOFF_SCRIPTS)/timing.tcl)
@@ -242,7 +243,7 @@ handoff-check-fails: $(call handoff_timing_inputs,$(HANDOFF_BROKEN_LEVEL)) $(HAN
 # project's own pick their reference registers at that corner alone, so the slacks are compared but may differ.
 define handoff_single_rule
 $(HANDOFF_CHECK)/one_corner/$(1)_$(2)_$(HANDOFF_TIMING_$(3)).$(4).slacks: $(call handoff_timing_inputs,$(1)) \
-    $(if $(filter written,$(4)),$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+    $(if $(filter written,$(4)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(wildcard constraints/$(1)/*.sdc))
 	@mkdir -p $(HANDOFF_CHECK)/one_corner
 	$$(call handoff_run,$(1),one_corner_$(2)_$(HANDOFF_TIMING_$(3))_$(4),CORNERS=$(HANDOFF_TIMING_$(3)) \
 	  SPEF_$(HANDOFF_TIMING_$(3))=$(HANDOFF)/$(1)/$(1)_$(3).spef \
