@@ -130,6 +130,7 @@ centres along the edge, in um.
      - y = 2,416.68 to 2,707.74
    * - South
      - none
+     - none
      -
 
 ``clk`` is at x = 1,594.08 um and ``rst_n`` at 1,602.24 um on the north
