@@ -568,6 +568,10 @@ Known limitations
 - The timing views are written from the nominal extraction at every corner.
   The maximum- and minimum-RC parasitics come from the flow's rules scaled
   by the kit's spread, not from a calibrated corner deck.
+- The timing views are written in func mode, where ``test_mode`` low holds
+  ``scan_out`` constant, so the views give ``scan_out`` no arc. Shift and
+  capture timing at the block's ports need the netlist, the parasitics and
+  the mode's SDC.
 - The hand-off SDC chooses its reference registers with the slow and fast
   corners loaded together. Read one corner at a time, the project's own
   constraints choose another register near the mean. On the final layouts
