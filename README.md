@@ -130,9 +130,9 @@ run --early` on each placed DEF, the floorplan and scan check with its own
 test, sign-off's constraint, macro, grid, routing, antenna and slack checks
 on each routed layout (misses not in `signoff/pending` fail), the
 equivalence of each routed netlist with the RTL, the gate-level scan, reset
-and BIST checks with their broken-input tests, flat timing, and the tests of
-the project's report checks. Its last line counts the steps that passed and
-failed. A run from a fresh clone of 34d8c5c with an empty home passed all
+and BIST checks with their broken-input tests, flat timing, the tests of
+the project's report checks, and the hand-off with its tests and check. Its
+last line counts the steps that passed and failed. A run from a fresh clone of 34d8c5c with an empty home passed all
 25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
 equalled those of `build/final`. A fresh-clone run of 4ee8b18 passed all
 25 steps in 41 minutes beside the top's whole run; its top GDS and netlist
@@ -153,6 +153,14 @@ testbench's `test=bist` and `test=capacity` in the simulator with every
 partition built for 512 exchanges, since sign-off's bench runs the design
 at its own parameters. Unit benches of the heap, the
 partition and the top's units are in `tests/unit/`.
+
+`make handoff` writes what the chip needs of each level from its final
+layout into `build/handoff/`: GDS, abstract, timing views, netlists, maximum-
+and minimum-RC parasitics, self-contained constraints of each mode, the scan
+order and the gate-level BIST verdict per macro. `make handoff-check` reads
+each written SDC back against the project's constraints, and `make
+handoff-test` tests the scripts behind both. The chip team's reference is
+the document Barathea-XCM integration.
 
 The project needs the tools named in `tools/README.rst` (synthesis, place
 and route, simulation and equivalence, with their versions), the
