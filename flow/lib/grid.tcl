@@ -8,6 +8,36 @@ proc grid_supplies {} {
   set_voltage_domain -name CORE -power VDD -ground VSS
 }
 
+# the kit's manufacturing grid in database units
+proc grid_manufacturing {} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  if {$grid <= 0} {
+    error "the technology gives no manufacturing grid"
+  }
+  return $grid
+}
+
+# microns on a multiple of the manufacturing grid, rounded, or up or down
+proc grid_snap {value {multiple 1} {mode round}} {
+  set step [expr {[grid_manufacturing] * $multiple}]
+  set units [expr {double([fp_dbu $value]) / $step}]
+  switch $mode {
+    up {set units [expr {ceil($units - 1e-6)}]}
+    down {set units [expr {floor($units + 1e-6)}]}
+    default {set units [expr {round($units)}]}
+  }
+  return [fp_um [expr {wide($units) * $step}]]
+}
+
+proc grid_require {what values} {
+  set grid [grid_manufacturing]
+  foreach value $values {
+    if {[fp_dbu $value] % $grid} {
+      error "$what: $value um is off the manufacturing grid"
+    }
+  }
+}
+
 proc grid_masters {insts} {
   set names {}
   foreach inst $insts {
@@ -80,6 +110,7 @@ proc grid_swire {net_name} {
 }
 
 proc grid_wire {net_name layer_name box} {
+  grid_require "$net_name $layer_name wire" $box
   lassign $box x0 y0 x1 y1
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   odb::dbSBox_create [grid_swire $net_name] $layer [fp_dbu $x0] [fp_dbu $y0] [fp_dbu $x1] [fp_dbu $y1] STRIPE
@@ -131,14 +162,12 @@ proc grid_top_vias {net_name box} {
     }
     set x [fp_dbu [expr {($x0 + $x1) / 2.0}]]
     set y [fp_dbu [expr {($start + $end) / 2.0}]]
-    odb::dbSBox_create [grid_swire $net_name] $grid_via_cache($key) [fp_snap_dbu $x] [fp_snap_dbu $y] STRIPE
+    # the overlap's centre may fall half a grid step off, so the array moves down onto the grid
+    set grid [grid_manufacturing]
+    odb::dbSBox_create [grid_swire $net_name] $grid_via_cache($key) [expr {$x - $x % $grid}] [expr {$y - $y % $grid}] STRIPE
     incr made
   }
   return $made
-}
-
-proc fp_snap_dbu {value} {
-  return [expr {$value - $value % 5}]
 }
 
 proc grid_overlap {a b} {
@@ -236,6 +265,7 @@ proc grid_tap {net_name box} {
     $bterm setIoType INOUT
     $bterm setSigType [$net getSigType]
   }
+  grid_require "$net_name tap" $box
   set bpin [odb::dbBPin_create $bterm]
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer TopMetal2] [fp_dbu $x0] [fp_dbu $y0] [fp_dbu $x1] [fp_dbu $y1]
@@ -278,10 +308,8 @@ proc grid_top {settings partitions band keepout keepout_layers} {
       break
     }
   }
-  set offset [expr {fmod([lindex $vdd_pins 0 0] - $bx0, $pitch)}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $pitch}]
-  }
+  grid_require "partition supply pins" [concat {*}$vdd_pins {*}$vss_pins]
+  set offset [fp_um [expr {([fp_dbu [lindex $vdd_pins 0 0]] - [fp_dbu $bx0]) % [fp_dbu $pitch]}]]
 
   # the generator places stripes off the offset given, so measure where the first one lands and set it again
   grid_band $settings $pitch $top1_width $top1_spacing $offset
@@ -297,7 +325,7 @@ proc grid_top {settings partitions band keepout keepout_layers} {
     pdngen -ripup
     pdngen -reset
     set_voltage_domain -name CORE -power VDD -ground VSS
-    set offset [expr {fmod($offset - $shift + 2 * $pitch, $pitch)}]
+    set offset [fp_um [expr {([fp_dbu $offset] - [fp_dbu $shift] + 2 * [fp_dbu $pitch]) % [fp_dbu $pitch]}]]
     grid_band $settings $pitch $top1_width $top1_spacing $offset
   }
 
@@ -328,7 +356,7 @@ proc grid_top {settings partitions band keepout keepout_layers} {
       set joined 0
       foreach pin [grid_block_pins $inst $net TopMetal1] {
         lassign $pin px0 py0 px1 py1
-        set center [expr {($px0 + $px1) / 2.0}]
+        set center [grid_snap [expr {($px0 + $px1) / 2.0}] 1 down]
         set strap [list [expr {$center - $strap_width / 2.0}] [expr {$py0 - $strap_south}] \
           [expr {$center + $strap_width / 2.0}] [expr {$by0 + $strap_overlap}]]
         grid_wire $net TopMetal2 $strap
@@ -367,10 +395,10 @@ proc grid_top {settings partitions band keepout keepout_layers} {
     }
   }
 
-  # taps
+  # taps at even shares of the width, each centre taken to the nearest grid point
   foreach net {VDD VSS} {
     for {set i 0} {$i < $taps} {incr i} {
-      set center [expr {$dx0 + ($i + 0.5) * ($dx1 - $dx0) / $taps}]
+      set center [grid_snap [expr {$dx0 + ($i + 0.5) * ($dx1 - $dx0) / $taps}]]
       foreach bar [list $south($net) $north($net)] {
         lassign $bar x0 y0 x1 y1
         grid_tap $net [list [expr {$center - $tap_length / 2.0}] $y0 [expr {$center + $tap_length / 2.0}] $y1]
@@ -380,9 +408,61 @@ proc grid_top {settings partitions band keepout keepout_layers} {
   return $straps
 }
 
-# every supply shape and pin joined, or the run stops here
+# every supply shape and pin joined and on the manufacturing grid, or the run stops here
 proc grid_check {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+  set grid [grid_manufacturing]
+  set off {}
+  set shapes 0
+  foreach net {VDD VSS} {
+    set net_obj [[fp_block] findNet $net]
+    foreach swire [$net_obj getSWires] {
+      foreach sbox [$swire getWires] {
+        incr shapes
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          set boxes [$via getBoxes]
+        } else {
+          set x 0
+          set y 0
+          set boxes [list $sbox]
+        }
+        foreach box $boxes {
+          foreach value [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] {
+            if {$value % $grid} {
+              lappend off "$net [[$box getTechLayer] getName] at [fp_um $x] [fp_um $y]: [fp_box_um $box]"
+              break
+            }
+          }
+        }
+      }
+    }
+    foreach bterm [[fp_block] getBTerms] {
+      if {[$bterm getNet] ne $net_obj} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          incr shapes
+          foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            if {$value % $grid} {
+              lappend off "$net pin [[$box getTechLayer] getName] [fp_box_um $box]"
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$off ne {}} {
+    error "[llength $off] of $shapes supply shapes off the manufacturing grid: [lrange $off 0 5]"
+  }
+  puts "supply shapes on the manufacturing grid: $shapes"
 }

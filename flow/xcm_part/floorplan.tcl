@@ -43,9 +43,12 @@ for {set width [expr {ceil($least_width / 2.4) * 2.4}]} {1} {set width [expr {$w
   }
 }
 set design(die) [list 0 0 $width $part_h]
-set top1_pitch [expr {($width + $top::design(channel_min)) / [dict get $design(grid) top1_count]}]
+# The pitch goes up to an even count of grid steps, so that its half and the spacing lie on the grid too:
+# the top's step of a whole number of pitches then leaves a channel of at least the least.
+set top1_pitch [grid_snap [expr {($width + $top::design(channel_min)) / [dict get $design(grid) top1_count]}] 2 up]
 dict set design(grid) top1_pitch [format %.3f $top1_pitch]
 dict set design(grid) top1_spacing [format %.3f [expr {$top1_pitch / 2.0 - [dict get $design(grid) top1_width]}]]
+grid_require "partition grid" [list $top1_pitch [dict get $design(grid) top1_spacing] [dict get $design(grid) top1_offset]]
 
 # outline and rows
 lassign $design(die) die_x0 die_y0 die_x1 die_y1
