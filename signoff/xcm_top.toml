@@ -20,13 +20,14 @@ max_delay_ns = 8.0
 
 # trst_n is released against tck, at half its period like tms
 # The supply enters at five TopMetal2 taps a rail on each of the north and south
-# edges: tap centres at (i + 0.5) / 5 of the 3441.12 um die width, on the middle
-# lines of the bars that the grid draws 6 um (ground) and 22 um (power) inside
-# the die edges, each 10 um wide.
+# edges: tap centres at (i + 0.5) / 5 of the 3441.12 um die width, each taken to
+# the nearest point of the 5 nm manufacturing grid, on the middle lines of the
+# bars that the grid draws 6 um (ground) and 22 um (power) inside the die edges,
+# each 10 um wide.
 [power]
 workload = "$power_run"
-sources.VDD = [["TopMetal2", 344.112, 27.0], ["TopMetal2", 1032.336, 27.0], ["TopMetal2", 1720.56, 27.0], ["TopMetal2", 2408.784, 27.0], ["TopMetal2", 3097.008, 27.0], ["TopMetal2", 344.112, 2725.68], ["TopMetal2", 1032.336, 2725.68], ["TopMetal2", 1720.56, 2725.68], ["TopMetal2", 2408.784, 2725.68], ["TopMetal2", 3097.008, 2725.68]]
-sources.VSS = [["TopMetal2", 344.112, 11.0], ["TopMetal2", 1032.336, 11.0], ["TopMetal2", 1720.56, 11.0], ["TopMetal2", 2408.784, 11.0], ["TopMetal2", 3097.008, 11.0], ["TopMetal2", 344.112, 2741.68], ["TopMetal2", 1032.336, 2741.68], ["TopMetal2", 1720.56, 2741.68], ["TopMetal2", 2408.784, 2741.68], ["TopMetal2", 3097.008, 2741.68]]
+sources.VDD = [["TopMetal2", 344.11, 27.0], ["TopMetal2", 1032.335, 27.0], ["TopMetal2", 1720.56, 27.0], ["TopMetal2", 2408.785, 27.0], ["TopMetal2", 3097.01, 27.0], ["TopMetal2", 344.11, 2725.68], ["TopMetal2", 1032.335, 2725.68], ["TopMetal2", 1720.56, 2725.68], ["TopMetal2", 2408.785, 2725.68], ["TopMetal2", 3097.01, 2725.68]]
+sources.VSS = [["TopMetal2", 344.11, 11.0], ["TopMetal2", 1032.335, 11.0], ["TopMetal2", 1720.56, 11.0], ["TopMetal2", 2408.785, 11.0], ["TopMetal2", 3097.01, 11.0], ["TopMetal2", 344.11, 2741.68], ["TopMetal2", 1032.335, 2741.68], ["TopMetal2", 1720.56, 2741.68], ["TopMetal2", 2408.785, 2741.68], ["TopMetal2", 3097.01, 2741.68]]
 
 [[timing.port]]
 name = ["trst_n"]
