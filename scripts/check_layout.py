@@ -69,6 +69,15 @@ def lef_paths(build):
     return paths
 
 
+def manufacturing_grid():
+    path = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef")
+    with open(path) as lef:
+        match = re.search(r"^\s*MANUFACTURINGGRID\s+([\d.]+)\s*;", lef.read(), re.M)
+    if match is None:
+        raise Failure(f"{path} gives no MANUFACTURINGGRID")
+    return float(match.group(1))
+
+
 def tokens(path):
     with open(path) as stream:
         text = stream.read()
@@ -489,6 +498,200 @@ def check_taps(design, report):
                f"{net}: {len(north)} TopMetal2 taps at the north edge, {len(south)} at the south")
 
 
+# DEF orientations as the signs and swap that they apply to a pin's own coordinates
+ORIENT = {"N": (1, 1, False), "S": (-1, -1, False), "FN": (-1, 1, False), "FS": (1, -1, False),
+          "W": (-1, 1, True), "E": (1, -1, True), "FW": (1, 1, True), "FE": (-1, -1, True)}
+
+
+def section(words, name):
+    start = next((i for i in range(len(words) - 1) if words[i] == name and words[i - 1] != "END"), None)
+    if start is None:
+        return []
+    end = next((i for i in range(start, len(words) - 1) if words[i] == "END" and words[i + 1] == name), None)
+    if end is None:
+        raise Failure(f"the DEF's {name} section has no end")
+    return words[start + 3:end]
+
+
+def statements(words):
+    parts = []
+    for word in words:
+        if word == ";":
+            yield parts
+            parts = []
+        else:
+            parts.append(word)
+    if parts:
+        yield parts
+
+
+def via_edges(words):
+    """Each via's shape edges against its origin, doubled so that the halves of odd sizes stay whole."""
+    vias = {}
+    for parts in statements(words):
+        if len(parts) < 2 or parts[0] != "-":
+            continue
+        name = parts[1]
+        edges = []
+        fields = {}
+        i = 2
+        while i < len(parts):
+            if parts[i] == "+" and i + 1 < len(parts):
+                key = parts[i + 1]
+                j = i + 2
+                values = []
+                while j < len(parts) and parts[j] != "+":
+                    values.append(parts[j])
+                    j += 1
+                if key == "RECT":
+                    numbers = [int(value) for value in values if value not in "()"][:4]
+                    edges += [2 * value for value in numbers]
+                elif key == "POLYGON":
+                    edges += [2 * int(value) for value in values if value not in "()"]
+                else:
+                    fields[key] = values
+                i = j
+            else:
+                i += 1
+        if "CUTSIZE" in fields:
+            cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
+            space_x, space_y = (int(value) for value in fields["CUTSPACING"])
+            bottom_x, bottom_y, top_x, top_y = (int(value) for value in fields["ENCLOSURE"])
+            rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
+            origin_x, origin_y = (int(value) for value in fields.get("ORIGIN", ["0", "0"]))
+            offsets = [int(value) for value in fields.get("OFFSET", ["0"] * 4)]
+            width = columns * cut_x + (columns - 1) * space_x
+            height = rows * cut_y + (rows - 1) * space_y
+            for k in range(columns):
+                left = -width + 2 * k * (cut_x + space_x)
+                edges += [2 * origin_x + left, 2 * origin_x + left + 2 * cut_x]
+            for k in range(rows):
+                low = -height + 2 * k * (cut_y + space_y)
+                edges += [2 * origin_y + low, 2 * origin_y + low + 2 * cut_y]
+            for (enclosure_x, enclosure_y), (offset_x, offset_y) in (((bottom_x, bottom_y), offsets[0:2]),
+                                                                      ((top_x, top_y), offsets[2:4])):
+                for sign in (-1, 1):
+                    edges.append(2 * (origin_x + offset_x) + sign * (width + 2 * enclosure_x))
+                    edges.append(2 * (origin_y + offset_y) + sign * (height + 2 * enclosure_y))
+        vias[name] = edges
+    return vias
+
+
+def supply_shapes(path):
+    """Edges of every special net shape and supply pin shape, doubled, with a label for each shape."""
+    words = tokens(path)
+    units = next((int(float(words[i + 3])) for i in range(len(words)) if words[i] == "UNITS"), 1000)
+    vias = via_edges(section(words, "VIAS"))
+    shapes = []
+    special = section(words, "SPECIALNETS")
+    net = None
+    layer = None
+    width = 0
+    i = 0
+    while i < len(special):
+        word = special[i]
+        if word == "-" and layer is None:
+            net = special[i + 1]
+            i += 2
+        elif word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and i + 2 < len(special) \
+                and special[i + 1] not in ("+", "("):
+            layer = special[i + 1]
+            width = int(special[i + 2])
+            i += 3
+        elif word == "RECT" and special[i + 2] == "(":
+            numbers = [int(special[i + k]) for k in (3, 4, 7, 8)]
+            shapes.append((f"{net} {special[i + 1]} rectangle", [2 * value for value in numbers]))
+            i += 10
+        elif word == "(" and layer is not None:
+            points = []
+            while i < len(special) and special[i] == "(":
+                x, y = special[i + 1], special[i + 2]
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                i += 4 if special[i + 3] == ")" else 5
+            if i < len(special) and special[i] not in (";", "NEW", "+", "-"):
+                name = special[i]
+                if name not in vias:
+                    raise Failure(f"via {name} of {net} has no definition in the DEF")
+                x, y = points[-1]
+                edges = [2 * (x if k % 2 == 0 else y) + edge for k, edge in enumerate(vias[name])]
+                shapes.append((f"{net} via {name} at ({x / units:.3f}, {y / units:.3f})", edges))
+                i += 1
+                points = points[:-1]
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                edges = []
+                if y0 == y1:
+                    edges = [2 * x0, 2 * x1, 2 * y0 - width, 2 * y0 + width]
+                elif x0 == x1:
+                    edges = [2 * y0, 2 * y1, 2 * x0 - width, 2 * x0 + width]
+                else:
+                    edges = [2 * v + sign * width for v in (x0, y0, x1, y1) for sign in (-1, 1)]
+                shapes.append((f"{net} {layer} wire ({x0 / units:.3f}, {y0 / units:.3f}) "
+                               f"to ({x1 / units:.3f}, {y1 / units:.3f}), {width / units:.3f} wide", edges))
+        elif word == ";":
+            layer = None
+            i += 1
+        else:
+            i += 1
+    for parts in statements(section(words, "PINS")):
+        if "USE" not in parts or parts[parts.index("USE") + 1] not in ("POWER", "GROUND"):
+            continue
+        name = parts[1]
+        # a port's shapes share the placement that follows them
+        rects = []
+        for j, part in enumerate(parts):
+            if part == "LAYER":
+                rects.append((parts[j + 1], [int(parts[j + k]) for k in (3, 4, 7, 8)], None))
+            elif part in ("PLACED", "FIXED", "FIRM", "COVER"):
+                place = (int(parts[j + 2]), int(parts[j + 3]), parts[j + 5])
+                rects = [(layer_name, rect, place if given is None else given) for layer_name, rect, given in rects]
+        for layer_name, (ax, ay, bx, by), place in rects:
+            if place is None:
+                raise Failure(f"supply pin {name} on {layer_name} is not placed")
+            px, py, orient = place
+            sign_x, sign_y, swap = ORIENT[orient]
+            edges = []
+            for x, y in ((ax, ay), (bx, by)):
+                if swap:
+                    x, y = y, x
+                edges += [2 * (px + sign_x * x), 2 * (py + sign_y * y)]
+            shapes.append((f"supply pin {name} on {layer_name}", edges))
+    return shapes, units
+
+
+def check_grid(path, report):
+    shapes, units = supply_shapes(path)
+    step = 2 * int(round(manufacturing_grid() * units))
+    off = [label for label, edges in shapes if any(edge % step for edge in edges)]
+    report(shapes and not off, f"{len(shapes)} supply shapes and pins on the {step // 2 * 1000 // units} nm "
+           "manufacturing grid" + (f"; {len(off)} off it: {off[:3]}" if off else ""))
+
+
+# every power source that sign-off is given sits at the centre of a tap of its net, and every tap has one
+def check_sources(design, signoff_path, report):
+    with open(signoff_path, "rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    for net in ("VDD", "VSS"):
+        taps = [(port["layer"], [port["place"][0] + port["rect"][0], port["place"][1] + port["rect"][1],
+                                 port["place"][0] + port["rect"][2], port["place"][1] + port["rect"][3]])
+                for pin in design["pins"].values() if pin["net"] == net for port in pin["ports"]
+                if port["layer"] == "TopMetal2" and port["place"] is not None]
+        listed = sources.get(net, [])
+        used = set()
+        stray = []
+        for layer, x, y in listed:
+            hits = [k for k, (tap_layer, r) in enumerate(taps) if tap_layer == layer
+                    and abs((r[0] + r[2]) / 2 - x) < 0.0005 and abs((r[1] + r[3]) / 2 - y) < 0.0005]
+            if hits:
+                used.update(hits)
+            else:
+                stray.append((x, y))
+        report(listed and not stray and len(used) == len(taps),
+               f"{net}: {len(listed)} power sources in {os.path.basename(signoff_path)} at the centres of its "
+               f"{len(taps)} taps" + (f"; at no tap's centre: {stray[:3]}" if stray else "")
+               + (f"; taps without a source: {len(taps) - len(used)}" if len(used) < len(taps) else ""))
+
+
 def read_chains(path):
     chains = []
     with open(path) as stream:
@@ -602,7 +805,7 @@ def check_layers(level, settings, report):
     report(settings.get("max_layer") == wanted, f"flow's max routing layer {settings.get('max_layer')}")
 
 
-def check_level(level, build, macros, def_path=None, chains_path=None):
+def check_level(level, build, macros, def_path=None, chains_path=None, signoff_path=None):
     failures = []
 
     def report(ok, text, quiet=False):
@@ -615,9 +818,12 @@ def check_level(level, build, macros, def_path=None, chains_path=None):
     settings = read_setup(level)
     def_path = def_path or os.path.join(build, level, "placed.def")
     chains_path = chains_path or os.path.join(build, level, "scan_chains.txt")
+    signoff_path = signoff_path or os.path.join(ROOT, "signoff", f"{level}.toml")
     try:
         check_layers(level, settings, report)
         design = read_def(def_path)
+        check_grid(def_path, report)
+        chains = read_chains(chains_path)
         if level == "xcm_part":
             check_utilization(design, macros, settings, report)
             check_memories(design, macros, report)
@@ -627,7 +833,8 @@ def check_level(level, build, macros, def_path=None, chains_path=None):
             check_keepout(design, macros, report)
             check_top_pins(design, settings, report)
             check_taps(design, report)
-        check_scan(design, read_chains(chains_path), level, report)
+            check_sources(design, signoff_path, report)
+        check_scan(design, chains, level, report)
     except (OSError, KeyError, IndexError, ValueError, Failure) as error:
         report(False, f"check could not run: {error!r}")
     return failures
@@ -639,6 +846,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--chains")
+    parser.add_argument("--signoff", help="sign-off configuration whose power sources the taps must carry")
     args = parser.parse_args()
     macros = {}
     for path in lef_paths(args.build):
@@ -646,7 +854,7 @@ def main():
             read_lef(path, macros)
     failures = []
     for level in args.levels:
-        failures += check_level(level, args.build, macros, args.def_path, args.chains)
+        failures += check_level(level, args.build, macros, args.def_path, args.chains, args.signoff)
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 

@@ -84,7 +84,7 @@ def chain_text(chains):
 
 
 # partition: the floorplan's memories, six chains of three flops, fill cells to 62% of the core less its memories
-def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=False):
+def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=False, supply_off_grid=False):
     layout = Layout(PART_W, PART_H)
     core = (0.96, 3.78, 774.24, 3.78 + 597 * 3.78)
     layout.rows = [(core[0], core[1], 1613), (core[0], core[3] - 3.78, 1613)]
@@ -105,7 +105,11 @@ def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=Fals
         x_out = 700.0 if pin_east and chain == 0 else 200 + 20 * chain
         layout.pin(f"scan_out[{chain}]", "Metal4", x_out, PART_H - 0.5)
         net = f"scan_in[{chain}]"
-        layout.connect(net, ("PIN", net))
+        buffer = f"in_buffer{chain}"
+        layout.component(buffer, "sg13g2_buf_1", 20 + 20 * chain, PART_H - 12.0)
+        layout.connect(net, ("PIN", net), (buffer, "A"))
+        net = f"{buffer}_x"
+        layout.connect(net, (buffer, "X"))
         items = []
         for k in range(2 if short_chain and chain == 0 else 3):
             name = f"f{chain}_{k}"
@@ -114,10 +118,16 @@ def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=Fals
             net = f"{name}_q"
             layout.connect(net, (name, "Q"))
             items.append(("flop", name, "clk", 0))
-        layout.connect(net, ("PIN", f"scan_out[{chain}]"))
+        buffer = f"out_buffer{chain}"
+        layout.component(buffer, "sg13g2_buf_1", x_out, PART_H - 12.0)
+        layout.connect(net, (buffer, "A"))
+        layout.connect(f"scan_out[{chain}]", (buffer, "X"), ("PIN", f"scan_out[{chain}]"))
         chains.append((len(items), items))
     for net in ("VDD", "VSS"):
-        layout.pin(net, "TopMetal1", 30 if net == "VDD" else 60, PART_H / 2, net=net,
+        x = 30 if net == "VDD" else 60
+        if supply_off_grid and net == "VSS":
+            x += 0.002
+        layout.pin(net, "TopMetal1", x, PART_H / 2, net=net,
                    use="POWER" if net == "VDD" else "GROUND", size=(4.0, PART_H))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     fill = (0.62 * (core_area - macro_area) - 18 * FLOP_AREA) / FILL_AREA
@@ -126,11 +136,30 @@ def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=Fals
     return layout, chains
 
 
+def tap_x(net, index):
+    return 300 + 600 * index + (0 if net == "VDD" else 50)
+
+
+def top_height():
+    return 40.0 + PART_H + 10.0 + 320.0
+
+
+# the sign-off configuration's power sources, one on each tap, or one of them beside its tap
+def sources_text(stray=False):
+    lines = ["[power]"]
+    for net in ("VDD", "VSS"):
+        points = [[tap_x(net, index), y] for index in range(5) for y in (20.0, top_height() - 20.0)]
+        if stray and net == "VSS":
+            points[0][0] += 15.0
+        lines.append(f"sources.{net} = [" + ", ".join(f'["TopMetal2", {x:.3f}, {y:.3f}]' for x, y in points) + "]")
+    return "\n".join(lines) + "\n"
+
+
 # top: four partitions, a band above them, the keep-out, pins on their sides, taps, and 24 chains
 def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch=False, open_layer=None,
-        drop_exit_latch=False):
+        drop_exit_latch=False, tap_off_grid=False, wire_off_grid=False):
     side, channel, south, band_gap, band = 62.4, 20.0, 40.0, 10.0, 320.0
-    height = south + PART_H + band_gap + band
+    height = top_height()
     width = height * 1.25
     side = (width - 4 * PART_W - 3 * channel) / 2
     layout = Layout(width, height)
@@ -144,6 +173,8 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
         if layer != open_layer:
             layout.blockages.append((layer, keepout))
     layout.special.append(("VDD", "TopMetal2", 10.0, (2.0, height - 20), (width - 2, height - 20)))
+    if wire_off_grid:
+        layout.special.append(("VSS", "TopMetal2", 10.0, (2.0, height - 40.003), (width - 2, height - 40.003)))
     if metal_in_keepout:
         layout.special.append(("VSS", "TopMetal1", 4.0, (width - 100, height - 200), (width - 100, height - 60)))
     groups = ["port0", "port1", "clock", "port2", "port3"]
@@ -163,15 +194,21 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
     for net in ("VDD", "VSS"):
         for index in range(5):
             for y in (20.0, height - 20.0):
-                layout.pin(f"{net}.{index}.{int(y)}", "TopMetal2", 300 + 600 * index + (0 if net == "VDD" else 50), y,
+                x = tap_x(net, index) + (0.002 if tap_off_grid and index == 1 else 0.0)
+                layout.pin(f"{net}.{index}.{int(y)}", "TopMetal2", x, y,
                            net=net, use="POWER" if net == "VDD" else "GROUND", size=(20.0, 10.0))
     chains = []
     for chain in range(24):
         partition_name, segment = f"u_part{chain // 6}", chain % 6
         layout.pin(f"scan_in[{chain}]", "Metal3", 0.5, band_y + 40 + 4 * chain)
-        layout.pin(f"scan_out[{chain}]", "Metal3", 0.5, band_y + 150 + 4 * chain)
+        out_y = band_y + 150 + 4 * chain
+        layout.pin(f"scan_out[{chain}]", "Metal3", 0.5, out_y)
         net = f"scan_in[{chain}]"
-        layout.connect(net, ("PIN", net))
+        buffer = f"in_buffer{chain}"
+        layout.component(buffer, "sg13g2_buf_1", 10.0, band_y + 40 + 4 * chain)
+        layout.connect(net, ("PIN", net), (buffer, "A"))
+        net = f"{buffer}_x"
+        layout.connect(net, (buffer, "X"))
         items = []
         for k in range(2):
             name = f"t{chain}_{k}"
@@ -194,35 +231,41 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
         # the chain leaves the segment for one of the top's flops, behind a lockup latch
         if not drop_exit_latch:
             latch = f"scan_lockup_{chain}_2"
-            layout.component(latch, "sg13g2_dllrq_1", 100 + 100 * chain, band_y + 50)
+            layout.component(latch, "sg13g2_dllrq_1", 40.0, out_y)
             layout.connect(net, (latch, "D"))
             net = f"{latch}_q"
             layout.connect(net, (latch, "Q"))
             items.append(("latch", latch, "clk"))
         tail = f"t{chain}_tail"
-        layout.component(tail, "sg13g2_sdfrbp_1", 100 + 100 * chain, band_y + 70)
+        layout.component(tail, "sg13g2_sdfrbp_1", 20.0, out_y)
         layout.connect(net, (tail, "SCD"))
         net = f"{tail}_q"
         layout.connect(net, (tail, "Q"))
         items.append(("flop", tail, "clk", 0))
         gate = f"scan_gate{chain}"
-        layout.component(gate, "sg13g2_and2_1", 100 + 100 * chain, band_y + 60)
+        layout.component(gate, "sg13g2_and2_1", 15.0, out_y)
         layout.connect(net, (gate, "B"))
-        layout.connect(f"scan_out[{chain}]", (gate, "X"), ("PIN", f"scan_out[{chain}]"))
+        layout.connect(f"scan_gate{chain}_x", (gate, "X"), (f"out_buffer{chain}", "A"))
+        layout.component(f"out_buffer{chain}", "sg13g2_buf_4", 10.0, out_y)
+        layout.connect(f"scan_out[{chain}]", (f"out_buffer{chain}", "X"), ("PIN", f"scan_out[{chain}]"))
         chains.append((1003, items))
     if into_keepout:
         layout.component("stray", "sg13g2_buf_1", width - 100, height - 100)
     return layout, chains
 
 
-def run(level, layout, chains, build):
+def run(level, layout, chains, build, stray_source=False):
     folder = os.path.join(build, level)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "placed.def"), "w") as out:
         out.write(layout.text())
     with open(os.path.join(folder, "scan_chains.txt"), "w") as out:
         out.write(chain_text(chains))
-    result = subprocess.run([sys.executable, CHECK, "--build", build, level], capture_output=True, text=True)
+    signoff = os.path.join(build, "signoff.toml")
+    with open(signoff, "w") as out:
+        out.write(sources_text(stray_source))
+    result = subprocess.run([sys.executable, CHECK, "--build", build, "--signoff", signoff, level],
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -246,6 +289,10 @@ CASES = [
     ("ports 1 and 2 swapped", "xcm_top", top, {"swap_ports": True}, "port order"),
     ("boundary without lockup latch", "xcm_top", top, {"drop_latch": True}, "without a lockup latch"),
     ("segment left without lockup latch", "xcm_top", top, {"drop_exit_latch": True}, "without a lockup latch"),
+    ("partition supply pin off the grid", "xcm_part", partition, {"supply_off_grid": True}, "manufacturing grid"),
+    ("tap 2 nm off the grid", "xcm_top", top, {"tap_off_grid": True}, "manufacturing grid"),
+    ("supply stripe 3 nm off the grid", "xcm_top", top, {"wire_off_grid": True}, "manufacturing grid"),
+    ("power source beside its tap", "xcm_top", top, {"stray_source": True}, "power sources"),
 ]
 
 
@@ -260,9 +307,15 @@ def cell_into_keepout(text):
     return re.sub(r"(- \S+ sg13g2_\S+ .*?\+ PLACED \() -?\d+ -?\d+ (\))", rf"\1 {x} {y} \2", text, count=1)
 
 
+def tap_off_grid(text):
+    return re.sub(r"(\+ LAYER TopMetal2 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s+\+ (?:FIXED|FIRM|PLACED) \( )(\d+)",
+                  lambda match: f"{match.group(1)}{int(match.group(2)) + 2}", text, count=1)
+
+
 REAL_CASES = [
     ("placed partition with a table turned away", "xcm_part", turn_first_table, "faces its pins"),
     ("placed top with a cell in the keep-out", "xcm_top", cell_into_keepout, "no cell inside the keep-out"),
+    ("placed top with a tap 2 nm off the grid", "xcm_top", tap_off_grid, "manufacturing grid"),
 ]
 
 
@@ -305,8 +358,9 @@ def main():
         build = tempfile.mkdtemp(prefix="layout_check_")
         try:
             partition_lef(build)
-            layout, chains = build_layout(**options)
-            code, output = run(level, layout, chains, build)
+            stray = options.get("stray_source", False)
+            layout, chains = build_layout(**{key: value for key, value in options.items() if key != "stray_source"})
+            code, output = run(level, layout, chains, build, stray)
         finally:
             shutil.rmtree(build)
         if report(title, code, output, symptom):
