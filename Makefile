@@ -114,9 +114,7 @@ ci:
 GATES_STAGE ?= final
 GATES_TOP ?= $(BUILD)/xcm_top/$(GATES_STAGE).v
 GATES_PART ?= $(BUILD)/xcm_part/$(GATES_STAGE).v
-# the top's chains as placement stitched them, or as its ECO left them in the final netlist
-GATES_TOP_CHAINS = $(BUILD)/xcm_top/$(if $(filter placed,$(GATES_STAGE)),scan_chains.txt,scan_chains_final.txt)
-GATES_CHAINS ?= $(GATES_TOP_CHAINS) $(BUILD)/xcm_part/scan_chains.txt
+GATES_CHAINS ?= $(BUILD)/xcm_top/scan_chains.txt $(BUILD)/xcm_part/scan_chains.txt
 GATES_OUT ?= $(BUILD)/gates/$(GATES_STAGE)
 GATES_BENCH = model/xcm_model_pkg.sv tb/xcm_bench_pkg.sv tb/xcm_tb.sv
 GATES_BIST_INCLUDE = tests/gates/bist tb

@@ -123,8 +123,7 @@ $(BUILD)/%/stamps/eco_routed: layout-inputs-changed
 	$(call layout_stamp,$(SDC_SOURCES_$*) $(FLOW_LIBRARY_route) $(FLOW)/$*/setup.tcl $(FLOW)/$*/eco_routed.tcl \
 	  $(LAYOUT_HOOKS)/routed_eco.tcl)
 
-# the top's ECO also ends each scan chain anew, and writes the chain list of the final layout
-$(BUILD)/%/eco_routed.odb $(BUILD)/%/scan_chains_final.txt: $(BUILD)/%/routed.odb $(BUILD)/%/stamps/eco_routed
+$(BUILD)/%/eco_routed.odb: $(BUILD)/%/routed.odb $(BUILD)/%/stamps/eco_routed
 	$(call layout_run,$*,eco_routed,,$(FLOW)/$*/eco_routed.tcl)
 
 # the layout with its cells' own

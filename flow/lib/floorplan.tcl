@@ -284,3 +284,78 @@ proc fp_pin_span {pattern} {
   }
   return [list $low $high]
 }
+
+# a pin's centre brought into the core, where a cell beside it can stand, in database units
+proc fp_pin_point {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[fp_block] getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
+  return [list $x $y]
+}
+
+# A cell leaves its own region, if any, for the named one, or for none. The legalizer keeps every cell out
+# of the regions that it does not belong to, whatever their type.
+proc fp_join_region {name inst} {
+  set old [$inst getGroup]
+  if {$old ne "NULL" && $old ne ""} {
+    $old removeInst $inst
+  }
+  if {$name eq {}} {
+    return
+  }
+  set group [[fp_block] findGroup $name]
+  if {$group eq "NULL" || $group eq ""} {
+    error "no region $name"
+  }
+  $group addInst $inst
+}
+
+# the region whose boxes hold a point in database units, or none
+proc fp_region_at {x y} {
+  foreach region [[fp_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return [$region getName]
+      }
+    }
+  }
+  return {}
+}
+
+# Cells side by side on the free row nearest a west-edge pin, from the core's edge inwards after a gap;
+# rows taken are kept in the named array. The cells are fixed there, in the region that holds the pin.
+proc fp_line_up_west {bterm insts gap taken_name} {
+  upvar $taken_name taken
+  set block [fp_block]
+  set core_x0 [[$block getCoreArea] xMin]
+  lassign [fp_pin_point $bterm] px py
+  set region [fp_region_at $px $py]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] == $core_x0} {
+      lappend rows [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+    }
+  }
+  foreach entry [lsort -integer -index 1 $rows] {
+    set row [lindex $entry 0]
+    set y [[$row getBBox] yMin]
+    if {[info exists taken($y)]} {
+      continue
+    }
+    set taken($y) 1
+    set x [expr {$core_x0 + $gap}]
+    foreach inst $insts {
+      fp_join_region $region $inst
+      $inst setOrient [$row getOrient]
+      $inst setLocation 0 0
+      set box [$inst getBBox]
+      $inst setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+    return
+  }
+  error "no free row beside [$bterm getName]"
+}

@@ -24,6 +24,7 @@ set kit(tie_high) {sg13g2_tiehi L_HI}
 set kit(tie_low) {sg13g2_tielo L_LO}
 set kit(scan_flop) sg13g2_sdfrbp_1
 set kit(lockup_latch) sg13g2_dllrq_1
+set kit(port_buffer) sg13g2_buf_4
 set kit(plain_flops) {sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 
 proc kit_file {path} {

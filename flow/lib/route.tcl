@@ -14,16 +14,8 @@ proc route_diode {net name x y} {
   return $inst
 }
 
-proc route_bterm_point {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [[fp_block] getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4000)}]
-  return [list $x $y]
-}
-
 # Wires of the next level up that reach this block's inputs see no gate area in its abstract, so each input
-# gets its own diode at the pin.
+# gets its own diode at the pin, in the region of the port's buffer if that has one.
 proc route_input_diodes {} {
   set count 0
   foreach bterm [[fp_block] getBTerms] {
@@ -34,8 +26,15 @@ proc route_input_diodes {} {
     if {$net eq "NULL"} {
       continue
     }
-    lassign [route_bterm_point $bterm] x y
-    route_diode $net "port_diode_$count" $x $y
+    lassign [fp_pin_point $bterm] x y
+    set diode [route_diode $net "port_diode_$count" $x $y]
+    set others [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getInst}] $diode]
+    if {[llength $others] == 1} {
+      set group [[lindex $others 0] getGroup]
+      if {$group ne "NULL" && $group ne ""} {
+        $group addInst $diode
+      }
+    }
     incr count
   }
   return $count

@@ -171,20 +171,32 @@ proc scan_flops {} {
       x $x y $y first_stage 0]
   }
   dict for {name flop} $flops {
-    set net [[scan_pin [dict get $flop inst] D] getNet]
-    if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    set driver [scan_driver $net]
-    if {$driver eq {}} {
-      continue
-    }
-    set source [[$driver getInst] getName]
+    set source [scan_data_source [[scan_pin [dict get $flop inst] D] getNet]]
     if {[dict exists $flops $source] && [dict get $flops $source clock] ne [dict get $flop clock]} {
       dict set flops $name first_stage 1
     }
   }
   return $flops
+}
+
+# the cell that drives a net, back through buffers and inverters (a register with a set is built with
+# inverters around a reset register)
+proc scan_data_source {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL" || $net eq ""} {
+      return {}
+    }
+    set driver [scan_driver $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[scan_pin $inst A] getNet]
+  }
+  return {}
 }
 
 # sizes of count pieces of total that differ by one at most
@@ -273,8 +285,9 @@ proc scan_lockup {chain index flop_inst data_net} {
   return [list $latch $out]
 }
 
-# the chain's last net reaches the scan output port, in place of the tie that holds it low
-proc scan_hook_output {port tail_net} {
+# the chain's last net reaches the scan output port, in place of the tie that holds it low or of a net
+# that the chain passed earlier, such as a segment's output that now feeds a lockup latch
+proc scan_hook_output {port tail_net {earlier {}}} {
   set port_net [scan_port_net $port]
   if {$port_net == $tail_net} {
     return
@@ -307,7 +320,7 @@ proc scan_hook_output {port tail_net} {
       return
     }
     set source [scan_driver $net]
-    if {$source ne {} && [scan_is_tie [$source getInst]]} {
+    if {[lsearch -exact $earlier $net] >= 0 || ($source ne {} && [scan_is_tie [$source getInst]])} {
       scan_reconnect $iterm $tail_net
       return
     }
@@ -350,14 +363,18 @@ proc scan_keep_synchronizer_inside {flops elements} {
   return $elements
 }
 
-# elements: flop names, or {segment INSTANCE INDEX LENGTH} for a hardened block's segment, which ends the chain
+# elements: flop names, or {segment INSTANCE INDEX LENGTH} for a hardened block's segment; a flop after a
+# segment takes its data through a lockup latch on its own clock
 proc scan_stitch {flops chain in_port out_port elements} {
   set elements [scan_keep_synchronizer_inside $flops $elements]
   set net [scan_port_net $in_port]
   set previous {}
+  set after_segment 0
   set latches 0
   set record {}
+  set passed {}
   foreach element $elements {
+    lappend passed $net
     if {[lindex $element 0] eq "segment"} {
       lassign $element - inst_name segment length
       set inst [[fp_block] findInst $inst_name]
@@ -369,13 +386,18 @@ proc scan_stitch {flops chain in_port out_port elements} {
       set net [scan_pin_net $inst "scan_out\[$segment\]"]
       lappend record [list segment $inst_name $segment $length]
       set previous {}
+      set after_segment 1
       continue
     }
     set inst [dict get $flops $element inst]
     if {$previous ne {} && [dict get $flops $previous clock] ne [dict get $flops $element clock]} {
       lassign [scan_lockup $chain [incr latches] [dict get $flops $previous inst] $net] latch net
       lappend record [list latch [$latch getName] [dict get $flops $previous clock]]
+    } elseif {$after_segment} {
+      lassign [scan_lockup $chain [incr latches] $inst $net] latch net
+      lappend record [list latch [$latch getName] [dict get $flops $element clock]]
     }
+    set after_segment 0
     scan_reconnect [scan_pin $inst SCD] $net
     set net [scan_pin_net $inst Q]
     lappend record [list flop $element [dict get $flops $element clock] [dict get $flops $element first_stage]]
@@ -384,8 +406,49 @@ proc scan_stitch {flops chain in_port out_port elements} {
   if {$previous ne {} && [dict get $flops $previous first_stage]} {
     error "chain $chain ends on the synchronizer stage $previous"
   }
-  scan_hook_output $out_port $net
+  scan_hook_output $out_port $net $passed
   return $record
+}
+
+# Registers that can end the chains beside their scan outputs, nearest a point first: rising edge of the
+# given clock, outside synchronizers, and with the setup slack given at both ends for the longer wires.
+proc scan_tail_candidates {flops clock min_slack point count} {
+  lassign $point px py
+  set candidates {}
+  dict for {name flop} $flops {
+    if {[dict get $flop clock] ne $clock || [dict get $flop edge] != 0 || [dict get $flop first_stage]} {
+      continue
+    }
+    set inst [dict get $flop inst]
+    set source [scan_data_source [[scan_pin $inst D] getNet]]
+    if {[dict exists $flops $source] && [dict get $flops $source first_stage]} {
+      continue
+    }
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set ok 1
+    foreach pin {D Q} {
+      set slack [get_property [get_pins $pattern/$pin] slack_max]
+      if {![string is double -strict $slack] || $slack < $min_slack} {
+        set ok 0
+      }
+    }
+    if {$ok} {
+      lappend candidates [list $name [expr {abs([dict get $flop x] - $px) + abs([dict get $flop y] - $py)}]]
+    }
+  }
+  if {[llength $candidates] < $count} {
+    error "only [llength $candidates] registers of $clock can end the $count chains"
+  }
+  return [lmap candidate [lrange [lsort -integer -index 1 $candidates] 0 [expr {$count - 1}]] {lindex $candidate 0}]
+}
+
+# the cell that drives a scan output, which stitching hooks the chain's last net into
+proc scan_output_gate {port} {
+  set driver [scan_driver [scan_port_net $port]]
+  if {$driver eq {} || [scan_is_tie [$driver getInst]]} {
+    return {}
+  }
+  return [$driver getInst]
 }
 
 proc scan_length {record} {

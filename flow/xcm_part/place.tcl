@@ -19,5 +19,6 @@ foreach order [scan_strips $flops [dict keys $flops] $sizes] {
 scan_write $flow(build)/scan_chains.txt $chains
 
 place_timing_driven
+place_repair
 place_reports
 flow_write placed

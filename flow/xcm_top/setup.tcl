@@ -20,6 +20,18 @@ set design(block_clock) clk
 set design(block_clock_buffer) sg13g2_buf_8
 set design(block_clock_step) 0.12
 set design(block_clock_buffers_max) 12
+# a buffer at the pin of each port that the functional constraints hold constant
+set design(buffer_held_ports) 1
+# Each port buffer, and each scan output's cells, join the region at their pin: the legalizer keeps every
+# cell out of the regions that it does not belong to, whatever their type, and so had pushed port buffers
+# up to 310 um from their pins under the port queues' regions.
+set design(pin_regions) 1
+# A partition output whose net reaches farther than this, in um, gets a buffer at the pin: the response
+# valid bits, which the crossbar turns into another partition's ready in the same cycle, drove 0.14 pF of
+# wire and took 4.3 ns from the clock pin, against 3.0 ns at 0.05 pF behind a buffer.
+set design(block_output_reach) 200.0
+# setup slack at both ends of a register that is moved to end a scan chain beside its output pin, in ns
+set design(scan_tail_slack) 3.0
 
 # partitions in a row along the south edge, west to east
 set design(partition_master) xcm_part
