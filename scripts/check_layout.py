@@ -17,6 +17,12 @@ KEEPOUT = 250.0
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FACING_DEPTH = 20.0
 TAPS = 5
+# A north pin's nearest row lies 42 um below it, past the supply bars, and a scan output's buffer, gate,
+# tail register, lockup latch and tie fill 34 um of a row at the west edge; 80 um holds either with room
+# for legal placement.
+PIN_REACH = 80.0
+DIODE = re.compile(r"sg13g2_antennanp$")
+CLOCK_PINS = ("CLK", "clk", "A_CLK", "B_CLK", "GATE", "GATE_N")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp_\d+$")
 LOCKUP_LATCH = re.compile(r"sg13g2_dllrq_\d+$")
 REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
@@ -692,6 +698,66 @@ def check_sources(design, signoff_path, report):
                + (f"; taps without a source: {len(taps) - len(used)}" if len(used) < len(taps) else ""))
 
 
+def cell_center(component, macros):
+    box = outline(component, macros)
+    return ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+
+
+def reach(design, macros, pin_name, instance):
+    (px, py), (cx, cy) = pin_center(design["pins"][pin_name]), cell_center(design["components"][instance], macros)
+    return abs(px - cx) + abs(py - cy)
+
+
+# the one buffer or inverter between each port and its logic, beside the pin; clock ports keep their tree
+def check_port_buffers(design, macros, report):
+    members_of = {}
+    for name, members in design["nets"].items():
+        for member in members:
+            if member[0] == "PIN":
+                members_of[member[1]] = [m for m in members if m[0] != "PIN"
+                                         and not DIODE.match(design["components"][m[0]]["master"])]
+    distances = []
+    unbuffered = []
+    for name in signal_pins(design):
+        members = members_of.get(name, [])
+        if not members or any(pin in CLOCK_PINS for _, pin in members):
+            continue
+        if len(members) != 1 or not REPEATER.match(design["components"][members[0][0]]["master"]):
+            unbuffered.append(name)
+            continue
+        distances.append((reach(design, macros, name, members[0][0]), name, members[0][0]))
+    report(not unbuffered, f"{len(distances)} ports with a buffer of their own"
+           + (f"; without: {unbuffered[:5]}" if unbuffered else ""))
+    far = sorted(item for item in distances if item[0] > PIN_REACH)
+    if distances:
+        worst = max(distances)
+        report(not far, f"port buffers within {PIN_REACH:.0f} um of their pins, farthest {worst[0]:.1f} um "
+               f"({worst[1]})" + (f"; {len(far)} beyond: {[(round(d, 1), p) for d, p, _ in far[-3:]]}" if far else ""))
+
+
+# each chain that ends on a register after its segment ends beside its scan output, its latch too
+def check_scan_tails(design, chains, macros, report):
+    distances = []
+    missing = []
+    for chain in chains:
+        items = chain["items"]
+        if len(items) < 3 or items[-1][0] != "flop" or items[-2][0] != "latch" or items[-3][0] != "segment":
+            missing.append(chain["out"])
+            continue
+        for item in items[-2:]:
+            if item[1] not in design["components"] or chain["out"] not in design["pins"]:
+                raise Failure(f"{item[1]} or {chain['out']} is not in the layout")
+            distances.append((reach(design, macros, chain["out"], item[1]), chain["out"], item[1]))
+    report(chains and not missing, f"{len(chains) - len(missing)} chains end on a register behind a lockup latch "
+           "after their segment" + (f"; not: {missing[:5]}" if missing else ""))
+    far = sorted(item for item in distances if item[0] > PIN_REACH)
+    if distances:
+        worst = max(distances)
+        report(not far, f"tail registers and lockup latches within {PIN_REACH:.0f} um of their scan outputs, "
+               f"farthest {worst[0]:.1f} um ({worst[2]})"
+               + (f"; {len(far)} beyond: {[(round(d, 1), p) for d, p, _ in far[-3:]]}" if far else ""))
+
+
 def read_chains(path):
     chains = []
     with open(path) as stream:
@@ -834,6 +900,8 @@ def check_level(level, build, macros, def_path=None, chains_path=None, signoff_p
             check_top_pins(design, settings, report)
             check_taps(design, report)
             check_sources(design, signoff_path, report)
+            check_port_buffers(design, macros, report)
+            check_scan_tails(design, chains, macros, report)
         check_scan(design, chains, level, report)
     except (OSError, KeyError, IndexError, ValueError, Failure) as error:
         report(False, f"check could not run: {error!r}")

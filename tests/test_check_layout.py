@@ -157,7 +157,7 @@ def sources_text(stray=False):
 
 # top: four partitions, a band above them, the keep-out, pins on their sides, taps, and 24 chains
 def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch=False, open_layer=None,
-        drop_exit_latch=False, tap_off_grid=False, wire_off_grid=False):
+        drop_exit_latch=False, tap_off_grid=False, far_buffer=False, far_tail=False, wire_off_grid=False):
     side, channel, south, band_gap, band = 62.4, 20.0, 40.0, 10.0, 320.0
     height = top_height()
     width = height * 1.25
@@ -205,7 +205,8 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
         layout.pin(f"scan_out[{chain}]", "Metal3", 0.5, out_y)
         net = f"scan_in[{chain}]"
         buffer = f"in_buffer{chain}"
-        layout.component(buffer, "sg13g2_buf_1", 10.0, band_y + 40 + 4 * chain)
+        layout.component(buffer, "sg13g2_buf_1", 300.0 if far_buffer and chain == 3 else 10.0,
+                         band_y + 40 + 4 * chain)
         layout.connect(net, ("PIN", net), (buffer, "A"))
         net = f"{buffer}_x"
         layout.connect(net, (buffer, "X"))
@@ -237,7 +238,7 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
             layout.connect(net, (latch, "Q"))
             items.append(("latch", latch, "clk"))
         tail = f"t{chain}_tail"
-        layout.component(tail, "sg13g2_sdfrbp_1", 20.0, out_y)
+        layout.component(tail, "sg13g2_sdfrbp_1", 600.0 if far_tail and chain == 5 else 20.0, out_y)
         layout.connect(net, (tail, "SCD"))
         net = f"{tail}_q"
         layout.connect(net, (tail, "Q"))
@@ -293,6 +294,8 @@ CASES = [
     ("tap 2 nm off the grid", "xcm_top", top, {"tap_off_grid": True}, "manufacturing grid"),
     ("supply stripe 3 nm off the grid", "xcm_top", top, {"wire_off_grid": True}, "manufacturing grid"),
     ("power source beside its tap", "xcm_top", top, {"stray_source": True}, "power sources"),
+    ("scan input buffered far from its pin", "xcm_top", top, {"far_buffer": True}, "port buffers within"),
+    ("chain tail far from its scan output", "xcm_top", top, {"far_tail": True}, "tail registers and lockup latches"),
 ]
 
 
@@ -312,10 +315,27 @@ def tap_off_grid(text):
                   lambda match: f"{match.group(1)}{int(match.group(2)) + 2}", text, count=1)
 
 
+def latches_to_middle(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(die.group(3)) // 2, int(die.group(4)) - 200000
+    return re.sub(r"(- scan_lockup_\d+_\d+ sg13g2_dllrq_\d+ (?:\+ SOURCE \w+ )?\+ )(?:PLACED|FIRM|FIXED)( \() -?\d+ -?\d+ (\))",
+                  rf"\1PLACED\2 {x} {y} \3", text)
+
+
+def port_buffer_away(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(die.group(3)) // 2, int(die.group(4)) - 200000
+    return re.sub(r"(- input\d+ sg13g2_buf_\d+ (?:\+ SOURCE \w+ )?\+ PLACED \() -?\d+ -?\d+ (\))", rf"\1 {x} {y} \2",
+                  text, count=1)
+
+
 REAL_CASES = [
     ("placed partition with a table turned away", "xcm_part", turn_first_table, "faces its pins"),
     ("placed top with a cell in the keep-out", "xcm_top", cell_into_keepout, "no cell inside the keep-out"),
     ("placed top with a tap 2 nm off the grid", "xcm_top", tap_off_grid, "manufacturing grid"),
+    ("placed top with its lockup latches in the middle of the band", "xcm_top", latches_to_middle,
+     "tail registers and lockup latches"),
+    ("placed top with an input buffer in the middle of the band", "xcm_top", port_buffer_away, "port buffers within"),
 ]
 
 
