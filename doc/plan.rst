@@ -486,6 +486,16 @@ scan pins on the west edge. Each port's queue is placed under its pins, the
 merge at the band's east end and the ring, TAP and BIST sequencer at its
 west end.
 
+The legalizer keeps every cell out of the regions that it does not
+belong to, whatever their type, so port buffers had been pushed out of the
+port queues' regions, up to 310 um from their pins. Each port buffer of the
+top is therefore moved to its pin before the first legal placement and
+joins the region that holds the pin, if any. Each partition output whose
+net reaches farther than 200 um gets a buffer beside its pin as well,
+since the partition's timing view gives its output drivers a steep slope
+with load: a response valid bit took 4.3 ns from the clock pin at 0.14 pF,
+against 3.0 ns at 0.05 pF behind a buffer.
+
 Clock trees
 -----------
 
@@ -521,6 +531,17 @@ keep-out. The drop limit of 2% per rail at 1.25 times the larger of
 full-load and BIST power is shared as 0.6% in the partition and 1.0% at the
 top.
 
+Every edge of the grid lies on the kit's 5 nm manufacturing grid, which
+the kit's DRC deck checks for pin shapes too. The partition's TopMetal1
+pitch is rounded up to a multiple of 10 nm, so that its half and the
+spacing lie on the grid as well. The taps are centred at fifths of the
+die width, each centre taken to the nearest grid point, and the straps are
+centred on the grid point at or below the middle of their partition pin.
+The floorplan stops on any supply shape or pin off the grid, and the
+layout check holds every special net shape and supply pin of the placed
+DEF to it. The power sources of the top's sign-off configuration are the
+tap centres, on the middle lines of the bars.
+
 Scan
 ----
 
@@ -532,19 +553,36 @@ flops. Each chain starts with the top's ``clk`` registers and takes its
 ``ring_clk`` and ``tck`` registers last, falling-edge registers ahead of
 rising-edge ones within a clock, so that the lockup latch after a group is
 always clocked by a rising-edge register's clock and holds the data for half
-a cycle. No chain leaves a clock on a synchronizer's first stage.
-Placement stitches each chain up to the end of its partition segment. The
-top's ECO on its routed database then ends every chain on a ``clk``
-register beside the west-edge scan pins, behind a lockup latch after the
-segment: the tails are the 24 westmost registers that sit between two
-others of that clock, outside synchronizers, with 3 ns of setup slack at
-their output, given to the chains in the order of their pins. A chain that
-takes its tail from another gives that chain one of its own registers in
-exchange, so no length changes. Each scan output's ``test_mode`` gate
-stands beside its port with a port buffer, so that a register beside the
-pin launches the scan output, whose capture-mode budget leaves half the
-period outside; the long wires lie on the shift path, with a buffer every
-millimetre. A lockup latch (``sg13g2_dllrq_1``) sits where each chain
-enters and where it leaves its segment and at the four points
-where a chain changes clock domain, 52 in all. The chain list of
-the final layout is the ECO's ``scan_chains_final.txt``.
+a cycle. No chain leaves a clock on a synchronizer's first stage; a first stage is
+a register fed from another clock's register, directly or through buffers
+and inverters.
+
+Each chain then leaves its segment through a lockup latch for a ``clk``
+register beside its scan-out pin, so that a register next to the pin
+launches the scan output, whose capture-mode budget leaves half the period
+outside, and the long wires lie on the shift path. Placement picks these
+24 tail registers after its first spread: rising-edge ``clk`` registers
+outside synchronizers, with 3 ns of setup slack at both data input and
+output, the 24 nearest the scan-out pins, given to the chains in the order
+of their pins. Each chain's share of the top's flops is one less for its
+tail, so the lengths stay as above. Before the timing-driven placement,
+each scan output's ``test_mode`` gate, tail register, lockup latch and the
+latch's tie cell are fixed in a row beside the pin, from the core's west
+edge inwards, in the region that holds the pin, with one buffer width left
+at the edge for the port buffer. A lockup latch (``sg13g2_dllrq_1``) sits where each chain enters
+and where it leaves its segment and at the four points where a chain
+changes clock domain, 52 in all. The chain list is placement's
+``scan_chains.txt``.
+
+Port buffering leaves out the ports that the functional constraints hold
+constant (``scan_en``, ``test_mode`` and the gated scan outputs). At the
+top these get a buffer at their pins in placement as well. The partition's
+``scan_en`` stays on repair's buffers, since a port buffer there moved the
+partition's routed setup slack from +0.007 ns to -0.076 ns.
+
+The layout check holds every port buffer, tail register and exit latch of
+the top within 80 um of its pin. A
+north pin's nearest row lies 42 um below it, past the supply bars, and a
+scan output's buffer, gate, tail register, lockup latch and tie fill 34 um
+of a row at the west edge, so 80 um holds either with room for legal
+placement.
