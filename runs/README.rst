@@ -159,3 +159,13 @@ only from layout.
      - none in the route stage; the ECO's incremental route left 158 gcell edges over by 165 tracks, all with free tracks
      - 0
      - 454,103 in 27,126 cells, partitions apart
+   * - `place-2 <place-2.rst>`_, xcm_top
+     - 2026-12-24
+     - 857ab95 on the RTL of 84300da (the partition's files as in final-2, byte for byte)
+     - routed ECO (repair only), GDS, sign-off's routed checks
+     - -0.000
+     - 0
+     - 0.064
+     - 2 gcell edges over by 3 tracks in the route stage
+     - 0
+     - 454,888 in 26,573 cells, partitions apart

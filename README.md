@@ -40,6 +40,15 @@ The misses stand in `signoff/pending`. The drc row was added after the
 run, and no run has judged it yet: a drc run started for it had not ended
 at landing (`runs/final-2.rst`).
 
+Run place-2 (`runs/place-2.rst`) rebuilt the top with its supply taps on
+the 5 nm manufacturing grid, port buffers moved to their pins at placement,
+and the scan chains ended by placement on registers beside their scan
+outputs, so that the routed ECO keeps only its repair; the partition's
+files are unchanged. On that layout the flow's own timing reads WNS
+-0.000 ns and TNS 0 after the ECO, hold +0.064 ns. The whole sign-off runs,
+drc among them, have not been repeated on it, so the sign-off figures below
+are those of final-2.
+
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, partition | 8 ns, no negative slack | sign-off's whole run: setup and hold met in every mode and corner (84 of 84 items; setup +0.384 ns, hold +0.104 ns) | final-2 |
@@ -68,8 +77,9 @@ at landing (`runs/final-2.rst`).
 
 Closed: the specification, the review table with the second review's six
 cases, the reference model and testbench, the whole RTL (frozen), scan
-chains ordered by placement, ended by the top's ECO on registers beside
-their pins, and shifted on the final netlists, port buffers at every
+chains ordered by placement and ended by it on registers beside their
+pins (place-2; final-2's chains, ended by the routed ECO, were shifted on
+the final netlists), port buffers at every
 switching output, clock trees at
 both levels with the top balanced against the partition's measured register
 latency, routing and GDS at both levels with the partition's LEF, GDS and
@@ -87,10 +97,10 @@ Open:
   ir, mutants, coverage, crossings and electrical. drc fails on one rule:
   64 markers of `topmetal2_pin_Offgrid`. The supply taps' pin shapes are
   centred at fifths of the die width, so their edges are off the 5 nm grid.
-  Rounding each tap edge to the manufacturing grid in the grid step mends
-  it. In a trial build, though, it changed the top's routed ECO, so the fix
-  waits for the next layout run and a whole top run after it (listed in
-  `signoff/pending`). levels is open because the partition's run is OPEN.
+  The grid step of place-2 centres each tap on a grid point, and the layout
+  check holds every supply shape to the grid, but no drc run has judged
+  that GDS yet (listed in `signoff/pending`). levels is open because the
+  partition's run is OPEN.
 - The top's drc failures of earlier runs (`std::bad_alloc`) came from
   running it before the partition's report existed. The check then reads
   the partition's whole contents, with the kit's SRAMs, flat: 684 million
