@@ -74,8 +74,8 @@ proc place_port_buffer_list {} {
   return $found
 }
 
-# Each port's buffer goes to its pin and joins the region that holds the pin, so that the legalizer lets it
-# stand there; port buffering had put some near their logic, up to 100 um along the edge.
+# each port's buffer goes to its pin and joins the region that holds the pin, so that the legalizer lets it
+# stand there
 proc place_buffers_to_pins {} {
   set moved 0
   foreach pair [place_port_buffer_list] {
