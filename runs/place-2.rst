@@ -11,7 +11,8 @@ and chain list came out byte for byte as in final-2, and so did the top's
 synthesized netlist; only the top's layout changed. Sign-off's routed
 checks of the top (lock, constrained, sdc, exceptions, macros, grid,
 routing, antenna, slack) then ran on it, and the layout check on both
-placed levels.
+placed levels. Commit 707e443 changes only a comment of the placement
+library since; the stages rerun on it, since their stamps hash the files.
 
 Cause
 -----
