@@ -120,9 +120,12 @@ $(foreach level,$(LEVELS),equiv-$(level)): equiv-%: $$(EQUIV_NETLIST_$$*) $$(RTL
 # gate-level simulation
 # Netlists start from X with the kit's cell models and the SRAMs' functional models, without timing.
 GATE_SIM_FLAGS = $(SIM_FLAGS) -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
+# GATE_OWN_MACROS take their models from GATE_OWN_MODELS in place of the kit's.
+GATE_OWN_MACROS ?=
+GATE_OWN_MODELS ?=
 GATE_MODELS ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach m,$(KIT_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+  $(foreach m,$(filter-out $(GATE_OWN_MACROS),$(KIT_SRAMS)),$(KIT_REF)/sg13g2_sram/verilog/$(m).v) $(GATE_OWN_MODELS)
 
 # arguments: top, sources, plusargs, log and include folders
 # a run passes only with the bench's pass line and without a failure line
