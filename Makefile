@@ -120,6 +120,9 @@ GATES_CHAINS ?= $(GATES_TOP_CHAINS) $(BUILD)/xcm_part/scan_chains.txt
 GATES_OUT ?= $(BUILD)/gates/$(GATES_STAGE)
 GATES_BENCH = model/xcm_model_pkg.sv tb/xcm_bench_pkg.sv tb/xcm_tb.sv
 GATES_BIST_INCLUDE = tests/gates/bist tb
+# memories whose model can hold a read data bit stuck for the BIST check
+GATE_OWN_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GATE_OWN_MODELS = tb/sram_models.sv
 chain_lengths = $(PYTHON) tests/gates/chain_lengths.py $(GATES_CHAINS)
 
 # a check passes its netlists, with the bench's summary and the run time

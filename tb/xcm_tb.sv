@@ -607,6 +607,7 @@ module xcm_tb;
   // the register file as the bench knows it
   bit [15:0] control_value = 0;
   bit        bist_done_seen = 0;
+  bit        bist_failed_seen = 0;
   bit        stash_free = 0;
   bit        ring_error_allowed = 0;
   bit        ring_loose = 0;
@@ -622,7 +623,7 @@ module xcm_tb;
     case (address) inside
       8'h00: check.value = 16'h5843;
       8'h01: check.value = 16'h0001;
-      8'h02: check.value = {9'd0, 1'b0, bist_done_seen, 1'b0, 4'hf};
+      8'h02: check.value = {9'd0, bist_failed_seen, bist_done_seen, 1'b0, 4'hf};
       8'h03: check.value = model.now;
       8'h04: begin
         if (write)
@@ -873,12 +874,48 @@ module xcm_tb;
     result = captured[1:0];
   endtask
 
+  // macro 7p + m by the end of its instance path, which the RTL and the netlists share
+  function automatic string macro_path(int index);
+    string place;
+    case (index % 7)
+      0, 1, 2, 3: place = $sformatf("u_table.g_slot[%0d].u_sram", index % 7);
+      4:          place = "u_state.u_sram";
+      5:          place = "u_heap.u_memory.u_level7";
+      default:    place = "u_heap.u_memory.u_level8";
+    endcase
+    return $sformatf("u_part%0d.%s.u_macro", index / 7, place);
+  endfunction
+
+  // a read data bit held stuck at the macro's pins until the next BIST run has ended
+  bit [27:0] stuck_macros = 0;
+
+  function automatic void hold_stuck_bit(int index, int bit_index, bit value);
+    sram_fault::hold(macro_path(index), bit_index, value);
+    stuck_macros[index] = 1;
+  endfunction
+
+  function automatic void release_stuck_bits();
+    sram_fault::release_all();
+    stuck_macros = 0;
+  endfunction
+
+  // every macro tested, and exactly the faulty ones failed
+  task automatic check_bist_results(bit [27:0] faulty);
+    bit [1:0] result;
+    for (int index = 0; index < 28; index++) begin
+      bist_result(index, result);
+      if (result != {1'b1, faulty[index]})
+        fail($sformatf("BIST_RESULT of macro %0d reads %b, expected %b", index, result, {1'b1, faulty[index]}));
+    end
+  endtask
+
   // resets
   task automatic core_reset_assert();
     rst_n = 0;
     board.core_reset();
     control_value = 0;
     bist_done_seen = 0;
+    bist_failed_seen = 0;
     ready_free = 0;
     exp_stalled = 0;
     for (int p = 0; p < 4; p++)

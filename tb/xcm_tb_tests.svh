@@ -75,8 +75,10 @@
     bit [15:0] reported;
     bit [15:0] data;
     longint    started;
+    bit [27:0] faulty = stuck_macros;
 
     ready_free = 0;
+    bist_failed_seen = 0;
     bist_request(1);
     started = tap_update_cycle - 4;
     board.start_clear(started);
@@ -90,12 +92,14 @@
     if (!running)
       fail("BIST_STATUS does not show the run");
     wait_all_high(25000, rise);
+    release_stuck_bits();
     if (rise < 0) begin
       fail("ports not ready again after BIST");
       return;
     end
     board.end_clear(rise + 1);
     bist_done_seen = 1;
+    bist_failed_seen = faulty != 0;
     bist_status(done, running, reported);
     if (!done || running)
       fail($sformatf("BIST_STATUS after the run: done %0d running %0d", done, running));
@@ -103,12 +107,7 @@
       fail($sformatf("BIST_STATUS gives %0d cycles, the ports were held for %0d", reported, rise - started));
     length = reported;
     if (read_results)
-      for (int index = 0; index < 28; index++) begin
-        bit [1:0] result;
-        bist_result(index, result);
-        if (result != 2'b10)
-          fail($sformatf("BIST_RESULT of macro %0d reads %b", index, result));
-      end
+      check_bist_results(faulty);
     if (traffic == TRAFFIC_NONE) begin
       wait_answered();
       ready_free = 1;
@@ -703,6 +702,12 @@
       end
     join
     $display("FIGURE bist_cycles %0d", length);
+    check_registers();
+
+    // a stuck bit in a table memory of partition 0 and in heap level 7 of partition 2
+    hold_stuck_bit(2, 10, 0);
+    hold_stuck_bit(19, 37, 1);
+    run_bist(length, 1);
     check_registers();
 
     // BIST started in mid-traffic; a start during the run is ignored

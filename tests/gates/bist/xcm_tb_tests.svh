@@ -10,24 +10,14 @@
     wait_answered();
   endtask
 
-  task automatic run_test();
-    bit [39:0] keys [4];
-    bit        done;
-    bit        running;
-    bit [15:0] length;
-    bit [1:0]  result;
-    longint    started;
-    int        good = 0;
+  // start through the TAP, rearm the request once the ports are held, and wait for done
+  task automatic bist_run(output bit [15:0] length);
+    bit     done;
+    bit     running;
+    longint started;
 
-    // content in every partition before the run
-    for (int p = 0; p < 4; p++)
-      keys[p] = key_in(p);
-    open_on_every_port(keys);
-    if (board.status_count[ST_OK] != 4)
-      fail($sformatf("%0d of 4 opens before BIST answered OK", board.status_count[ST_OK]));
-
-    // start through the TAP, then rearm the request once the ports are held
     ready_free = 0;
+    bist_failed_seen = 0;
     bist_request(1);
     started = tap_update_cycle;
     board.start_clear(started);
@@ -51,6 +41,23 @@
     board.end_clear(cycle);
     bist_done_seen = 1;
     ready_free = 1;
+  endtask
+
+  task automatic run_test();
+    bit [39:0] keys [4];
+    bit [15:0] length;
+    bit [1:0]  result;
+    bit [27:0] faulty;
+    int        good = 0;
+
+    // content in every partition before the run
+    for (int p = 0; p < 4; p++)
+      keys[p] = key_in(p);
+    open_on_every_port(keys);
+    if (board.status_count[ST_OK] != 4)
+      fail($sformatf("%0d of 4 opens before BIST answered OK", board.status_count[ST_OK]));
+
+    bist_run(length);
 
     // every macro tested and good
     for (int index = 0; index < MACROS; index++) begin
@@ -75,6 +82,18 @@
       fail($sformatf("after BIST: %0d lookups not found and %0d opens OK, 4 of each expected",
                      board.status_count[ST_NOT_FOUND], board.status_count[ST_OK] - 4));
 
+    // a stuck bit in a table memory of partition 0 and in heap level 7 of partition 2 fails exactly those two
+    hold_stuck_bit(2, 10, 0);
+    hold_stuck_bit(19, 37, 1);
+    faulty = stuck_macros;
+    bist_run(length);
+    release_stuck_bits();
+    bist_failed_seen = 1;
+    check_bist_results(faulty);
+    check_registers();
+    $display("stuck bits in macros %07h: BIST_RESULT and STATUS read back", faulty);
+
     if (board.errors == 0)
-      $display("GATES PASS bist: %0d of %0d macros good, %0d cycles", good, MACROS, length);
+      $display("GATES PASS bist: %0d of %0d macros good, the faulty %0d found, %0d cycles", good, MACROS,
+               $countones(faulty), length);
   endtask
