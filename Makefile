@@ -141,9 +141,9 @@ define gates_expect_fail
 	echo "$(notdir $(basename $(2))): failed as it should, $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: gates gates-scan gates-reset gates-bist gates-scan-fails gates-reset-fails gates-bist-fails
+.PHONY: gates gates-scan gates-reset gates-bist gates-scan-fails gates-reset-fails gates-bist-fails gates-stuck-fails
 
-gates: gates-scan-fails gates-reset-fails gates-bist-fails gates-scan gates-reset gates-bist
+gates: gates-scan-fails gates-reset-fails gates-bist-fails gates-stuck-fails gates-scan gates-reset gates-bist
 
 gates-scan: $(GATES_TOP) $(GATES_PART) $(GATES_CHAINS)
 	@mkdir -p $(GATES_OUT)
@@ -157,7 +157,8 @@ gates-bist: $(GATES_TOP) $(GATES_PART)
 	$(call gates_expect_pass,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_PART) $(GATES_BENCH),+test=bist,$(GATES_OUT)/bist.log,$(GATES_BIST_INCLUDE)),$(GATES_OUT)/bist.log)
 
 # broken inputs: a flop left out of chain 7, a wrong length expected of chain 13, the core reset of u_part2
-# disconnected, and the handle-state memory's BIST write enable held low
+# disconnected, the handle-state memory's BIST write enable held low, and memory models whose stuck bits
+# never reach the pins
 GATES_BROKEN = $(GATES_OUT)/broken
 
 gates-scan-fails: $(GATES_TOP) $(GATES_PART) $(GATES_CHAINS)
@@ -177,3 +178,10 @@ gates-bist-fails: $(GATES_TOP) $(GATES_PART)
 	@mkdir -p $(GATES_BROKEN)
 	$(PYTHON) tests/gates/break_netlist.py $(GATES_PART) $(GATES_BROKEN)/part_bist.v --tie u_state.u_sram.u_macro A_BIST_WEN "1'b0"
 	$(call gates_expect_fail,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_BROKEN)/part_bist.v $(GATES_BENCH),+test=bist,$(GATES_BROKEN)/bist.log,$(GATES_BIST_INCLUDE)),$(GATES_BROKEN)/bist.log,BIST_RESULT of macro 4 reads 11)
+
+gates-stuck-fails: GATE_OWN_MODELS = $(GATES_BROKEN)/sram_models.sv
+gates-stuck-fails: $(GATES_TOP) $(GATES_PART)
+	@mkdir -p $(GATES_BROKEN)
+	sed -e 's/^  assign A_DOUT = core_dout .*;/  assign A_DOUT = core_dout;/' tb/sram_models.sv > $(GATES_BROKEN)/sram_models.sv
+	! cmp -s tb/sram_models.sv $(GATES_BROKEN)/sram_models.sv
+	$(call gates_expect_fail,$(call gate_sim,xcm_tb,$(GATES_TOP) $(GATES_PART) $(GATES_BENCH),+test=bist,$(GATES_BROKEN)/bist_stuck.log,$(GATES_BIST_INCLUDE)),$(GATES_BROKEN)/bist_stuck.log,BIST_RESULT of macro 2 reads 10$(comma) expected 11)

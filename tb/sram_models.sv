@@ -1,6 +1,6 @@
-// Models of the kit's 256x64 and 64x64 memories with the kit's own core, and a read data bit that the testbench
-// can hold stuck at the macro's pins. The testbench names a macro by the end of its instance path, which the RTL
-// and the flat netlists share (u_part0.u_table.g_slot[2].u_sram.u_macro), so the same fault works in both.
+// The kit's 256x64 and 64x64 memories on the kit's own core, with read data bits that the testbench can hold
+// stuck at the macro's pins. The testbench names a macro by the end of its instance path, which the RTL and the
+// routed netlists share (u_part0.u_table.g_slot[2].u_sram.u_macro).
 
 package sram_fault;
 
@@ -27,6 +27,20 @@ package sram_fault;
     changes++;
   endfunction
 
+  // The gate-level runs of sign-off flatten a netlist and put u_ before the name of every instance that they
+  // keep whole (u_u_part0, u_u_table.g_slot[2].u_sram.u_macro), so that prefix is taken off again.
+  function automatic string unflattened(string path);
+    string result = "";
+    int    i = 0;
+    while (i < path.len()) begin
+      if ((i == 0 || path[i - 1] == ".") && path.substr(i, i + 3) == "u_u_")
+        i += 2;
+      result = {result, path.substr(i, i)};
+      i++;
+    end
+    return result;
+  endfunction
+
   function automatic bit path_ends_with(string here, string tail);
     int start = here.len() - tail.len();
     return start > 0 && here[start - 1] == "." && here.substr(start, here.len() - 1) == tail;
@@ -35,6 +49,7 @@ package sram_fault;
   function automatic void lookup(string here, output logic [63:0] mask, output logic [63:0] value);
     mask = 0;
     value = 0;
+    here = unflattened(here);
     foreach (stuck[i])
       if (path_ends_with(here, stuck[i].path)) begin
         mask[stuck[i].bit_index] = 1;
