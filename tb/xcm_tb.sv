@@ -519,9 +519,16 @@ module xcm_tb;
   longint      ring_first_word_edge = -1;
   int          ring_frames_in = 0;
 
+  // a register access in flight, from its data word taken to its response header sent
+  bit        ring_in_half = 0;
+  bit [15:0] ring_in_header;
+  bit        ring_access_open = 0;
+
   always @(posedge ring_clk) begin
     ring_edge++;
     if (!ring_rst_n) begin
+      ring_in_half = 0;
+      ring_access_open = 0;
       ring_reset_edges++;
       if (ring_reset_edges >= 2 && ring_in_ready !== 1'b0)
         fail("ring_in_ready high in ring reset");
@@ -543,7 +550,19 @@ module xcm_tb;
       ring_out_hold = ring_out_valid && !ring_out_ready;
       ring_out_held = ring_out_data;
 
+      // the node holds the access's address and data still for the core, so it takes no word meanwhile
+      ring_held_during_access: assert (!(ring_access_open && ring_in_valid && ring_in_ready))
+        else fail($sformatf("ring_held_during_access: word %04h taken while the access %04h is in flight",
+                            ring_in_data, ring_in_header));
+      if (ring_out_valid && ring_out_ready && !ring_half)
+        ring_access_open = 0;
+
       if (ring_in_valid && ring_in_ready) begin
+        if (!ring_in_half)
+          ring_in_header = ring_in_data;
+        else if (ring_in_header[15:12] == RING_NODE && !ring_in_header[10])
+          ring_access_open = 1;
+        ring_in_half = !ring_in_half;
         if (ring_first_word_check && ring_first_word_edge < 0)
           ring_first_word_edge = ring_edges_after_release;
         if (ring_words.size() != 0)
@@ -784,6 +803,11 @@ module xcm_tb;
         tap_update_cycle = cycle;
       tap_state <= tap_next(tap_state, tms);
     end
+
+  // The trst_n multicycles time its recovery at the falling-edge tdo flop one edge late. That holds only
+  // while the flop loads zero, so tdo stays low on the first falling edges after the release.
+  tdo_low_after_trst: assert property (@(negedge tck) trst_n && !$past(trst_n, 3) |-> tdo == 0)
+    else fail("tdo_low_after_trst: tdo high on one of the first falling edges of tck after trst_n rose");
 
   task automatic tap_step(bit mode, bit data, output bit sample);
     @(negedge tck);

@@ -76,6 +76,7 @@
     bit [15:0] data;
     longint    started;
     bit [27:0] faulty = stuck_macros;
+    bit [1:0]  result;
 
     ready_free = 0;
     bist_failed_seen = 0;
@@ -91,6 +92,12 @@
     bist_status(done, running, reported);
     if (!running)
       fail("BIST_STATUS does not show the run");
+
+    // the TAP takes the results only while it sees no run, when the core holds them still
+    bist_result(2, result);
+    if (reported != 0 || result != 2'b00)
+      fail($sformatf("bist_results_gated: during a run BIST_STATUS gives length %0d and BIST_RESULT %b", reported,
+                     result));
     wait_all_high(25000, rise);
     release_stuck_bits();
     if (rise < 0) begin
@@ -606,6 +613,23 @@
       fail($sformatf("IDCODE read from the first edge after trst_n: %08h", captured[31:0]));
   endtask
 
+  // trst_n released at offset_ns after a rising edge of tck, with tms low: the next rising edge takes the controller
+  // to Run-Test/Idle, and IDCODE reads from there
+  task automatic tap_release_at(real offset_ns);
+    bit [63:0] captured;
+    trst_n = 0;
+    tms = 0;
+    #100;
+    @(posedge tck);
+    #(offset_ns);
+    trst_n = 1;
+    @(posedge tck);
+    tap_dr(32, 0, captured);
+    if (captured[31:0] != 32'h15843001)
+      fail($sformatf("trst_n released %0.2f ns after a rising edge of tck: IDCODE reads %08h", offset_ns,
+                     captured[31:0]));
+  endtask
+
   // ring reset with a word offered in the first cycle after release
   task automatic ring_reset_first_word(real length_ns, int edges_before);
     bit [15:0] data;
@@ -629,6 +653,7 @@
   task automatic test_ring();
     bit [15:0] data;
     bit        lost;
+    real       release_offsets [] = '{0.5, 12.5, 24.6, 25.6, 37.6, 49.7};
 
     // frames for other nodes and responses pass unchanged, in order, under backpressure
     ready_free = 0;
@@ -675,6 +700,10 @@
     tap_first_edge(100.0, 0, 0);
     tap_first_edge(100.0, 1, 0);
     tap_first_edge(160.0, 0, 1);
+
+    // trst_n released just after and before each edge of tck
+    foreach (release_offsets[i])
+      tap_release_at(release_offsets[i]);
     tap_reset();
     check_idcode();
     quiet_check();
