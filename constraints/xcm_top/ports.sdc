@@ -36,6 +36,8 @@ set_input_delay {*}$tap_clock -min 0.0 [get_ports {tms tdi trst_n}]
 # The tdo flop loads zero until the controller leaves Test-Logic-Reset, which
 # takes a rising edge after trst_n is released. Its recovery is therefore
 # checked at the second falling edge, and removal stays where it was.
+# bench: assertion tdo_low_after_trst in every run, with a release at each
+# phase of tck in test=ring
 set_multicycle_path -setup 2 -from [get_ports trst_n] -to [all_registers -fall_clock tck -async_pins]
 set_multicycle_path -hold 1 -from [get_ports trst_n] -to [all_registers -fall_clock tck -async_pins]
 

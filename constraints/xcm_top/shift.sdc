@@ -18,6 +18,8 @@ source $constraints/shift_ports.sdc
 # into a register's D pin carries nothing. Its hold check is left out here; the crossings keep their
 # bounds in the other modes, and the chains' own paths between clocks, through the lockup latches into
 # scan inputs, keep theirs.
+# proof: the gate-level scan check (make gates-scan) shifts every chain at its
+# stitched length, so each register takes its scan input
 foreach to {clk ring_clk tck} {
   set functional_inputs [get_pins -of_objects [all_registers -edge_triggered -clock $to] -filter "lib_pin_name==D"]
   foreach from {clk ring_clk tck} {
