@@ -30,8 +30,9 @@ figures come from the same commit's testbench. Sign-off figures come from
 the whole runs of 12-23 and of the night of 12-23 to 12-24 on that layout
 (`runs/final-2.rst`, section "Whole sign-off runs on a new machine"; this
 commit records them). The design is not signed off:
-- The partition's whole `signoff run` ends OPEN: 27 checks pass, and
-  mutants stay open on a 'tool:' row.
+- The partition's whole `signoff run` ended OPEN: 27 checks pass, and
+  mutants were open on a 'tool:' row, which the bench has since closed
+  (below).
 - The top's whole run, started after the partition's had ended, ends FAIL:
   28 checks pass. drc fails on 64 off-grid pin shapes of the supply taps,
   and levels is open on the partition's OPEN.
@@ -52,7 +53,7 @@ at landing (`runs/final-2.rst`).
 | Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
 | Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
 | Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; also passes on the routed netlists | bench, `make gates` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top passes (whole runs of 12-23 and 12-24: 26 of 30 and 17 of 20 in the first); partition 25 and 17 (open, see below) | final-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, partition 26 and 18, both with the faulty-memory BIST run (bench runs of commits 1969e8f and f81e987); the whole runs of 12-23 and 12-24 had the partition at 25 and 17 | bench |
 | Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% (whole runs of 12-23; the runs of 12-24 pass coverage again) | final-2 |
 | Partition cells, synthesized | planned 28,000 | 35,543 (8,050 registers), `EXCHANGES` = 256 | final-1 |
 | Top's own cells, synthesized | planned 22,000 | 15,880 (3,321 registers) | final-1 |
@@ -98,12 +99,14 @@ Open:
   black box. The record of 12-23 said that the rule files that ended found
   nothing. That was wrong: they had stopped, and their report databases
   were empty (`runs/final-2.rst`).
-- The partition catches 25 of 30 drawn mutants against a bar of 26
-  (`signoff/pending`, 'tool:'). Four survivors change no output, but the
-  command's proof runs under a 20-second CPU limit, which `patience = 3`
-  does not raise, and does not decide them; the fifth hides a BIST
-  miscompare, which only a faulty memory shows, and no bench can make one
-  through the ports.
+- In the whole runs the partition caught 25 of 30 drawn mutants against a
+  bar of 26. The fifth survivor hid a BIST miscompare. `test=bist` now
+  holds a read data bit stuck in two memories through their models and
+  requires BIST to fail exactly those two, which catches it: the
+  partition's bench run catches 26 of 30, and its row left
+  `signoff/pending`. No whole run has been made since. The other four
+  survivors change no output, but the command's proof runs under a
+  20-second CPU limit and does not decide them.
 - A root that reaches the top of a heap after an expiry-link stall of more
   than 2^15 ticks can read as not due for up to 2^16 ticks (the second
   review's case 3, see the interface's Deadlines). Widening the time count
