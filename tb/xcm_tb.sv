@@ -528,9 +528,16 @@ module xcm_tb;
   longint      ring_first_word_edge = -1;
   int          ring_frames_in = 0;
 
+  // a register access in flight, from its data word taken to its response header sent
+  bit        ring_in_half = 0;
+  bit [15:0] ring_in_header;
+  bit        ring_access_open = 0;
+
   always @(posedge ring_clk) begin
     ring_edge++;
     if (!ring_rst_n) begin
+      ring_in_half = 0;
+      ring_access_open = 0;
       ring_reset_edges++;
       if (ring_reset_edges >= 2 && ring_in_ready !== 1'b0)
         fail("ring_in_ready high in ring reset");
@@ -552,7 +559,19 @@ module xcm_tb;
       ring_out_hold = ring_out_valid && !ring_out_ready;
       ring_out_held = ring_out_data;
 
+      // the node holds the access's address and data still for the core, so it takes no word meanwhile
+      ring_held_during_access: assert (!(ring_access_open && ring_in_valid && ring_in_ready))
+        else fail($sformatf("ring_held_during_access: word %04h taken while the access %04h is in flight",
+                            ring_in_data, ring_in_header));
+      if (ring_out_valid && ring_out_ready && !ring_half)
+        ring_access_open = 0;
+
       if (ring_in_valid && ring_in_ready) begin
+        if (!ring_in_half)
+          ring_in_header = ring_in_data;
+        else if (ring_in_header[15:12] == RING_NODE && !ring_in_header[10])
+          ring_access_open = 1;
+        ring_in_half = !ring_in_half;
         if (ring_first_word_check && ring_first_word_edge < 0)
           ring_first_word_edge = ring_edges_after_release;
         if (ring_words.size() != 0)
@@ -616,6 +635,7 @@ module xcm_tb;
   // the register file as the bench knows it
   bit [15:0] control_value = 0;
   bit        bist_done_seen = 0;
+  bit        bist_failed_seen = 0;
   bit        stash_free = 0;
   bit        ring_error_allowed = 0;
   bit        ring_loose = 0;
@@ -631,7 +651,7 @@ module xcm_tb;
     case (address) inside
       8'h00: check.value = 16'h5843;
       8'h01: check.value = 16'h0001;
-      8'h02: check.value = {9'd0, 1'b0, bist_done_seen, 1'b0, 4'hf};
+      8'h02: check.value = {9'd0, bist_failed_seen, bist_done_seen, 1'b0, 4'hf};
       8'h03: check.value = model.now[15:0];
       8'h04: begin
         if (write)
@@ -793,6 +813,11 @@ module xcm_tb;
       tap_state <= tap_next(tap_state, tms);
     end
 
+  // The trst_n multicycles time its recovery at the falling-edge tdo flop one edge late. That holds only
+  // while the flop loads zero, so tdo stays low on the first falling edges after the release.
+  tdo_low_after_trst: assert property (@(negedge tck) trst_n && !$past(trst_n, 3) |-> tdo == 0)
+    else fail("tdo_low_after_trst: tdo high on one of the first falling edges of tck after trst_n rose");
+
   task automatic tap_step(bit mode, bit data, output bit sample);
     @(negedge tck);
     tms = mode;
@@ -882,12 +907,48 @@ module xcm_tb;
     result = captured[1:0];
   endtask
 
+  // macro 7p + m by the end of its instance path, which the RTL and the netlists share
+  function automatic string macro_path(int index);
+    string place;
+    case (index % 7)
+      0, 1, 2, 3: place = $sformatf("u_table.g_slot[%0d].u_sram", index % 7);
+      4:          place = "u_state.u_sram";
+      5:          place = "u_heap.u_memory.u_level7";
+      default:    place = "u_heap.u_memory.u_level8";
+    endcase
+    return $sformatf("u_part%0d.%s.u_macro", index / 7, place);
+  endfunction
+
+  // a read data bit held stuck at the macro's pins until the next BIST run has ended
+  bit [27:0] stuck_macros = 0;
+
+  function automatic void hold_stuck_bit(int index, int bit_index, bit value);
+    sram_fault::hold(macro_path(index), bit_index, value);
+    stuck_macros[index] = 1;
+  endfunction
+
+  function automatic void release_stuck_bits();
+    sram_fault::release_all();
+    stuck_macros = 0;
+  endfunction
+
+  // every macro tested, and exactly the faulty ones failed
+  task automatic check_bist_results(bit [27:0] faulty);
+    bit [1:0] result;
+    for (int index = 0; index < 28; index++) begin
+      bist_result(index, result);
+      if (result != {1'b1, faulty[index]})
+        fail($sformatf("BIST_RESULT of macro %0d reads %b, expected %b", index, result, {1'b1, faulty[index]}));
+    end
+  endtask
+
   // resets
   task automatic core_reset_assert();
     rst_n = 0;
     board.core_reset();
     control_value = 0;
     bist_done_seen = 0;
+    bist_failed_seen = 0;
     ready_free = 0;
     exp_stalled = 0;
     for (int p = 0; p < 4; p++)
