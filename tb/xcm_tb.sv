@@ -912,7 +912,7 @@ module xcm_tb;
     string place;
     case (index % 7)
       0, 1, 2, 3: place = $sformatf("u_table.g_slot[%0d].u_sram", index % 7);
-      4:          place = "u_state.u_sram";
+      4:          place = "u_state.g_memory.u_sram";
       5:          place = "u_heap.u_memory.u_level7";
       default:    place = "u_heap.u_memory.u_level8";
     endcase
