@@ -47,10 +47,12 @@ set design(side_margin_min) 20.0
 set design(keepout) 250.0
 set design(keepout_layers) {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
-# each port's queue in the band's upper part under its pins, the merge at the band's east end, the ring,
+# each port's queue in the band's upper half under its pins, the merge at the band's east end, the ring,
 # TAP and BIST sequencer at its west end, both in its lower part; crossbars and register file go between.
 # The core reset synchronizer sits under its pin in the middle, halfway to the outer partitions.
-set design(upper_share) 0.6
+# The port queues fill under half of their regions, so the lower half is kept for both crossbars with the
+# response queues, which left 4,447 router faults where they met at 40% of the band.
+set design(upper_share) 0.5
 set design(end_width) 450.0
 set design(near_width) 60.0
 set design(regions) {
