@@ -312,15 +312,23 @@ proc fp_join_region {name inst} {
 }
 
 # the region whose boxes hold a point in database units, or none
-proc fp_region_at {x y} {
+# The region that holds a point, else the nearest within reach: a pin's point on the core's edge can lie in
+# the margin between the core's edge and a region that starts a few microns inside it.
+proc fp_region_at {x y {reach_um 20.0}} {
+  set best {}
+  set best_distance [fp_dbu $reach_um]
   foreach region [[fp_block] getRegions] {
     foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        return [$region getName]
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$distance <= $best_distance} {
+        set best [$region getName]
+        set best_distance $distance
       }
     }
   }
-  return {}
+  return $best
 }
 
 # Cells side by side on the free row nearest a west-edge pin, from the core's edge inwards after a gap;
