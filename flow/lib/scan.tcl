@@ -265,6 +265,30 @@ proc scan_group_by_clock {flops order clock_order} {
   return $grouped
 }
 
+# The clock net ahead of the inverter that turns a falling-edge flop's clock. A lockup latch on the inverted
+# net would open on the next rising edge and hand the data on as a rising-edge flop of the next group takes
+# it; on the rising-edge net it opens as the falling-edge flop launches and holds through that rising edge.
+proc scan_rising_clock_net {flop_inst} {
+  set net [scan_pin_net $flop_inst CLK]
+  set inversions [lindex [scan_clock_root $net] 1]
+  while {$inversions % 2} {
+    set driver [scan_driver $net]
+    if {$driver eq {}} {
+      error "no rising-edge clock net found for [$flop_inst getName]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {_(inv|buf|clkinv|clkbuf)_} $master -> kind]} {
+      error "no rising-edge clock net found for [$flop_inst getName] at $master"
+    }
+    if {$kind in {inv clkinv}} {
+      incr inversions -1
+    }
+    set net [[scan_pin $inst A] getNet]
+  }
+  return $net
+}
+
 proc scan_lockup {chain index flop_inst data_net} {
   global kit
   set block [fp_block]
@@ -275,7 +299,7 @@ proc scan_lockup {chain index flop_inst data_net} {
   [scan_pin $tie [lindex $kit(tie_high) 1]] connect $tie_net
   [scan_pin $latch RESET_B] connect $tie_net
   [scan_pin $latch D] connect $data_net
-  [scan_pin $latch GATE_N] connect [scan_pin_net $flop_inst CLK]
+  [scan_pin $latch GATE_N] connect [scan_rising_clock_net $flop_inst]
   set out [odb::dbNet_create $block ${name}_q]
   [scan_pin $latch Q] connect $out
   foreach inst [list $latch $tie] {
