@@ -141,6 +141,13 @@ proc place_repair {} {
   estimate_parasitics -placement
   repair_design
   detailed_placement
+  # Once legal, the port buffers stay beside their pins: left movable, repair pulled a scan input's buffer
+  # 160 um along its net towards the chain's first register.
+  if {[info exists design(pin_regions)] && $design(pin_regions)} {
+    foreach pair [place_port_buffer_list] {
+      [lindex $pair 1] setPlacementStatus FIRM
+    }
+  }
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
   detailed_placement
