@@ -325,8 +325,8 @@ def latches_to_middle(text):
 def port_buffer_away(text):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     x, y = int(die.group(3)) // 2, int(die.group(4)) - 200000
-    return re.sub(r"(- input\d+ sg13g2_buf_\d+ (?:\+ SOURCE \w+ )?\+ PLACED \() -?\d+ -?\d+ (\))", rf"\1 {x} {y} \2",
-                  text, count=1)
+    return re.sub(r"(- input\d+ sg13g2_buf_\d+ (?:\+ SOURCE \w+ )?\+ )(?:PLACED|FIRM|FIXED)( \() -?\d+ -?\d+ (\))",
+                  rf"\1PLACED\2 {x} {y} \3", text, count=1)
 
 
 REAL_CASES = [
