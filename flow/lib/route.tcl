@@ -120,6 +120,14 @@ proc route_build {} {
       estimate_parasitics -global_routing
       repair_timing -setup -repair_tns 100
     }
+    # In shift mode the reset pins act directly and the chains cross clocks through lockup latches, with
+    # hold checks that the functional constraints do not have.
+    foreach mode [expr {[info exists design(hold_modes)] ? $design(hold_modes) : {}}] {
+      read_sdc [kit_file $constraints/$mode.sdc]
+      flow_hook constraints
+      estimate_parasitics -global_routing
+      repair_timing -hold -hold_margin $design(mode_hold_margin)
+    }
     read_sdc [kit_file $::env(SDC_FILE)]
     flow_hook constraints
     detailed_placement
@@ -164,7 +172,7 @@ proc route_report {stage} {
   }
   # The port budgets take their reference register from the clock arrivals at reading, so the constraints
   # are read again on the extracted wires and with the report's timer settings.
-  flow_hook report
+  flow_hook report required
   read_sdc [kit_file $::env(SDC_FILE)]
   report_timing $stage
   report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_$stage.rpt

@@ -16,7 +16,7 @@ read_sdc [kit_file $::env(SDC_FILE)]
 unset_timing_derate
 # The routed database keeps the timer settings of the layout's repair: the view is written as sign-off
 # reads the block instead, or the top inherits the repair's pessimism inside it.
-flow_hook report
+flow_hook report required
 kit_wires [list $corner] $design(min_layer) $design(max_layer)
 read_spef [kit_corner_spef $flow(build)/final.spef $corner]
 

@@ -16,6 +16,11 @@ set design(clock_root_buffer) sg13g2_buf_16
 set design(clock_max_skew) 0.2
 set design(hold_margin) 0.05
 set design(repair_modes) {capture}
+# Shift-mode hold at the fast corner read +0.0004 ns in sign-off and -0.130 ns in flat timing at the core
+# reset synchronizer's removal against the port budget of rst_n: hold is repaired in that mode too, with
+# the flat timing's difference in hand.
+set design(hold_modes) {shift}
+set design(mode_hold_margin) 0.2
 set design(block_clock) clk
 set design(block_clock_buffer) sg13g2_buf_8
 set design(block_clock_step) 0.12
