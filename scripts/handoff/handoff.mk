@@ -19,7 +19,7 @@ HANDOFF_FLOW_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 # what the layout left at each level
 handoff_stage = $(if $(filter xcm_top,$(1)),eco_routed,routed)
 HANDOFF_CHAIN_LIST_xcm_part := $(BUILD)/xcm_part/scan_chains.txt
-HANDOFF_CHAIN_LIST_xcm_top := $(BUILD)/xcm_top/scan_chains_final.txt
+HANDOFF_CHAIN_LIST_xcm_top := $(BUILD)/xcm_top/scan_chains.txt
 handoff_inputs = $(addprefix $(BUILD)/$(1)/,final.gds final.v final.def final.spef $(call handoff_stage,$(1)).odb) \
   $(HANDOFF_CHAIN_LIST_$(1))
 
@@ -36,7 +36,7 @@ define handoff_run
 	@mkdir -p $(HANDOFF_WORK)/$(1)/logs
 	@echo "hand-off $(1) $(2)"
 	@start=$$(date +%s); \
-	env FLOW_DIR=$(FLOW) BUILD_DIR=$(HANDOFF_WORK)/$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v LEVEL=$(1) \
+	env FLOW_DIR=$(FLOW) BUILD_DIR=$(HANDOFF_WORK)/$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v LEVEL=$(1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  SDC_FILE=constraints/$(1)/func.sdc VIEWS_DIR=$(HANDOFF)/xcm_part $(3) \
 	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) $(4) > $(HANDOFF_WORK)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/$(1)/logs/$(2).log; exit 1; }; \
