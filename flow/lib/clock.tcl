@@ -32,6 +32,21 @@ proc clock_build {} {
   report_timing clocked
   report_checks -path_delay min -group_path_count 20 -digits 3 > $flow(reports)/hold_clocked.rpt
   report_write clocked.rpt [report_summary clocked]
+
+  # In shift mode the reset pins act directly and the chains cross clocks through lockup latches, with hold
+  # checks that the functional constraints do not have. Constraints read in a session only add to those
+  # before, so this comes last, after the stage's reports; the next stage reads the functional ones afresh.
+  if {[info exists design(hold_modes)]} {
+    set constraints [file dirname $::env(SDC_FILE)]
+    foreach mode $design(hold_modes) {
+      read_sdc [kit_file $constraints/$mode.sdc]
+      flow_hook constraints
+      estimate_parasitics -placement
+      repair_timing -hold -hold_margin $design(mode_hold_margin)
+    }
+    detailed_placement
+    check_placement
+  }
   flow_write clocked
 }
 

@@ -120,14 +120,6 @@ proc route_build {} {
       estimate_parasitics -global_routing
       repair_timing -setup -repair_tns 100
     }
-    # In shift mode the reset pins act directly and the chains cross clocks through lockup latches, with
-    # hold checks that the functional constraints do not have.
-    foreach mode [expr {[info exists design(hold_modes)] ? $design(hold_modes) : {}}] {
-      read_sdc [kit_file $constraints/$mode.sdc]
-      flow_hook constraints
-      estimate_parasitics -global_routing
-      repair_timing -hold -hold_margin $design(mode_hold_margin)
-    }
     read_sdc [kit_file $::env(SDC_FILE)]
     flow_hook constraints
     detailed_placement
