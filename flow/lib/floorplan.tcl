@@ -322,7 +322,7 @@ proc fp_region_at {x y {reach_um 20.0}} {
       set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
       set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
       set distance [expr {hypot($dx, $dy)}]
-      if {$distance <= $best_distance} {
+      if {$distance < $best_distance || ($best eq {} && $distance == $best_distance)} {
         set best [$region getName]
         set best_distance $distance
       }

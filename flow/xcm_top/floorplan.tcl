@@ -87,6 +87,7 @@ puts "scan flops swapped: [scan_swap $design(scan_enable)]"
 # placement landed in exclusive regions, which sign-off's placement check refuses.
 set split [expr {$band_y1 - $design(upper_share) * ($band_y1 - $band_y0)}]
 set east_end [expr {$width - $design(keepout)}]
+set boxes {}
 foreach {name place pins patterns} $design(regions) {
   switch $place {
     under {
@@ -101,7 +102,34 @@ foreach {name place pins patterns} $design(regions) {
     east {set box [list [expr {$east_end - $design(end_width)}] $band_y0 $east_end $split]}
     west {set box [list 9.6 $band_y0 [expr {9.6 + $design(end_width)}] $split]}
   }
-  puts "region $name: [fp_region $name $box [fp_cells_matching $patterns] INCLUSIVE] cells"
+  dict set boxes $name $box
+}
+
+# A region under pins gives way to a region near a pin that it overlaps: a cell in both would stand in a
+# region that it does not belong to, which sign-off's placement check refuses.
+foreach {name place pins patterns} $design(regions) {
+  if {$place ne "under"} {
+    continue
+  }
+  lassign [dict get $boxes $name] x0 y0 x1 y1
+  foreach {other other_place - -} $design(regions) {
+    if {$other_place ne "near"} {
+      continue
+    }
+    lassign [dict get $boxes $other] near_x0 - near_x1 -
+    if {$near_x0 < $x1 && $near_x1 > $x0} {
+      if {($x0 + $x1) / 2.0 < ($near_x0 + $near_x1) / 2.0} {
+        set x1 $near_x0
+      } else {
+        set x0 $near_x1
+      }
+    }
+  }
+  dict set boxes $name [list $x0 $y0 $x1 $y1]
+}
+
+foreach {name place pins patterns} $design(regions) {
+  puts "region $name: [fp_region $name [dict get $boxes $name] [fp_cells_matching $patterns] INCLUSIVE] cells"
 }
 
 grid_supplies
