@@ -539,8 +539,9 @@ Each change below answers a finding of the design review.
      - Review finding 21. Half of the 512x16 was unused at 256 exchanges.
      - 17,182 um2 less SRAM in each partition.
 
-The outline stays as frozen. The utilization of the partition's core less
-its SRAMs at the floorplan is given with the next layout run.
+The outline stays as frozen. With the three changes, the partition's cells
+fill 62.18% of its core less the SRAMs at the floorplan (run final-3); the
+floorplan stops if that leaves 62% by more than a point.
 
 Floorplan
 ---------

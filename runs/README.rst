@@ -179,3 +179,23 @@ only from layout.
      - 2 gcell edges over by 3 tracks in the route stage
      - 0
      - 454,888 in 26,573 cells, partitions apart
+   * - `final-3 <final-3.rst>`_, xcm_part
+     - 2026-12-24
+     - 7a9ca12, with the changes after the freeze (the partition's files unchanged since 389ffdb)
+     - routed, views, GDS, whole sign-off run
+     - 0.185
+     - 0
+     - 0.111
+     - none
+     - 0
+     - 982,788 in 50,781 cells, 69.5%
+   * - `final-3 <final-3.rst>`_, xcm_top
+     - 2026-12-24
+     - 7a9ca12, with the changes after the freeze
+     - routed ECO (repair only), GDS, sign-off's checks but drc and lvs
+     - -0.000
+     - 0
+     - 0.139
+     - none in the route stage
+     - 0
+     - 564,509 in 35,502 cells, partitions apart

@@ -14,118 +14,113 @@ the partition `xcm_part`, hardened once and placed four times, and the top
 ![routed top level](doc/layout/xcm_top_routed.png)
 
 The specification is `doc/interface.rst` (ports, encodings and behaviour)
-with `doc/plan.rst` (architecture, clock trees, floorplan, scan and the RTL
-freeze). The review of the architecture plan and its coverage is
-`doc/design_review.rst`. Runs of the flow are recorded in `runs/`.
+with `doc/plan.rst` (architecture, clock trees, floorplan, scan, the RTL
+freeze and the changes after it). The review of the architecture plan and
+its coverage is `doc/design_review.rst`, and `doc/integration.rst` is
+written for the chip team that places the block. Runs of the flow are
+recorded in `runs/`.
 
-## Status
+## Targets and results
 
-The RTL is frozen as of commit 84300da, with one later change: the 32-bit
-tick count and root times of design review finding 19 (the plan, section
-"Changes after the freeze"). No layout has been run on that change yet, so
-the layout and sign-off figures below belong to the frozen RTL; the bench
-figures hold for both. Layout figures come from run
-final-2 (`runs/final-2.rst`): the flow of commit 4ee8b18 on that RTL, with
-the thread counts that `flow/flow.mk` fixes; the partition's files equal
-those of final-1 bit for bit, and the top carries the routed ECO that mends
-its scan outputs. On the machine that replaced the earlier one, final-2 was
-rebuilt from commit 8863b32 and came out byte for byte the same. Bench
-figures come from the same commit's testbench. Sign-off figures come from
-the whole runs of 12-23 and of the night of 12-23 to 12-24 on that layout
-(`runs/final-2.rst`, section "Whole sign-off runs on a new machine"; this
-commit records them). The design is not signed off:
-- The partition's whole `signoff run` ended OPEN: 27 checks pass, and
-  mutants were open on a 'tool:' row, which the bench has since closed
-  (below).
-- The top's whole run, started after the partition's had ended, ends FAIL:
-  28 checks pass. drc fails on 64 off-grid pin shapes of the supply taps,
-  and levels is open on the partition's OPEN.
-
-The misses stand in `signoff/pending`. The drc row was added after the
-run, and no run has judged it yet: a drc run started for it had not ended
-at landing (`runs/final-2.rst`).
-
-Run place-2 (`runs/place-2.rst`) rebuilt the top with its supply taps on
-the 5 nm manufacturing grid, port buffers moved to their pins at placement,
-and the scan chains ended by placement on registers beside their scan
-outputs, so that the routed ECO keeps only its repair; the partition's
-files are unchanged. On that layout the flow's own timing reads WNS
--0.000 ns and TNS 0 after the ECO, hold +0.064 ns. The whole sign-off runs,
-drc among them, have not been repeated on it, so the sign-off figures below
-are those of final-2.
+Layout figures come from run final-3 (`runs/final-3.rst`): commit 7a9ca12
+built into one build folder from synthesis, with the thread counts that
+`flow/flow.mk` fixes. A fresh-clone CI run of 63e35a7, which adds only the layout pictures,
+rebuilt both levels byte for byte. Sign-off figures come from the runs of
+12-24 on final-3 named in each row and in `runs/final-3.rst`. The design is not signed off (see Open).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, partition | 8 ns, no negative slack | sign-off's whole run: setup and hold met in every mode and corner (84 of 84 items; setup +0.384 ns, hold +0.104 ns) | final-2 |
-| Core clock, slow corner, top (partitions by their timing views) | 8 ns, no negative slack | sign-off's slack check: 96 of 96 items met, setup 0.000 ns at the lockup latches (time borrowed), hold +0.093 ns; the flow's own timing after the ECO reads WNS -0.406 ns, TNS -7.027 ns (response grant into `rsp_ready`, the merge's chosen-root register) | final-2 |
-| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns slow at the lockup latches (time borrowed), +1.139 ns fast; hold +0.259 ns slow, +0.086 ns fast | final-2, `make flat-timing` |
-| Clock arrival across the hierarchy, slow | registers of both levels together | top registers mean 3.108 ns, partitions' 2.878 to 2.998 ns; spread 0.25 ns in the top, 0.33 ns in a partition | final-2 |
-| Global route | no overflow | none in the route stage at either level; the top's ECO left 158 gcell edges over by 165 tracks, all with free tracks | final-2 |
-| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-2 |
-| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11, with the response queues of the plan's changes after the freeze | bench, `test=basic` |
-| Sustained operations per partition | 495 per 1000 cycles or more | 499 | bench, `test=workload` |
-| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,721 | bench, `test=random` |
-| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; also passes on the routed netlists | bench, `make gates` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, partition 26 and 18, both with the faulty-memory BIST run (bench runs of commits 1969e8f and f81e987); the whole runs of 12-23 and 12-24 had the partition at 25 and 17 | bench |
-| Coverage, lines and branches | 90% | top 99.2% and 96.6%, partition 99.6% and 99.3% (whole runs of 12-23; the runs of 12-24 pass coverage again) | final-2 |
-| Partition cells, synthesized | planned 28,000 | 35,543 (8,050 registers), `EXCHANGES` = 256 | final-1 |
-| Top's own cells, synthesized | planned 22,000 | 15,880 (3,321 registers) | final-1 |
-| Partition utilization | 62% of core less SRAMs at the floorplan | 62% by construction; 69.0% routed, with tree, hold and repair cells | final-1 |
-| Outline | 1.25:1 | die 3,441.12 x 2,752.68 um (1.2501), partition 835.20 x 2,362.50 um | final-1 |
-| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,480 or 1,481 flops, 52 lockup latches (each segment's entry and exit, four clock changes); partition 6 of 1,341 or 1,342; every chain shifted on the routed netlists | final-2, `make gates` |
+| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check (CI's routed checks of 63e35a7): 84 of 84 items met, setup +0.308 ns, hold +0.111 ns; the flow's own timing after routing +0.185 ns, hold +0.111 ns | final-3, CI |
+| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check: 96 of 96 items met, setup 0.000 ns at the lockup latches (time borrowed), hold +0.060 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.139 ns | final-3 |
+| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.216 ns slow and +0.100 ns fast in func, capture and bist, +0.079 ns slow and +0.083 ns fast in shift | final-3, `make flat-timing` |
+| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-3 |
+| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | bench, `test=basic` |
+| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | bench, `test=workload`, `test=backpressure` |
+| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | bench, `test=random` |
+| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | bench, `test=bist`, `make gates` |
+| Expiry after a link stall | every overdue event leaves at once, in deadline order | met after a 40,000-tick stall with two partitions overdue behind their roots | bench, `test=stall +long_stall` |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | CI bench runs of 7a9ca12 |
+| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | CI bench runs of 7a9ca12 |
+| Partition cells, synthesized | planned 28,000 | 36,539 (8,113 registers), `EXCHANGES` = 256 | final-3 |
+| Top's own cells, synthesized | planned 22,000 | 17,556 (3,749 registers) | final-3 |
+| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.18% in the frozen outline; 69.5% routed, with tree, hold and repair cells | final-3 |
+| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2) | final-3 |
+| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 52 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists | final-3, `make gates` |
+| Port buffers and scan tails | beside their pins | every port buffer, scan tail and exit latch of the top within 80 um of its pin; port buffers fixed once placed | final-3, `make check-layout` |
+| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid | final-3, `make check-layout` |
 | Reset from X | no unknown control output after reset | none, on the routed netlists | `make gates` |
-| Equivalence of the routed netlists with the RTL | proved | the project's equivalence check in CI at both levels; sign-off's `equiv` and `rtl` pass in both levels' whole runs (the partition's `rtl` rests 2 of 26,053 compare points on 20,000 random cycles) | final-2 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition: 0.021% at either workload over its own pins, 0.027% at 1.25 times the BIST power (41.79 mW). Top, each partition at its own run's 35.71 mW: 0.357% at the sustained workload (170.61 mW, the heavier), 0.342% in BIST (165.86 mW); 0.447% at 1.25 times the workload against 1.0% (`scripts/ir_margin.py` on the two `--only power,ir` runs of 12-24) | final-2 |
-| Power | recorded | partition 35.71 mW at the sustained workload, 41.79 mW in BIST; whole chip 170.61 mW at the workload and 165.86 mW in BIST, each partition counted at its workload figure (sign-off counts each block with its own run's power) | final-2 |
-| DRC of the GDS | clean | partition: drc 3 of 3 (the kit's SRAMs as black boxes; density not checked). Top: drc 3 of 4, 64 markers of `topmetal2_pin_Offgrid` on the supply taps' pin shapes (listed; the partition a black box by its passed report) | final-2, whole runs of 12-24 |
-| LVS of the GDS | clean | partition: lvs 12 of 12; top: lvs 10 of 10, the partition a black box by its passed report | final-2, whole runs of 12-24 |
+| Equivalence of the routed netlists with the RTL | proved | the project's equivalence check at both levels; sign-off's `equiv` and `rtl` pass at the top (run of 7a9ca12's top) and the partition (its whole run) | final-3 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | Partition: not measured on final-3 (its whole run had not ended). Top: 0.323% (VDD) in the same run, an underestimate, as the partitions' power was not counted in it. The drop at 1.25 times the heavier of workload and BIST power was not measured on this layout (no BIST power run was made); on final-2 it was 0.027% (partition) and 0.447% (top) | final-3 |
+| Power | recorded | Partition: not measured on final-3. Top: 31.47 mW at the sustained workload in the run of 7a9ca12's top, which counted the partitions only by their Liberty, since the partition's report was being rewritten by its whole run; final-2 counted them at their own run's power and read 170.61 mW | final-3 |
+| DRC of the GDS | clean | partition: not run on final-3 (its whole run had not ended); drc 3 of 3 on final-2. Top: not run on this layout (its drc needs the partition's whole-run report; see Open). Every supply shape is on the 5 nm grid by the layout check | final-3 |
+| LVS of the GDS | clean | partition: not run on final-3; lvs 12 of 12 on final-2. Top: not run on this layout (see Open) | final-3 |
 
-Closed: the specification, the review table with the second review's six
-cases, the reference model and testbench, the whole RTL (frozen), scan
-chains ordered by placement and ended by it on registers beside their
-pins (place-2; final-2's chains, ended by the routed ECO, were shifted on
-the final netlists), port buffers at every
-switching output, clock trees at
-both levels with the top balanced against the partition's measured register
-latency, routing and GDS at both levels with the partition's LEF, GDS and
-timing views feeding the top, flat timing of every mode and corner, the
-gate-level reset and BIST checks, coverage and mutants in CI, CI through
-detailed routing, and the drop at 1.25 times the heavier power at both
-levels.
+## Closed and open
+
+Closed: the specification, the review table with its three reviews, the
+reference model and testbench, the RTL with its three reviewed changes
+after the freeze (the 32-bit tick count and root times, the response queues
+at the crossbar, the handle-state memory at the depth that `EXCHANGES`
+needs), the faulty-memory BIST case, the bench checks behind every timing
+exception, scan chains ordered and ended by placement, port buffers and
+scan tails at their pins, the supply grid on the manufacturing grid, clock
+trees at both levels with the top balanced against the partition's
+measured register latency, routing and GDS at both levels with the
+partition's LEF, GDS and timing views feeding the top, the flow's own
+timing read as sign-off reads it (`runs/timing-1.rst`), flat timing of
+every mode and corner, the gate-level scan, reset and BIST checks, and the
+hand-off views with their check.
 
 Open:
-- The partition's whole `signoff run` of 12-24 (21:39 to 00:20) ended
-  OPEN: 27 checks pass, among them drc 3 of 3, lvs 12 of 12, gatesim 24 of
-  24, slack 84 of 84, power and ir. Only mutants stay open (below).
-- The top's whole run of 12-24 (00:30 to 02:35) ended FAIL. 28 checks
-  pass, among them slack 96 of 96, lvs 10 of 10, gatesim 24 of 24, power,
-  ir, mutants, coverage, crossings and electrical. drc fails on one rule:
-  64 markers of `topmetal2_pin_Offgrid`. The supply taps' pin shapes are
-  centred at fifths of the die width, so their edges are off the 5 nm grid.
-  The grid step of place-2 centres each tap on a grid point, and the layout
-  check holds every supply shape to the grid, but no drc run has judged
-  that GDS yet (listed in `signoff/pending`). levels is open because the
-  partition's run is OPEN.
-- The top's drc failures of earlier runs (`std::bad_alloc`) came from
-  running it before the partition's report existed. The check then reads
-  the partition's whole contents, with the kit's SRAMs, flat: 684 million
-  Activ shapes. With that report in place, it takes the partition as a
-  black box. The record of 12-23 said that the rule files that ended found
-  nothing. That was wrong: they had stopped, and their report databases
-  were empty (`runs/final-2.rst`).
-- In the whole runs the partition caught 25 of 30 drawn mutants against a
-  bar of 26. The fifth survivor hid a BIST miscompare. `test=bist` now
-  holds a read data bit stuck in two memories through their models and
-  requires BIST to fail exactly those two, which catches it: the
-  partition's bench run catches 26 of 30, and its row left
-  `signoff/pending`. No whole run has been made since. The other four
-  survivors change no output, but the command's proof runs under a
-  20-second CPU limit and does not decide them.
-- A root that reaches the top of a heap after an expiry-link stall of more
-  than 2^15 ticks can read as not due for up to 2^16 ticks (the second
-  review's case 3, see the interface's Deadlines). Widening the time count
-  changes the `now` and `root_deadline` ports and the heap's node format,
-  and was not done.
+- Not signed off. No `make signoff` from a clean checkout has run on
+  final-3. The partition's whole `signoff run` on final-3 (started 05:51) had passed 14 checks by its first 21 minutes, slack 84 of 84, equiv, crossings, bench, antenna and grid among them, and had not ended at landing after more than three and a half hours; it was stopped. The top
+  has had no whole run on final-3: its checks ran in two `--only` runs, all
+  but drc, lvs and levels. The first failed placement on 13 cells in an
+  overlap of two regions; the last layout mends that, and its run passes
+  every layout check it ran (23 of 24; `goals` errs there only because that
+  run measured no bench figures, which the first run's bench did and passed).
+- The top's drc and lvs have not run on final-3, since they must start after
+  the partition's whole run has written its report. The drc row in
+  `signoff/pending` (64 off-grid tap pins) was judged on final-2's GDS; on
+  final-3 every supply shape is on the 5 nm grid by the layout check, and
+  the row stays until a drc run judges it.
+- The BIST power runs and the drop margin at 1.25 times the heavier power
+  were not run on final-3. The top's one power run counted the partitions
+  by their Liberty only (above).
+- The shift-mode hold repair with 0.2 ns in hand leaves 6,089 hold cells at
+  the top (425 in final-2) to mend one reset removal path; a narrower fix
+  was not tried. The route stage's capture-mode repair reads the capture
+  constraints in the same session as the functional ones, so they add up
+  for the rest of that stage (`runs/final-3.rst`).
+- The partition's `scan_en` port buffer stands on a repair buffer about
+  300 um from its pin (place-2); the layout check holds only the top's.
+- Mutant survivors: partition 3 of 30, top 4 of 30. They were read, not
+  proved (`runs/faults-1.rst`, `runs/mutants-1.rst`).
+- The register file's read data crossing into `ring_clk` rests on the
+  structural proof of sign-off's crossings check only; no bench check can
+  see it at the ports.
+- Hand-off: the SPEF corners are the flow's extraction rules scaled by the
+  kit's own corner files, not a calibrated deck; the Liberty views take the
+  nominal extraction at every corner; the top's views give `scan_out` no
+  timing arc; the top's abstract covers every layer up to TopMetal2, so the
+  chip reaches the supply taps only from above (`doc/integration.rst`).
+- `EXCHANGES` = 512 is run only in the simulator (`make bench-512`), since
+  sign-off runs the design at its own parameters.
+
+## Hand-off
+
+`make handoff` writes, for each level from its final database, into
+`build/handoff/LEVEL/`: GDS, LEF abstract, Liberty at the slow, typical and
+fast corners, the final netlist and a netlist with supplies for
+integration LVS, SPEF at the maximum- and minimum-RC corners, a
+self-contained SDC for each mode (func, shift, capture, bist), the scan
+chain order as a table and as DEF SCANCHAINS, and the gate-level BIST run
+with its verdict per macro. `make handoff-check` reads each written SDC
+back with the hand-off netlist and SPEF and compares its slacks, mode by
+mode and corner by corner, with the project's own constraints on the same
+files, after first showing a broken SDC failing. `doc/integration.rst`
+gives the placement, pins, clocks, resets, supplies, budgets, test access
+and known limitations.
 
 ## Running
 
@@ -136,44 +131,26 @@ The tests that CI runs:
 It runs `make ci` in three lanes side by side: the lock check and the top's
 bench, the partition's bench followed by `make bench-512` (each bench a
 `signoff run ... --only lock,design,bench,coverage,mutants`), and the flow
-at full size:
-synthesis, floorplan, placement, clock tree, routing and GDS of the
-partition, its views, the same for the top with its routed ECO, `signoff
-run --early` on each placed DEF, the floorplan and scan check with its own
+at full size: synthesis, floorplan, placement, clock tree, routing and GDS
+of the partition, its views, the same for the top with its routed ECO,
+`signoff run --early` on each placed DEF, the layout check with its own
 test, sign-off's constraint, macro, grid, routing, antenna and slack checks
 on each routed layout (misses not in `signoff/pending` fail), the
 equivalence of each routed netlist with the RTL, the gate-level scan, reset
 and BIST checks with their broken-input tests, flat timing, the tests of
 the project's report checks, and the hand-off with its tests and check. Its
-last line counts the steps that passed and failed. A run from a fresh clone of 34d8c5c with an empty home passed all
-25 steps in 51 minutes, beside both whole sign-off runs; the flow's results
-equalled those of `build/final`. A fresh-clone run of 4ee8b18 passed all
-25 steps in 41 minutes beside the top's whole run; its top GDS and netlist
-equalled those of final-2 byte for byte. A fresh-clone run of d83f31e (the last
-change that CI reads) passed all 25 steps in 51 minutes beside both
-whole sign-off runs of 12-23, with the same top GDS and netlist. On the
-machine that replaced that one, a fresh-clone run of 8863b32 passed all 25
-steps in 42 minutes beside the partition's whole run, with the layouts of
-final-2 byte for byte.
+last line counts the steps that passed and failed. A fresh clone of 63e35a7 (the last change that CI reads) with an empty
+home passed all 29 steps in about 35 minutes, and rebuilt final-3's
+layouts byte for byte.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole `signoff run` of the partition and then the top, the BIST power runs,
-the drop margin at 1.25 times the heavier workload, and the project's
-layout, gate-level, equivalence and flat timing checks. Other targets:
-`make synth`, `make route-xcm_part`, `make gds-xcm_top`, `make
-flat-timing`, `make gates`, `make equiv`. `make bench-512` runs the
-testbench's `test=bist` and `test=capacity` in the simulator with every
-partition built for 512 exchanges, since sign-off's bench runs the design
-at its own parameters. Unit benches of the heap, the
+whole `signoff run` of the partition and then of the top (whose drc and lvs
+need the partition's report), the BIST power runs, the drop margin at 1.25
+times the heavier workload, and the project's layout, gate-level,
+equivalence and flat timing checks. Other targets: `make synth`, `make
+route-xcm_part`, `make gds-xcm_top`, `make flat-timing`, `make gates`, `make
+equiv`, `make handoff`, `make pictures`. Unit benches of the heap, the
 partition and the top's units are in `tests/unit/`.
-
-`make handoff` writes what the chip needs of each level from its final
-layout into `build/handoff/`: GDS, abstract, timing views, netlists, maximum-
-and minimum-RC parasitics, self-contained constraints of each mode, the scan
-order and the gate-level BIST verdict per macro. `make handoff-check` reads
-each written SDC back against the project's constraints, and `make
-handoff-test` tests the scripts behind both. The chip team's reference is
-the document Barathea-XCM integration.
 
 The project needs the tools named in `tools/README.rst` (synthesis, place
 and route, simulation and equivalence, with their versions), the
