@@ -36,7 +36,7 @@ $(foreach level,$(LEVELS),$(eval EQUIV_DROP_$(level) = $$(if $$(filter %/synth.v
 EQUIV_TIE_xcm_top = $(if $(filter %/synth.v,$(EQUIV_NETLIST_xcm_top)),,$(EQUIV_SCAN_BOX_PINS))
 
 .PHONY: all synth equiv ci lock signoff test-scripts flat-timing-ci $(foreach level,$(LEVELS),synth-$(level) bench-$(level) early-$(level) \
-	routed-checks-$(level) signoff-$(level))
+	routed-checks-$(level) signoff-$(level) whole-$(level) power-bist-$(level) ir-margin-$(level))
 
 all: synth
 
@@ -69,8 +69,14 @@ $(foreach level,$(LEVELS),routed-checks-$(level)): routed-checks-%: $(BUILD)/%/f
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(ROUTED_CHECKS) --out $(BUILD)/ci/$*_routed
 
 # every level from the RTL to GDS, the whole sign-off run of each, partition first, and the project's own checks
+# SIGNOFF_JOBS sets the whole runs' parallel jobs apart from the layout's threads.
+SIGNOFF_JOBS ?= $(THREADS)
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(MAKE) whole-$*
+
+# the whole run alone, on what is built; make signoff builds first, so that two makes never check the same stamps
+$(foreach level,$(LEVELS),whole-$(level)): whole-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # power and drop once more with concurrent BIST as the workload, and the drop of the heavier at 1.25 times
 $(foreach level,$(LEVELS),power-bist-$(level)): power-bist-%:
@@ -79,13 +85,21 @@ $(foreach level,$(LEVELS),power-bist-$(level)): power-bist-%:
 $(foreach level,$(LEVELS),ir-margin-$(level)): ir-margin-%:
 	$(PYTHON) scripts/ir_margin.py --limits signoff/$*.limits.toml $(BUILD)/signoff/$* $(BUILD)/signoff_bist/$*
 
+# The top's layout and the whole-chip checks run beside the partition's whole run, which they leave alone
+# because they only read the partition's files. The top's whole run needs the partition's report.
+.PHONY: signoff-beside
+signoff-beside:
+	$(MAKE) gds-xcm_top
+	$(MAKE) -k check-layout gates equiv
+	$(MAKE) -j 2 flat-timing
+
 signoff:
 	$(MAKE) gds-xcm_part views-xcm_part
-	$(MAKE) signoff-xcm_part power-bist-xcm_part
-	$(MAKE) gds-xcm_top
-	$(MAKE) signoff-xcm_top power-bist-xcm_top
-	$(MAKE) ir-margin-xcm_part ir-margin-xcm_top check-layout gates equiv
-	$(MAKE) -j 4 flat-timing
+	status=0; \
+	$(MAKE) -k -j 3 whole-xcm_part power-bist-xcm_part signoff-beside || status=1; \
+	$(MAKE) -k -j 2 whole-xcm_top power-bist-xcm_top || status=1; \
+	$(MAKE) -k ir-margin-xcm_part ir-margin-xcm_top || status=1; \
+	exit $$status
 
 flat-timing-ci:
 	$(MAKE) -j 4 THREADS=1 flat-timing
@@ -113,7 +127,7 @@ ci:
 # Sign-off's bench runs the design at its own parameters, so this run stands beside it.
 BENCH_512_TESTS ?= bist capacity
 BENCH_512_OUT ?= $(BUILD)/bench_512
-BENCH_512_SOURCES = $(RTL_FILES_xcm_top) $(GATES_BENCH) tests/bench_512/exchanges_512.v
+BENCH_512_SOURCES = $(RTL_FILES_xcm_top) $(GATES_BENCH) tests/cases/bench_512/exchanges_512.v
 
 .PHONY: bench-512
 bench-512:
