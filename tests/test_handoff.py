@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The hand-off scripts pass good inputs and fail broken ones: SDC that reads files or computes values, slacks
-that moved or went missing, scan chains out of order or inverted, BIST logs with a failed or missing macro,
-netlists with supplies that lose a supply, gain a cell or move a pin, and rule files whose tables differ."""
+that moved or went missing, scan chains out of order or inverted, BIST logs with a failed or missing macro or
+without the stuck bits' run, netlists with supplies that lose a supply, gain a cell or move a pin, and rule files
+whose tables differ."""
 import pathlib
 import subprocess
 import sys
@@ -32,9 +33,9 @@ def scan(chains, netlist, out):
                "--expect-chains", "2", "--table", out / "scan.txt", "--def", out / "scan.def")
 
 
-def bist(log, out, *extra):
+def bist(log, out, *extra, netlist="part.v"):
     return run("bist_summary.py", "--target", "gates-bist", "--log", CASES / log, "--exit", "0",
-               "--part-netlist", CASES / "part.v", "-o", out / "bist.txt", *extra)
+               "--part-netlist", CASES / netlist, "-o", out / "bist.txt", *extra)
 
 
 def supplies(name):
@@ -70,6 +71,14 @@ def main():
             ("28 good macros", bist("bist_good.log", out), 0, "BIST on the final netlists: PASS"),
             ("macro 4 failed", bist("bist_macro4.log", out), 1, "macros [4] not good"),
             ("20 macros reported", bist("bist_short.log", out), 1, "20 macros reported"),
+            ("a handle-state memory missing from the netlist", bist("bist_good.log", out, netlist="part_no_state.v"),
+             1, "u_state.g_memory.u_sram.u_macro) is not in the partition's netlist"),
+            ("stuck bits found in macros 2 and 19", bist("bist_stuck.log", out, "--stuck-macros", "2 19"), 0,
+             "BIST on the final netlists: PASS"),
+            ("stuck bits expected in macros 2 and 20", bist("bist_stuck.log", out, "--stuck-macros", "2 20"), 1,
+             "[2, 20] expected"),
+            ("no run with stuck bits", bist("bist_good.log", out, "--stuck-macros", "2 19"), 1,
+             "1 runs in the log"),
             ("macro 4 failed where a faulty memory was expected there",
              bist("bist_good.log", out, "--fault-target", "gates-bist", "--fault-log", CASES / "bist_macro4.log",
                   "--fault-exit", "0", "--fault-macros", "4"), 0, "BIST with a faulty memory: PASS"),

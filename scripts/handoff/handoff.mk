@@ -173,6 +173,8 @@ $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: $$(call handoff_
 # and HANDOFF_BIST_FAULT_MACROS (the macro numbers that must read failed, 7 times the partition plus the memory).
 HANDOFF_BIST_TARGET ?= gates-bist
 HANDOFF_BIST_LOG ?= bist.log
+# macros in which the gate-level BIST run holds a read data bit stuck, in its second run
+HANDOFF_BIST_STUCK_MACROS ?= 2 19
 HANDOFF_BIST_FAULT_TARGET ?=
 HANDOFF_BIST_FAULT_LOG ?=
 HANDOFF_BIST_FAULT_MACROS ?=
@@ -190,7 +192,7 @@ handoff-bist: $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_part/xcm_part.v $(HAND
 	echo "bist $$(( $$(date +%s) - start )) s, exit $$status$${fault_status:+, faulty-memory run exit $$fault_status}" \
 	  >> $(HANDOFF_WORK)/times.txt; \
 	$(PYTHON) $(HANDOFF_SCRIPTS)/bist_summary.py --target $(HANDOFF_BIST_TARGET) --log $(HANDOFF_WORK)/bist/$(HANDOFF_BIST_LOG) \
-	  --exit $$status --part-netlist $(HANDOFF)/xcm_part/xcm_part.v \
+	  --exit $$status --part-netlist $(HANDOFF)/xcm_part/xcm_part.v --stuck-macros "$(HANDOFF_BIST_STUCK_MACROS)" \
 	  $(if $(HANDOFF_BIST_FAULT_TARGET),--fault-target $(HANDOFF_BIST_FAULT_TARGET) \
 	    --fault-log $(HANDOFF_WORK)/bist/fault/$(HANDOFF_BIST_FAULT_LOG) --fault-exit $$fault_status \
 	    --fault-macros "$(HANDOFF_BIST_FAULT_MACROS)") \

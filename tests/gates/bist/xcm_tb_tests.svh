@@ -89,7 +89,13 @@
     bist_run(length);
     release_stuck_bits();
     bist_failed_seen = 1;
-    check_bist_results(faulty);
+    for (int index = 0; index < MACROS; index++) begin
+      bist_result(index, result);
+      $display("macro %0d, partition %0d memory %0d: tested %0d failed %0d", index, index / 7, index % 7, result[1],
+               result[0]);
+      if (result != {1'b1, faulty[index]})
+        fail($sformatf("BIST_RESULT of macro %0d reads %b, expected %b", index, result, {1'b1, faulty[index]}));
+    end
     check_registers();
     $display("stuck bits in macros %07h: BIST_RESULT and STATUS read back", faulty);
 
