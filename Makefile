@@ -101,6 +101,19 @@ signoff:
 	$(MAKE) -k ir-margin-xcm_part ir-margin-xcm_top || status=1; \
 	exit $$status
 
+# release: everything that make signoff does, the hand-off with its check and tests, then the release run of
+# each level into a folder of its own, since the top's run reads the partition's whole run under build/signoff
+$(foreach level,$(LEVELS),release-$(level)): release-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$*
+
+.PHONY: release $(foreach level,$(LEVELS),release-$(level))
+release:
+	status=0; \
+	$(MAKE) signoff || status=1; \
+	$(MAKE) -k handoff handoff-check handoff-test || status=1; \
+	$(MAKE) -k -j 2 release-xcm_part release-xcm_top || status=1; \
+	exit $$status
+
 flat-timing-ci:
 	$(MAKE) -j 4 THREADS=1 flat-timing
 
