@@ -9,10 +9,12 @@ needs to place, supply, time and test the block. Behaviour at the ports is
 defined in the Barathea-XCM interface, and the architecture in the
 Barathea-XCM plan.
 
-Figures marked final-2 come from that layout run and its whole sign-off runs
-(run record final-2). Figures marked README come from the status table of the
-project README. Outline, pins and supply taps were read from the final DEF
-and LEF by ``make handoff``, which writes them to ``xcm_top_floorplan.txt``.
+Figures marked signoff-1 come from ``make signoff`` run from a clean
+checkout of commit 5b2b6d5, whose layouts equal those of run final-3 byte for
+byte (run record signoff-1). Figures marked handoff-2 come from ``make
+handoff`` and ``make handoff-check`` on those layouts (run record
+handoff-2). Outline, pins and supply taps were read from the final DEF and
+LEF by ``make handoff``, which writes them to ``xcm_top_floorplan.txt``.
 
 Hand-off files
 --------------
@@ -49,7 +51,8 @@ inside.
    * - ``xcm_top_floorplan.txt``
      - Outline, partitions, keep-out, pins by side and layer, supply taps
    * - ``bist/summary.txt``
-     - Gate-level BIST run on the final netlists, with a verdict per macro
+     - Gate-level BIST run on the final netlists, with a verdict per macro,
+       clean and with a read data bit held stuck in macros 2 and 19
    * - ``MANIFEST.txt``
      - Every file of both levels with its size and SHA-256
 
@@ -165,9 +168,9 @@ without clock latency and leave its hold check out, so the chip needs no
 relation between the three clocks.
 
 Each level builds its own clock tree with a skew bound of 0.2 ns. At the
-slow corner the top's registers see ``clk`` at a mean of 3.108 ns after the
-pin, and the partitions' registers at 2.878 to 2.998 ns (README, flat
-timing of final-2). The timing views carry that insertion delay, so the
+slow corner the top's registers see ``clk`` at a mean of 3.117 ns after the
+pin, and the partitions' registers at 2.872 to 2.978 ns (signoff-1, flat
+timing). The timing views carry that insertion delay, so the
 chip balances the block's ``clk`` pin against its own registers by the
 views' clock latency, not by the pin.
 
@@ -202,7 +205,7 @@ the pins act directly.
 
 After ``rst_n`` is released the partitions clear their memories, and
 ``port<p>_req_ready`` rises within 530 ``clk`` cycles. On the final netlists
-it rose at edge 516 on all four ports (final-2, gate-level reset check).
+it rose at edge 516 on all four ports (signoff-1, gate-level reset check).
 ``ring_in_ready`` rises at the third ``ring_clk`` edge after ``ring_rst_n``
 is released, and the TAP acts on the first ``tck`` edge after ``trst_n``
 rises.
@@ -222,7 +225,7 @@ is 10 um wide, ``VSS`` 6 um inside the edge and ``VDD`` 22 um inside it.
      - Tap centres, y (um)
      - Tap size
    * - ``VDD``
-     - 344.112, 1,032.336, 1,720.56, 2,408.784, 3,097.008
+     - 344.11, 1,032.335, 1,720.56, 2,408.785, 3,097.01
      - 27.00 (south), 2,725.68 (north)
      - 20 x 10 um
    * - ``VSS``
@@ -230,7 +233,8 @@ is 10 um wide, ``VSS`` 6 um inside the edge and ``VDD`` 22 um inside it.
      - 11.00 (south), 2,741.68 (north)
      - 20 x 10 um
 
-Every tap must be connected, because the drop figures below assume all ten
+Each tap centre lies on the 5 nm manufacturing grid. Every tap must be
+connected, because the drop figures below assume all ten
 taps of each rail. Inside the block TopMetal2 straps run north to south over
 each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power).
 
@@ -248,17 +252,20 @@ each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power).
    * - TopVia2 cut, space and current
      - 0.9 um, 1.06 um, 10 mA per cut
    * - Block power, sustained workload
-     - 170.61 mW, 142.2 mA at 1.2 V (final-2)
+     - 170.61 mW, 142.2 mA at 1.2 V (final-2, not yet measured on the final
+       layout)
    * - Block power, memory BIST
-     - 165.86 mW (final-2)
+     - 165.86 mW (final-2, not yet measured on the final layout)
+   * - Partition power, memory BIST
+     - 42.32 mW (signoff-1)
    * - Current per tap
      - 14.2 mA if shared evenly over ten taps; largest current in one grid
        segment 13.8 mA (final-2, the top's whole sign-off run)
    * - Drop in the block
      - 0.357% (4.29 mV) at the workload, 0.447% at 1.25 times it, limit 1.0%
-       (final-2)
+       (final-2, not yet measured on the final layout)
    * - Drop in a partition
-     - 0.027% at 1.25 times its BIST power, limit 0.6% (final-2)
+     - 0.016% at its BIST power (signoff-1), limit 0.6%
 
 The plan's limit of 2% per rail at 1.25 times the larger of workload and
 BIST power is shared as 0.6% in the partition and 1.0% in the block
@@ -352,8 +359,8 @@ leaves Test-Logic-Reset.
 
 With the hand-off netlist and extractions, ``make handoff-check`` reads the
 following worst slacks, equal for the written and the project's
-constraints. Setup at the slow corner is 0 ns where the lockup latches
-borrow time, and no path misses.
+constraints (handoff-2). Setup is 0 ns at both corners where the lockup
+latches borrow time, and no path misses.
 
 .. list-table::
    :header-rows: 1
@@ -365,25 +372,25 @@ borrow time, and no path misses.
      - Hold, fast
    * - func, capture, bist
      - 0.000
-     - 1.018
-     - 0.260
-     - 0.094
+     - 0.000
+     - 0.417
+     - 0.142
    * - shift
-     - 11.412
-     - 16.094
-     - 0.260
-     - 0.094
+     - 0.000
+     - 0.000
+     - 0.275
+     - 0.061
 
 Scan
 ----
 
-Every flop of both levels is a scan flop. The block has 24 chains of 1,480
-or 1,481 flops, shifted at 25 MHz (40 ns) with ``test_mode`` and
+Every flop of both levels is a scan flop. The block has 24 chains of 1,508
+or 1,509 flops, shifted at 25 MHz (40 ns) with ``test_mode`` and
 ``scan_en`` high. Capture runs at speed with ``scan_en`` low. ``scan_out``
 is held low while ``test_mode`` is low.
 
 Each chain starts on top-level flops, with those of ``ring_clk`` and
-``tck`` last, passes one of the six segments of a partition (1,341 or 1,342
+``tck`` last, passes one of the six segments of a partition (1,352 or 1,353
 flops), and ends on a ``clk`` flop beside the west-edge scan pins. A lockup
 latch (``sg13g2_dllrq_1``, 52 in all) sits at each clock change and at the
 entry and exit of each segment (Barathea-XCM plan, Scan). Chain ``n`` runs
@@ -398,7 +405,7 @@ order as DEF ``SCANCHAINS``, with each partition segment as one element of
 its length and each latch with ``BITS 0``. ``make handoff`` traces every hop
 of both lists through the final netlists, buffers and inverter pairs
 included, and reads the DEF back with the router's DEF reader. All 24 chains
-shifted on the final netlists at gate level (final-2, 1,737 shifts).
+shifted on the final netlists at gate level (signoff-1, 1,765 shifts).
 
 Memory BIST
 -----------
@@ -437,7 +444,7 @@ start request must be low for two ``clk`` cycles before the next run. The
 block first holds every port's request ready low and lets the partitions
 drain. ``BIST_STATUS`` is then polled until done is set and running is
 clear. A run must end within 20,000 ``clk`` cycles, and took 10,763 on the
-final netlists (final-2, and ``make handoff``). Each macro is then read with
+final netlists (signoff-1 and handoff-2). Each macro is then read with
 ``BIST_SELECT`` followed by ``BIST_RESULT``. A pass reads 10 and a fail
 11, and bit 1 clear marks a macro that was not tested. BIST destroys the memories' contents, and the
 partitions start again as after reset. ``STATUS`` in the register ring shows
@@ -468,8 +475,8 @@ the same run in bits 4 to 6.
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
    * - 4
      - Handle state
-     - ``u_state.u_sram.u_macro``
-     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - ``u_state.g_memory.u_sram.u_macro``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
    * - 5
      - Heap level 7
      - ``u_heap.u_memory.u_level7.u_macro``
@@ -479,11 +486,12 @@ the same run in bits 4 to 6.
      - ``u_heap.u_memory.u_level8.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 
-On the final netlists all 28 macros read tested and good (``make handoff``,
-``bist/summary.txt``). With the handle-state memory's BIST write enable tied
-low in the partition, macros 4, 11, 18 and 25 read 11 and all others 10
-(``make gates-bist-fails``). A fault inside a memory array has not been
-simulated yet.
+On the final netlists all 28 macros read tested and good (handoff-2,
+``bist/summary.txt``). In a second run of the same simulation the memory
+models hold one read data bit stuck in macros 2 and 19, and exactly those
+two read 11. With the handle-state memory's BIST write enable tied low in
+the partition, macros 4, 11, 18 and 25 read 11 and all others 10 (``make
+gates-bist-fails``).
 
 Register ring
 -------------
@@ -551,20 +559,17 @@ with ``ERROR``.
 Known limitations
 -----------------
 
-- The design is not signed off. The top's whole sign-off run on final-2
-  fails on one rule, ``topmetal2_pin_Offgrid``, with 64 markers on the pin
-  shapes of the supply taps, whose edges lie off the 5 nm grid because the
-  taps are centred at fifths of the die width. The chip's DRC will show the
-  same markers until the next layout run rounds them. The partition's run
-  is open on its mutation score alone (README).
+- The design is not signed off. The block's whole sign-off run has not
+  run on the final layout, and its power and drop figures above come from
+  the layout before it (README).
 - The abstract blocks TopMetal2 over the whole outline, and each ``VDD``
   tap lies behind the ``VSS`` bar on the same layer. How the chip reaches
   the ``VDD`` taps (a pad opening over each tap, or a lower layer under the
   ``VSS`` bar, which the abstract does not offer) must be agreed before
   the chip's floorplan.
-- A root that reaches the top of a heap after an expiry-link stall of more
-  than 2^15 ticks can read as not due for up to 2^16 ticks (Barathea-XCM
-  interface, Deadlines).
+- Deadlines are kept in deadline order after an expiry-link stall of less
+  than 2^31 ticks. After a longer stall a root can read as not due
+  (Barathea-XCM interface, Deadlines).
 - The timing views are written from the nominal extraction at every corner.
   The maximum- and minimum-RC parasitics come from the flow's rules scaled
   by the kit's spread, not from a calibrated corner deck.
@@ -575,15 +580,10 @@ Known limitations
 - The hand-off SDC chooses its reference registers with the slow and fast
   corners loaded together. Read one corner at a time, the project's own
   constraints choose another register near the mean. On the final layouts
-  the worst slacks of each mode then moved by 1.3 ps at most, but single
-  port paths by up to 74 ps at the slow corner, since the other register
-  shares a different part of the clock tree with the launching flops
-  (``make handoff-check``, one corner a session).
+  the worst slack of a mode then moved by 7 ps at most, and single
+  endpoints by up to 34 ps in the partition and 52 ps at the top, since the
+  other register shares a different part of the clock tree with the
+  launching flops (handoff-2, one corner a session).
 - ``xcm_top.v`` leaves out the antenna diodes, so a timing run with it and
   the SPEF warns that the diodes' pins are missing. Their load is then left
   out. ``xcm_top_pg.v`` holds them.
-- Some port buffers stand up to about 500 um from their pins, where the
-  top's ECO legalized them in the crowded west of the band (final-2).
-- The router's own timing of the top after its ECO reads -0.406 ns at the
-  response grant, where sign-off's timing, like the table above, passes
-  (final-2).

@@ -182,7 +182,7 @@ only from layout.
    * - `final-3 <final-3.rst>`_, xcm_part
      - 2026-12-24
      - 7a9ca12, with the changes after the freeze (the partition's files unchanged since 389ffdb)
-     - routed, views, GDS, whole sign-off run
+     - routed, views, GDS; whole sign-off run stopped before its end
      - 0.185
      - 0
      - 0.111
@@ -199,3 +199,33 @@ only from layout.
      - none in the route stage
      - 0
      - 564,509 in 35,502 cells, partitions apart
+   * - `signoff-1 <signoff-1.rst>`_, xcm_part
+     - 2026-12-24
+     - 5b2b6d5, clean checkout, layouts equal to final-3's
+     - routed, views, GDS, BIST power run; whole sign-off run stopped after 3 h 53 min
+     - 0.185
+     - 0
+     - 0.111
+     - none
+     - 0
+     - 982,788 in 50,781 cells, 69.5%
+   * - `signoff-1 <signoff-1.rst>`_, xcm_top
+     - 2026-12-24
+     - 5b2b6d5, clean checkout, layouts equal to final-3's
+     - routed ECO, GDS, layout, gate-level, equivalence and flat timing checks; no whole run
+     - -0.000
+     - 0
+     - 0.139
+     - none in the route stage
+     - 0
+     - 564,509 in 35,502 cells, partitions apart
+   * - `handoff-2 <handoff-2.rst>`_, both levels
+     - 2026-12-24
+     - 8b47384 with the hand-off summary of a7f4945, on signoff-1's layouts
+     - hand-off views, check and tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
