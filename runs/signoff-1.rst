@@ -83,9 +83,13 @@ comparison goes on layer by layer over the whole memory, while the other
 checks make no progress. The GDS streams the kit's own files, and its
 memories give the kit's digest when it is computed outside the run. The
 256x16 memory has no platform copy. The whole run on final-2 showed the
-same pattern (most checks reported between 5,550 and 9,709 s). Streaming
-the platform's memory layouts instead of the kit's would avoid the long
-comparison, but was not tried, since the flow reads the kit's LEF views.
+same pattern (most checks reported between 5,550 and 9,709 s). The
+platform's LEF files of both memories equal the kit's byte for byte, so
+commit 4e67f6e streams those two memories from the platform's copies. On a
+copy of this run's routed partition, the new GDS gives each memory the
+digest of the first copy that sign-off tries, and a ``signoff run --only
+drc,lvs`` on it was past the memory comparison in both checks about fifteen
+minutes after it started.
 
 The first clean run of 8b47384, whose whole run was stopped after 38
 minutes, had by then

@@ -95,8 +95,11 @@ Open:
   256x64 and 64x64 memories, which differ from the kit's own, come first
   and are compared layer by layer over the whole memory before the kit's
   copy matches at once (found with a debugger on the running command,
-  `runs/signoff-1.rst`). A whole run must therefore be started with at
-  least five hours for the partition and two for the top.
+  `runs/signoff-1.rst`). Since 4e67f6e the GDS streams those two memories
+  from the platform's copies, whose LEF equals the kit's, and a drc and lvs
+  run on the partition's routed database then passed that comparison
+  within about fifteen minutes. The GDS of both levels therefore differs
+  from signoff-1's, and no whole run has judged it yet.
 - The stale `signoff/pending` row for 64 off-grid tap pins at the top was
   removed, since every supply shape is on the 5 nm grid by the layout
   check; no drc run has judged the top's GDS since.
@@ -153,9 +156,10 @@ equivalence of each routed netlist with the RTL, the gate-level scan, reset
 and BIST checks with their broken-input tests, flat timing, the tests of
 the project's report checks, and the hand-off with its tests and check. Its
 last line counts the steps that passed and failed. A fresh clone of
-5b2b6d5 (the last change that CI reads) with an empty home passed all 29
-steps in 31 minutes, beside a whole sign-off run, and rebuilt final-3's
-layouts byte for byte.
+5b2b6d5 with an empty home passed all 29 steps in 31 minutes, beside a
+whole sign-off run, and rebuilt final-3's layouts byte for byte. A fresh
+clone of 4e67f6e (the last change that CI reads, with the memories
+streamed from the platform's copies) passed all 29 steps in 32 minutes.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition beside its BIST power run, the top's
