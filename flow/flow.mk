@@ -129,8 +129,13 @@ $(BUILD)/%/eco_routed.odb: $(BUILD)/%/routed.odb $(BUILD)/%/stamps/eco_routed
 # the layout with its cells' own
 GDS_BLOCKS_xcm_top = $(PART_VIEWS)/xcm_part.gds
 final_stage = $(if $(filter $(1),$(ECO_LEVELS)),eco_routed,routed)
-$(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).odb $$(GDS_BLOCKS_$$*) $(FLOW)/lib/gds.tcl $(LAYOUT_HOOKS)/gds.tcl
+# the level's own cells and wires, then its memories and blocks merged in, each shared cell once
+$(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).odb $$(GDS_BLOCKS_$$*) $(FLOW)/lib/gds.tcl $(LAYOUT_HOOKS)/gds.tcl \
+  $(FLOW)/lib/gds_merge.py
 	$(call layout_run,$*,gds,STAGE=$(call final_stage,$*),$(FLOW)/lib/gds.tcl)
+	$(PYTHON) $(FLOW)/lib/gds_merge.py $(BUILD)/$*/own.gds $(BUILD)/$*/gds_sources.txt $@.partial \
+	  > $(BUILD)/$*/logs/gds_merge.log 2>&1 || { cat $(BUILD)/$*/logs/gds_merge.log; exit 1; }
+	mv $@.partial $@
 
 # the final reports of a routed level once more, on its last database and without any layout step
 $(foreach level,$(LAYOUT_LEVELS),retime-$(level)): retime-%:
