@@ -3,8 +3,9 @@
 
 Each run folder is a sign-off run that measured power and drop on one workload (the sustained
 workload, concurrent BIST). The static drop of a resistive grid grows in proportion to the current
-drawn, so the drop at 1.25 times a run's power is 1.25 times that run's drop. The larger of the runs'
-drops is taken, since the two workloads draw their current in different places.
+drawn, so a run's drop at 1.25 times the heavier power is its drop times 1.25 times the heavier
+power over its own. Each run is scaled so, since the two workloads draw their current in different
+places, and the largest result is held to the limit.
 """
 import argparse
 import json
@@ -53,11 +54,21 @@ def main():
         print(f"drop margin: {error}")
         return 1
 
+    heavier = max(power for _, power, _ in measured)
+    if heavier <= 0:
+        print("drop margin: no run drew any power")
+        return 1
+    scaled_runs = []
     for folder, power, drop in measured:
-        print(f"{folder}: power {power:.2f} mW, drop {drop:.3f}%")
-    folder, power, drop = max(measured, key=lambda run: run[2])
-    scaled = SCALE * drop
-    print(f"largest drop, {folder}: at {SCALE} times {power:.2f} mW it is {scaled:.3f}%, limit {limit}%")
+        if power <= 0:
+            print(f"drop margin: {folder}: power {power} mW")
+            return 1
+        scaled_runs.append((SCALE * heavier / power * drop, folder))
+        print(f"{folder}: power {power:.2f} mW, drop {drop:.3f}%, at {SCALE} times {heavier:.2f} mW "
+              f"{scaled_runs[-1][0]:.3f}%")
+    scaled, folder = max(scaled_runs)
+    print(f"largest drop at {SCALE} times the heavier power ({heavier:.2f} mW): {scaled:.3f}%, "
+          f"from {folder}'s distribution, limit {limit}%")
     if scaled > limit:
         print("drop margin fails")
         return 1

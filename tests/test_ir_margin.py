@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The drop margin check passes a run within the limit and fails one beyond it or without figures."""
+"""The drop margin check passes runs within the limit at 1.25 times the heavier power, and fails one beyond it or
+without figures."""
 import json
 import pathlib
 import subprocess
@@ -31,14 +32,16 @@ def main():
         root = pathlib.Path(scratch)
         limits = root / "limits.toml"
         limits.write_text("[limits]\nir_drop_pct = 1.0\n")
-        light = make_run(root / "light", 10.0, 0.7)
+        light = make_run(root / "light", 15.0, 0.5)
         heavy = make_run(root / "heavy", 20.0, 0.75)
+        lighter = make_run(root / "lighter", 10.0, 0.7)
         over = make_run(root / "over", 30.0, 0.85)
         missing = make_run(root / "missing", 30.0, None)
         skipped = make_run(root / "skipped", 30.0, 0.1, ir_status="not run")
         cases = [
             ("both runs within the limit at 1.25 times", check(limits, light, heavy), 0),
             ("one run beyond the limit at 1.25 times", check(limits, heavy, over), 1),
+            ("the lighter run beyond the limit at 1.25 times the heavier power", check(limits, lighter, heavy), 1),
             ("a run without its drop figure", check(limits, missing), 1),
             ("a run whose drop check did not run", check(limits, skipped), 1),
             ("a folder without a report", check(limits, root / "none"), 1),
