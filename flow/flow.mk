@@ -161,7 +161,7 @@ doc/layout/%_placed.png: $(BUILD)/%/placed.odb $(FLOW)/lib/picture.py scripts/ch
 # the routed layout from its GDS, in the kit's colours
 doc/layout/%_routed.png: $(BUILD)/%/final.gds $(FLOW)/lib/gds_picture.py
 	@mkdir -p doc/layout
-	env GDS_FILE=$(BUILD)/$*/final.gds LAYER_PROPERTIES=$(KIT_PLATFORM)/sg13g2.lyp IMAGE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
+	env GDS_FILE=$(BUILD)/$*/final.gds CELL=$* LAYER_PROPERTIES=$(KIT_PLATFORM)/sg13g2.lyp IMAGE=$@ WIDTH=$(PICTURE_WIDTH_$*) \
 	  $(PICTURE) -zz -r $(FLOW)/lib/gds_picture.py > $(BUILD)/$*/logs/gds_picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$*/logs/gds_picture.log; exit 1; }
 
