@@ -229,3 +229,23 @@ only from layout.
      - n/a
      - n/a
      - n/a
+   * - `signoff-2 <signoff-2.rst>`_, xcm_part
+     - 2026-12-24
+     - 51ba8a6, clean checkout, layouts equal to final-3's, GDS merged without repeated cells
+     - whole sign-off run: 29 checks pass, record fails on final-2's figures; renewed by a ``--record`` run (SIGNOFF PASS)
+     - 0.185
+     - 0
+     - 0.111
+     - none
+     - 0
+     - 982,788 in 50,781 cells, 69.5%
+   * - `signoff-2 <signoff-2.rst>`_, xcm_top
+     - 2026-12-24
+     - 51ba8a6, clean checkout, layouts equal to final-3's, GDS merged without repeated cells
+     - whole sign-off run: 29 checks pass, levels and record fail; figures renewed by a ``--record`` run of the checks that give them
+     - -0.000
+     - 0
+     - 0.139
+     - none in the route stage
+     - 0
+     - 564,509 in 35,502 cells, partitions apart
