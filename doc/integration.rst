@@ -11,7 +11,10 @@ Barathea-XCM plan.
 
 Figures marked signoff-1 come from ``make signoff`` run from a clean
 checkout of commit 5b2b6d5, whose layouts equal those of run final-3 byte for
-byte (run record signoff-1). Figures marked handoff-2 come from ``make
+byte (run record signoff-1). Figures marked signoff-3 come from ``make
+release`` run from a clean checkout of commit 0d53c43, whose layouts are the
+same again and whose GDS holds each memory and the partition exactly as
+their own files (run record signoff-3). Figures marked handoff-2 come from ``make
 handoff`` and ``make handoff-check`` on those layouts (run record
 handoff-2). Outline, pins and supply taps were read from the final DEF and
 LEF by ``make handoff``, which writes them to ``xcm_top_floorplan.txt``.
@@ -252,20 +255,24 @@ each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power).
    * - TopVia2 cut, space and current
      - 0.9 um, 1.06 um, 10 mA per cut
    * - Block power, sustained workload
-     - 170.61 mW, 142.2 mA at 1.2 V (final-2, not yet measured on the final
-       layout)
+     - 180.85 mW, 150.7 mA at 1.2 V, each partition counted at its own
+       run's 37.34 mW (signoff-3)
    * - Block power, memory BIST
-     - 165.86 mW (final-2, not yet measured on the final layout)
-   * - Partition power, memory BIST
-     - 42.32 mW (signoff-1)
+     - 175.91 mW (signoff-3)
+   * - Partition power
+     - 37.34 mW at the sustained workload, 42.32 mW at memory BIST
+       (signoff-3)
    * - Current per tap
-     - 14.2 mA if shared evenly over ten taps; largest current in one grid
-       segment 13.8 mA (final-2, the top's whole sign-off run)
+     - 15.1 mA if shared evenly over ten taps; largest current in one grid
+       segment 13.8 mA on the layout before the final one (final-2), not
+       measured again
    * - Drop in the block
-     - 0.357% (4.29 mV) at the workload, 0.447% at 1.25 times it, limit 1.0%
-       (final-2, not yet measured on the final layout)
+     - 0.379% (4.54 mV) at the workload and 0.374% at BIST; 0.481% at 1.25
+       times the heavier power (the BIST distribution scaled to 1.25 times
+       180.85 mW), limit 1.0% (signoff-3)
    * - Drop in a partition
-     - 0.016% at its BIST power (signoff-1), limit 0.6%
+     - 0.017% at the workload and 0.016% at BIST; 0.024% at 1.25 times the
+       heavier power, limit 0.6% (signoff-3)
 
 The plan's limit of 2% per rail at 1.25 times the larger of workload and
 BIST power is shared as 0.6% in the partition and 1.0% in the block
@@ -559,9 +566,14 @@ with ``ERROR``.
 Known limitations
 -----------------
 
-- The design is not signed off. The block's whole sign-off run has not
-  run on the final layout, and its power and drop figures above come from
-  the layout before it (README).
+- Release 1.0 (commit 0d53c43) is signed off at both levels (run
+  signoff-3). Sign-off's drc did not check density, and in its release
+  runs did not run the kit's extra rules (its whole runs did); the chip's
+  own density fill and checks must cover the block.
+- The partition's GDS (``build/handoff/xcm_part/xcm_part.gds``) holds 83
+  unplaced via cells beside ``xcm_part``, so it has 84 top cells; take
+  ``xcm_part`` as its top cell. They draw nothing. The block's GDS
+  (``xcm_top``) has one top cell.
 - The abstract blocks TopMetal2 over the whole outline, and each ``VDD``
   tap lies behind the ``VSS`` bar on the same layer. How the chip reaches
   the ``VDD`` taps (a pad opening over each tap, or a lower layer under the

@@ -249,3 +249,23 @@ only from layout.
      - none in the route stage
      - 0
      - 564,509 in 35,502 cells, partitions apart
+   * - `signoff-3 <signoff-3.rst>`_, xcm_part
+     - 2026-12-24
+     - 0d53c43 (v1.0), clean checkout, layouts equal to final-3's
+     - make release: whole sign-off run SIGNOFF PASS (30 checks), release run SIGNOFF PASS
+     - 0.185 (sign-off +0.308)
+     - 0
+     - 0.111
+     - none
+     - 0
+     - 982,788 in 50,781 cells, 69.5%
+   * - `signoff-3 <signoff-3.rst>`_, xcm_top
+     - 2026-12-24
+     - 0d53c43 (v1.0), clean checkout, layouts equal to final-3's
+     - make release: whole sign-off run SIGNOFF PASS (31 checks), release run SIGNOFF PASS
+     - -0.000 (sign-off 0.000 at the lockup latches)
+     - 0
+     - 0.139 (sign-off +0.060)
+     - none in the route stage
+     - 0
+     - 564,509 in 35,502 cells, partitions apart

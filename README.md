@@ -22,43 +22,41 @@ recorded in `runs/`.
 
 ## Targets and results
 
-Layout figures come from run final-3 (`runs/final-3.rst`): commit 7a9ca12
-built into one build folder from synthesis, with the thread counts that
-`flow/flow.mk` fixes. The clean-checkout `make signoff` of commit 5b2b6d5
-(run signoff-1, `runs/signoff-1.rst`) and a fresh-clone CI run of the same
-commit rebuilt both levels byte for byte, so their figures are final-3's.
-Rows marked signoff-1 come from that run's checks: the partition's BIST
-power run and the project's layout, gate-level, equivalence and flat
-timing checks. Neither level's whole run ended on this layout, so
-sign-off's figures come from the runs named in each row. The design is not signed off
-(see Open).
+Figures come from run signoff-3 (`runs/signoff-3.rst`): `make release
+THREADS=3 SIGNOFF_JOBS=6` in a clean checkout of commit 0d53c43, the
+release commit, tagged v1.0. Its layouts equal those of run final-3
+(`runs/final-3.rst`, commit 7a9ca12) byte for byte in DEF and netlist; its
+GDS merges each memory and the partition without repeated cells
+(`runs/signoff-2.rst`). Both levels give SIGNOFF PASS in their whole
+sign-off runs and in their release runs; excerpts of the four reports are
+in `runs/signoff-3/`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check (fresh-clone CI run of 5b2b6d5, routed checks): 84 of 84 items met, setup +0.308 ns, hold +0.111 ns; the flow's own timing after routing +0.185 ns, hold +0.111 ns | final-3, CI |
-| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check (fresh-clone CI run of 5b2b6d5, routed checks): 96 of 96 items met, setup 0.000 ns at the lockup latches (time borrowed), hold +0.060 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.139 ns | final-3 |
-| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.216 ns slow and +0.100 ns fast in func, capture and bist, +0.079 ns slow and +0.083 ns fast in shift | signoff-1, `make flat-timing` |
+| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check 84 of 84 items met: setup +0.308 ns, hold +0.111 ns; the flow's own timing after routing +0.185 ns, hold +0.111 ns | signoff-3, final-3 |
+| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check 96 of 96 items met: setup 0.000 ns at the lockup latches (time borrowed), hold +0.060 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.139 ns | signoff-3, final-3 |
+| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.216 ns slow and +0.100 ns fast in func, capture and bist, +0.079 ns slow and +0.083 ns fast in shift | signoff-3, `make flat-timing` |
 | Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-3 |
-| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | bench, `test=basic` |
-| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | bench, `test=workload`, `test=backpressure` |
-| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | bench, `test=random` |
-| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | bench, `test=bist`; signoff-1, `make gates` |
+| DRC of the GDS | clean | sign-off's drc 3 of 3 at both levels (the memories and, at the top, the partition as black boxes passed at their own level); density not checked | signoff-3 |
+| LVS of the GDS | clean | sign-off's lvs 12 of 12 at the partition and 10 of 10 at the top | signoff-3 |
+| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | signoff-3 bench, `test=basic` |
+| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | signoff-3 bench, `test=workload`, `test=backpressure` |
+| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | signoff-3 bench, `test=random` |
+| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | signoff-3 bench and `make gates` |
 | Expiry after a link stall | every overdue event leaves at once, in deadline order | met after a 40,000-tick stall with two partitions overdue behind their roots | bench, `test=stall +long_stall` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | fresh-clone CI run of 5b2b6d5 |
-| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | fresh-clone CI run of 5b2b6d5 |
-| Partition cells, synthesized | planned 28,000 | 36,539 (8,113 registers), `EXCHANGES` = 256 | final-3 |
-| Top's own cells, synthesized | planned 22,000 | 17,556 (3,749 registers) | final-3 |
-| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.18% in the frozen outline; 69.5% routed, with tree, hold and repair cells | final-3 |
-| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2) | final-3 |
-| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 52 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists (1,765 shifts) | signoff-1, `make gates` |
-| Port buffers and scan tails | beside their pins | every port buffer, scan tail and exit latch of the top within 80 um of its pin; port buffers fixed once placed | signoff-1, `make check-layout` |
-| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid | signoff-1, `make check-layout` |
-| Reset from X | no unknown control output after reset | none, on the routed netlists; `req_ready` rises at edge 516 of the 530 allowed | signoff-1, `make gates` |
-| Equivalence of the routed netlists with the RTL | proved | the project's equivalence check at both levels (signoff-1); sign-off's `equiv` passes at the partition (the stopped clean run of 8b47384) and the top, and `rtl` at the top (the `--only` run of 7a9ca12's top) | signoff-1, final-3 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | Partition: 0.016% at its BIST power (42.32 mW) in signoff-1's BIST power run; at the workload not measured, since its whole run did not end. Top: 0.323% (VDD) in the `--only` run of 7a9ca12's top, an underestimate, as the partitions' power was not counted in it. The margin at 1.25 times the heavier power was not measured on this layout; on final-2 it was 0.027% (partition) and 0.447% (top) | signoff-1, final-3 |
-| Power | recorded | Partition: 42.32 mW at concurrent BIST (signoff-1); at the workload not measured on this layout. Top: 31.47 mW at the sustained workload in the `--only` run of 7a9ca12's top, which counted the partitions only by their Liberty; final-2 counted them at their own run's power and read 170.61 mW | signoff-1, final-3 |
-| DRC of the GDS | clean | not judged on this layout: the partition's whole run in signoff-1 had not reached its drc verdict when it was stopped, and the top's needs that run's report; drc 3 of 3 at the partition on final-2. Every supply shape is on the 5 nm grid by the layout check | signoff-1 |
-| LVS of the GDS | clean | not judged on this layout (as for DRC); lvs 12 of 12 at the partition on final-2 | signoff-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | signoff-3 |
+| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | signoff-3 |
+| Partition cells, synthesized | planned 28,000 | 36,532 (8,113 registers), `EXCHANGES` = 256 | signoff-3 |
+| Top's own cells, synthesized | planned 22,000 | 17,552 (3,749 registers) | signoff-3 |
+| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.18% in the frozen outline (62.3% by the layout check); 69.5% routed, with tree, hold and repair cells | final-3, signoff-3 |
+| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2); sign-off's goals pass | signoff-3 |
+| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 52 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists (1,765 shifts) | signoff-3, `make gates` |
+| Port buffers and scan tails | beside their pins | every port buffer, scan tail and exit latch of the top within 80 um of its pin (farthest 53.8 um); port buffers fixed once placed | signoff-3, `make check-layout` |
+| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid (110,789 and 57,283) | signoff-3, `make check-layout` |
+| Reset from X | no unknown control output after reset | none, on the routed netlists | signoff-3, `make gates` |
+| Equivalence of the routed netlists with the RTL | proved | sign-off's equiv and rtl checks at both levels, and the project's equivalence check at both levels | signoff-3 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition 0.017% at the workload and 0.016% at BIST, 0.024% at 1.25 times the heavier power; top 0.379% and 0.374%, 0.481% at 1.25 times the heavier power | signoff-3, `make signoff` |
+| Power | recorded | partition 37.34 mW at the sustained workload, 42.32 mW at concurrent BIST; top 180.85 mW at the workload (each partition at its own run's power), 175.91 mW at BIST | signoff-3 |
 
 ## Closed and open
 
@@ -73,36 +71,19 @@ trees at both levels with the top balanced against the partition's
 measured register latency, routing and GDS at both levels with the
 partition's LEF, GDS and timing views feeding the top, the flow's own
 timing read as sign-off reads it (`runs/timing-1.rst`), flat timing of
-every mode and corner, the gate-level scan, reset and BIST checks, and the
-hand-off views with their check.
+every mode and corner, the gate-level scan, reset and BIST checks, the
+hand-off views with their check, and SIGNOFF PASS at both levels from a
+clean-checkout `make signoff` (signoff-3).
 
 Open:
-- Not signed off. `make release` in a clean checkout of 5b2b6d5 (which
-  starts with `make signoff`) built both levels, passed the layout check,
-  the gate-level scan, reset and BIST checks, equivalence at both levels,
-  flat timing in every mode and corner and the partition's BIST power run.
-  The partition's whole run passed lock, design, size, placement, grid,
-  antenna, structure and crossings in its first ten minutes and had not
-  ended after 3 h 53 min, when it was stopped for landing. The
-  top's whole run, its BIST power run and the drop margin at 1.25 times
-  the heavier power have not run on this layout, since they follow the
-  partition's whole run, and the release runs of `make release` after them
-  did not start (`runs/signoff-1.rst`).
-- The partition's whole run had not ended after 3 h 53 min in signoff-1
-  (2 h 42 min on final-2). About three and a half hours went to one thread
-  of sign-off's drc check, while its other checks made no progress. It compares each memory of the GDS with every copy of that
-  memory it finds on the machine, and the flow platform's copies of the
-  256x64 and 64x64 memories, which differ from the kit's own, come first
-  and are compared layer by layer over the whole memory before the kit's
-  copy matches at once (found with a debugger on the running command,
-  `runs/signoff-1.rst`). Since 4e67f6e the GDS streams those two memories
-  from the platform's copies, whose LEF equals the kit's, and a drc and lvs
-  run on the partition's routed database then passed that comparison
-  within about fifteen minutes. The GDS of both levels therefore differs
-  from signoff-1's, and no whole run has judged it yet.
-- The stale `signoff/pending` row for 64 off-grid tap pins at the top was
-  removed, since every supply shape is on the 5 nm grid by the layout
-  check; no drc run has judged the top's GDS since.
+- Nothing blocks the release: release 1.0 is commit 0d53c43, tagged v1.0.
+  From a clean checkout of it, `make release` gave SIGNOFF PASS in the
+  whole runs of both levels (30 and 31 checks), passed the project's
+  checks, built and checked the hand-off, and gave SIGNOFF PASS in
+  `signoff run --release` at both levels (`runs/signoff-3.rst`). Later
+  commits change only records, documents, the report excerpt script and
+  the layout pictures' script and rule. The items below are weaknesses
+  that the release carries.
 - The shift-mode hold repair with 0.2 ns in hand leaves 6,089 hold cells at
   the top (425 in final-2) to mend one reset removal path; a narrower fix
   was not tried. The route stage's capture-mode repair reads the capture
@@ -110,8 +91,9 @@ Open:
   for the rest of that stage (`runs/final-3.rst`).
 - The partition's `scan_en` port buffer stands on a repair buffer about
   300 um from its pin (place-2); the layout check holds only the top's.
-- Mutant survivors: partition 3 of 30, top 4 of 30. They were read, not
-  proved (`runs/faults-1.rst`, `runs/mutants-1.rst`).
+- Mutant survivors: partition 3 of 30 (and 3 of 20 in control), top 4 of
+  30 (and 4 of 20). They were read, not proved (`runs/faults-1.rst`,
+  `runs/mutants-1.rst`).
 - The register file's read data crossing into `ring_clk` rests on the
   structural proof of sign-off's crossings check only; no bench check can
   see it at the ports.
@@ -120,8 +102,34 @@ Open:
   nominal extraction at every corner; the top's views give `scan_out` no
   timing arc; the top's abstract covers every layer up to TopMetal2, so the
   chip reaches the supply taps only from above (`doc/integration.rst`).
+- The partition's GDS, and so its hand-off copy, holds 83 unplaced cells
+  beside `xcm_part` (84 top cells): vias that the kit's 256x16 memory
+  places from its control cell under names of its own, copied by the merge
+  step before it took the equal control cell of the 256x64 instead. They
+  draw nothing in the layout and the top's GDS has none, but the merge step
+  should drop them, and it should not write the time into the GDS, which
+  makes two builds differ in those bytes (`runs/signoff-3.rst`). Either
+  change moves the partition's GDS and needs new whole runs.
+- Sign-off's rtl check at the partition rests 3 of 26,256 compare points on
+  20,000 random cycles rather than a proof (its note).
+- Sign-off's drc did not check density at either level (its note), and
+  left the memories, and at the top the partition, as black boxes that
+  passed at their own level. In the release runs it did not run the kit's
+  extra rules either (its rule for a release of over 10,000 cells); the
+  whole runs ran and passed them.
 - `EXCHANGES` = 512 is run only in the simulator (`make bench-512`), since
   sign-off runs the design at its own parameters.
+
+Found and fixed on the way: the GDS stream's merge of several files by
+cell name repeated the contents of every cell they share once for each
+file and again at each level below, up to 102 times a memory's shapes on
+one layer; sign-off's drc spent hours flattening those memories with its
+other checks waiting, which is why the whole runs of final-2 and signoff-1
+took hours or did not end. Each level's GDS now holds each memory and the
+partition exactly as its own file (`runs/signoff-2.rst`), and the
+partition's whole run takes about 35 minutes. The drop margin now scales
+each workload's drop to 1.25 times the heavier power, as the specification
+states; it had scaled each run by its own power.
 
 ## Hand-off
 
@@ -156,10 +164,9 @@ equivalence of each routed netlist with the RTL, the gate-level scan, reset
 and BIST checks with their broken-input tests, flat timing, the tests of
 the project's report checks, and the hand-off with its tests and check. Its
 last line counts the steps that passed and failed. A fresh clone of
-5b2b6d5 with an empty home passed all 29 steps in 31 minutes, beside a
-whole sign-off run, and rebuilt final-3's layouts byte for byte. A fresh
-clone of 4e67f6e (the last change that CI reads, with the memories
-streamed from the platform's copies) passed all 29 steps in 32 minutes.
+51ba8a6 (the GDS merge) with an empty home passed all 29 steps in 40
+minutes beside two whole sign-off runs. A fresh clone of 0d53c43, the release commit,
+passed all 29 in 44 minutes beside `make release`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition beside its BIST power run, the top's
@@ -167,7 +174,11 @@ layout and the project's layout, gate-level, equivalence and flat timing
 checks, then the top's whole run (whose drc, lvs and levels need the
 partition's report) beside its BIST power run, and the drop margin at 1.25
 times the heavier workload. `SIGNOFF_JOBS` sets the whole runs' parallel
-jobs (signoff-1 used `THREADS=3 SIGNOFF_JOBS=6`). `make release` runs `make
+jobs (signoff-3 used `THREADS=3 SIGNOFF_JOBS=6`; both whole runs then
+took about 35 and 45 minutes). Each whole run compares its main figures
+with `runs/signoff.csv`, which sign-off writes with `signoff run
+signoff/LEVEL.toml --record`; after a change that moves them, record both
+levels and commit the file. `make release` runs `make
 signoff`, `make handoff` with its check and tests, and then `signoff run
 --release` of each level into `build/release/`. Other targets: `make synth`, `make
 route-xcm_part`, `make gds-xcm_top`, `make flat-timing`, `make gates`, `make
