@@ -5,7 +5,11 @@ source GDS then fills that cell with its hierarchy. A cell below it whose name i
 bit cell shared by several memories, a standard cell or a via of a block) is taken once: it must make the
 same shapes as the one there, or the merge stops. Adding a second copy's shapes and instances to the first,
 as a plain merge of several files by cell name does, would repeat every shared cell's contents once for each
-file, and again at each level of the hierarchy below.
+file, and again at each level of the hierarchy below. Cells that only a shared cell places are not copied,
+because the cell already there places its own, and the result must hold exactly one top cell, the level's.
+
+The output is written without time stamps, with the level's name as library name, micrometre user units and
+the cells in an order taken from the hierarchy and their names alone, so the same inputs give the same bytes.
 
     python3 gds_merge.py OWN.gds SOURCES.txt OUT.gds
 
@@ -59,6 +63,26 @@ def subtree_bottom_up(layout, top):
     return [index for index in layout.each_cell_bottom_up() if index in wanted]
 
 
+def cells_to_copy(own, source, top, own_prints, source_prints, path):
+    """The cells under top that the merge must map: top, each cell the level already has, and each new cell
+    that top or a new cell places. A cell already there keeps its own children, so the source's are left out.
+    """
+    wanted = {top.cell_index()}
+    pending = [top.cell_index()]
+    while pending:
+        for child in source.cell(pending.pop()).each_child_cell():
+            if child in wanted:
+                continue
+            wanted.add(child)
+            cell = source.cell(child)
+            if own.has_cell(cell.name):
+                if fingerprint(own.cell(cell.name), own_prints) != fingerprint(cell, source_prints):
+                    raise MergeError(f"{path}: cell {cell.name} differs from the cell of that name already merged")
+            else:
+                pending.append(child)
+    return wanted
+
+
 def copy_cell(source, target, layout_map, cell_map):
     """Copy the shapes and instances of source into target, which is empty."""
     source_layout = source.layout()
@@ -97,16 +121,16 @@ def merge(own, sources):
         if not source.has_cell(name):
             raise MergeError(f"{path}: no cell {name}")
         source_prints, cell_map, added, shared = {}, {}, 0, 0
+        wanted = cells_to_copy(own, source, source.cell(name), own_prints, source_prints, path)
         for index in subtree_bottom_up(source, source.cell(name)):
+            if index not in wanted:
+                continue
             cell = source.cell(index)
             if cell.name == name:
                 copy_cell(cell, slot, layer_of, cell_map)
                 cell_map[index] = slot.cell_index()
             elif own.has_cell(cell.name):
-                there = own.cell(cell.name)
-                if fingerprint(there, own_prints) != fingerprint(cell, source_prints):
-                    raise MergeError(f"{path}: cell {cell.name} differs from the cell of that name already merged")
-                cell_map[index] = there.cell_index()
+                cell_map[index] = own.cell(cell.name).cell_index()
                 shared += 1
             else:
                 made = own.create_cell(cell.name)
@@ -119,6 +143,51 @@ def merge(own, sources):
             raise MergeError(f"{name}: the merged cell differs from {path}")
         summary[path] = (name, added, shared)
     return summary
+
+
+def ordered_copy(layout, top_name):
+    """A copy of layout with its layers in number order and its cells created in name order.
+
+    The writer's cell order follows the cell indices where the hierarchy leaves it free, so this makes the file's
+    order depend on the hierarchy and the names only, not on the order in which the inputs listed their cells.
+    """
+    out = db.Layout()
+    out.dbu = layout.dbu
+    layers = sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer, layout.get_info(index).datatype))
+    layer_map = {index: out.layer(layout.get_info(index).layer, layout.get_info(index).datatype) for index in layers}
+    cells = sorted(layout.each_cell(), key=lambda cell: cell.name)
+    cell_map = {cell.cell_index(): out.create_cell(cell.name).cell_index() for cell in cells}
+    for cell in cells:
+        target = out.cell(cell_map[cell.cell_index()])
+        for index in layers:
+            if not cell.shapes(index).is_empty():
+                target.shapes(layer_map[index]).insert(cell.shapes(index))
+        for instance in cell.each_inst():
+            placed = instance.cell_inst.dup()
+            placed.cell_index = cell_map[instance.cell_index]
+            target.insert(placed)
+    if not out.has_cell(top_name):
+        raise MergeError(f"no cell {top_name} in the merged layout")
+    return out
+
+
+def check_one_top(layout, top_name):
+    names = sorted(cell.name for cell in layout.top_cells())
+    if names != [top_name]:
+        shown = " ".join(names[:5]) + (" ..." if len(names) > 5 else "")
+        raise MergeError(f"{len(names)} top cells ({shown}), expected {top_name} alone")
+
+
+def write_repeatable(layout, path, library):
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    options.gds2_libname = library
+    options.gds2_user_units = 1.0
+    options.gds2_write_cell_properties = False
+    options.gds2_write_file_properties = False
+    options.write_context_info = False
+    layout.write(path, options)
 
 
 def read_sources(path):
@@ -147,15 +216,18 @@ def main(argv):
         tops = own.top_cells()
         if len(tops) != 1:
             raise MergeError(f"{own_path}: {len(tops)} top cells, expected one")
+        top_name = tops[0].name
         summary = merge(own, read_sources(sources_path))
+        check_one_top(own, top_name)
+        out = ordered_copy(own, top_name)
+        check_one_top(out, top_name)
+        write_repeatable(out, out_path, top_name)
     except (MergeError, RuntimeError) as error:
         print(f"gds merge failed: {error}", file=sys.stderr)
         return 1
     for path, (name, added, shared) in summary.items():
         print(f"{name}: from {path}, {added} cells added, {shared} shared with cells already merged")
-    options = db.SaveLayoutOptions()
-    options.format = "GDS2"
-    own.write(out_path, options)
+    print(f"{top_name}: one top cell, {out.cells()} cells written")
     return 0
 
 
