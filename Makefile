@@ -122,6 +122,7 @@ test-scripts:
 	$(PYTHON) tests/test_ir_margin.py
 	$(PYTHON) tests/test_flat_summary.py
 	$(PYTHON) tests/test_gds_merge.py
+	$(PYTHON) tests/test_report_excerpt.py
 
 # continuous integration
 # each level's bench runs in a lane of its own beside the flow, because the mutants take most of the time; the
