@@ -269,3 +269,13 @@ only from layout.
      - none in the route stage
      - 0
      - 564,509 in 35,502 cells, partitions apart
+   * - `gds-1 <gds-1.rst>`_, both levels
+     - 2026-12-24
+     - 0b15b53, GDS stage and merge only, on signoff-3's routed databases
+     - GDS with one top cell, two builds byte for byte the same
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
