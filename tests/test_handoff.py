@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """The hand-off scripts pass good inputs and fail broken ones: SDC that reads files or computes values, slacks
 that moved or went missing, scan chains out of order or inverted, BIST logs with a failed or missing macro or
-without the stuck bits' run, netlists with supplies that lose a supply, gain a cell or move a pin, and rule files
-whose tables differ."""
+without the stuck bits' run, netlists with supplies that lose a supply, gain a cell or move a pin, rule files
+whose tables differ, and abstracts that obstruct the keep-out or leave a supply bar over it open."""
 import pathlib
 import subprocess
 import sys
@@ -44,6 +44,19 @@ def supplies(name):
 
 def rules(corner, out):
     return run("rc_rules.py", CASES / "base.rules", CASES / "nominal.rules", CASES / corner, "-o", out / "corner.rules")
+
+
+def keepout_layout(layout):
+    return ["--def", CASES / layout, "--setup", CASES / "keepout_setup.tcl", "--tech-lef", CASES / "keepout_tech.lef",
+            "--lef", CASES / "keepout_cells.lef"]
+
+
+def open_keepout(layout, out):
+    return run("open_keepout.py", CASES / "keepout_written.lef", *keepout_layout(layout), "-o", out / "chip.lef")
+
+
+def abstract(lef, out, *extra):
+    return run("abstract_check.py", lef, *keepout_layout("keepout.def"), *extra, "-o", out / "abstract.txt")
 
 
 def main():
@@ -91,6 +104,19 @@ def main():
             ("an input moved to another net", supplies("pg_rewired.v"), 1, "u2: its signal connections differ"),
             ("corner rules from the same tables", rules("corner.rules", out), 0, "resistance x1.200"),
             ("corner rules with another table", rules("corner_other.rules", out), 1, "the tables differ"),
+            ("a wire 0.05 um into the keep-out", open_keepout("keepout_wire.def", out), 1,
+             "Metal2 shape of net a at (69.9, 64.9) to (80.05, 65.1)"),
+            ("a cell 0.5 um into the keep-out", open_keepout("keepout_cell.def", out), 1, "cell u_edge (inv)"),
+            ("a keep-out without its Metal2 blockage", open_keepout("keepout_unblocked.def", out), 1,
+             "no routing blockage on Metal2"),
+            ("the abstract as written, blocked over the keep-out", abstract(CASES / "keepout_written.lef", out), 1,
+             "obstruction on Metal1 at (0, 0) to (100, 80)"),
+            ("an abstract that leaves the VSS bar over the keep-out open", abstract(CASES / "keepout_no_bar.lef", out),
+             1, "TopMetal2 shape at (80, 74) to (98, 78): 56.000 um2 not obstructed"),
+            ("an abstract with a Metal2 pin in the keep-out", abstract(CASES / "keepout_pin.lef", out), 1,
+             "pin y on Metal2 at (99, 61) to (100, 61.4)"),
+            ("an abstract opened over the keep-out", open_keepout("keepout.def", out), 0,
+             "open on Metal1, Metal2, TopMetal1"),
         ]
         for name, (got, text), expected, message in cases:
             good = got == expected and message in text
@@ -106,6 +132,22 @@ def main():
             print(f"driving cell without its library: {'as expected' if good else 'WRONG'}")
             if not good:
                 failures.append("driving cell without its library")
+
+        # the opened abstract passes its check, with both supply bars obstructed over the keep-out and the rest
+        # of the outline as written
+        if open_keepout("keepout.def", out)[0] == 0:
+            got, text = abstract(out / "chip.lef", out, "--written", CASES / "keepout_written.lef")
+            good = got == 0 and "abstract check: PASS" in text
+            print(f"opened abstract checked: exit {got}, {'as expected' if good else 'WRONG'}")
+            if not good:
+                print(text)
+                failures.append("opened abstract checked")
+            written = (out / "chip.lef").read_text()
+            for line in ("RECT  0 60 80 80 ;", "RECT  80 68 98 72 ;", "RECT  80 74 98 78 ;"):
+                state = "as expected" if line in written else "WRONG"
+                print(f"opened abstract holds '{line}': {state}")
+                if line not in written:
+                    failures.append(line)
 
         # the derived corner is the flow's value times the kit's ratio, or the table's mean ratio where the
         # kit's nominal value is zero
