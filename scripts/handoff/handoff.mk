@@ -71,12 +71,27 @@ $(HANDOFF)/xcm_part/xcm_part_pg.v: $(HANDOFF_WORK)/xcm_part/inputs $(HANDOFF_SCR
 	$(PYTHON) $(HANDOFF_SCRIPTS)/pg_check.py xcm_part $(HANDOFF)/xcm_part/xcm_part.v $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF)/xcm_top/xcm_top_pg.v $(HANDOFF)/xcm_top/xcm_top.lef &: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_SCRIPTS)/physical.tcl \
+$(HANDOFF)/xcm_top/xcm_top_pg.v $(HANDOFF_WORK)/xcm_top/xcm_top.written.lef &: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_SCRIPTS)/physical.tcl \
     $(HANDOFF_SCRIPTS)/pg_check.py $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_part/xcm_part.lef $(HANDOFF)/xcm_part/xcm_part_slow.lib
 	$(call handoff_run,xcm_top,physical,STAGE=$(call handoff_stage,xcm_top) PG_NETLIST_OUT=$(HANDOFF)/xcm_top/xcm_top_pg.v.tmp \
-	  LEF_OUT=$(HANDOFF)/xcm_top/xcm_top.lef,$(HANDOFF_SCRIPTS)/physical.tcl)
+	  LEF_OUT=$(HANDOFF_WORK)/xcm_top/xcm_top.written.lef,$(HANDOFF_SCRIPTS)/physical.tcl)
 	$(PYTHON) $(HANDOFF_SCRIPTS)/pg_check.py xcm_top $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_top/xcm_top_pg.v.tmp
 	mv $(HANDOFF)/xcm_top/xcm_top_pg.v.tmp $(HANDOFF)/xcm_top/xcm_top_pg.v
+
+# The written abstract obstructs every layer over the whole outline. The keep-out at the north-east corner is
+# opened on every layer that the layout leaves empty there, and the layers that cross it are obstructed there by
+# the layout's own shapes, read from the final DEF, so that they follow the supply grid as it is drawn.
+HANDOFF_ABSTRACT_LEFS = $(KIT_CELL_LEF) $(HANDOFF)/xcm_part/xcm_part.lef
+handoff_abstract_layout = --def $(BUILD)/xcm_top/final.def --setup $(FLOW)/xcm_top/setup.tcl --tech-lef $(KIT_TECH_LEF) \
+  $(foreach lef,$(HANDOFF_ABSTRACT_LEFS),--lef $(lef))
+
+$(HANDOFF)/xcm_top/xcm_top.lef: $(HANDOFF_WORK)/xcm_top/xcm_top.written.lef $(HANDOFF_WORK)/xcm_top/inputs $(FLOW)/xcm_top/setup.tcl \
+    $(addprefix $(HANDOFF_SCRIPTS)/,open_keepout.py abstract_check.py layout_shapes.py) $(HANDOFF_ABSTRACT_LEFS)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/open_keepout.py $< $(handoff_abstract_layout) -o $@.tmp
+	$(PYTHON) $(HANDOFF_SCRIPTS)/abstract_check.py $@.tmp --written $< $(handoff_abstract_layout) \
+	  -o $(HANDOFF_WORK)/xcm_top/abstract_check.txt > /dev/null || { cat $(HANDOFF_WORK)/xcm_top/abstract_check.txt; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/xcm_top/abstract_check.txt
+	mv $@.tmp $@
 
 # The kit's corner rule files give about three times the capacitance of the rules that the flow extracts
 # with, so each corner takes the flow's rules with the kit's spread from its own nominal file, entry by entry.
