@@ -99,10 +99,103 @@ Placement and keep-out
        corner, blocked for placement and for Metal1 to TopMetal1, left for
        the chip's process monitor
    * - Abstract
-     - Metal1 to TopMetal2 blocked over the whole outline
+     - Metal1 to TopMetal2 obstructed over the outline, except over the
+       keep-out, where only the TopMetal2 supply bars are obstructed
 
 Only TopMetal2 crosses the keep-out, and only the block's own supply bars
 use it there.
+
+Process monitor
+---------------
+
+The chip places its process monitor inside the block's outline, in the
+keep-out at the north-east corner. Coordinates are in the block's frame,
+with the origin at its lower left corner. With the block placed unrotated at
+(x, y) on the chip, the keep-out lies at (x + 3,191.12, y + 2,502.68).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Keep-out
+     - (3,191.12, 2,502.68) to (3,441.12, 2,752.68) um, 250 x 250 um
+   * - Open in the abstract
+     - Metal1 to TopMetal1 and their vias over the whole keep-out, and
+       TopMetal2 outside the two supply bars
+   * - Obstructed in the abstract
+     - TopMetal2 under the ``VDD`` bar (y = 2,720.68 to 2,730.68 um) and
+       the ``VSS`` bar (y = 2,736.68 to 2,746.68 um), each from x = 3,191.12
+       to 3,439.12 um
+   * - Block's pins along the keep-out
+     - None. The last north pin is at x = 3,182.40 um and the last east pin
+       at y = 2,499.42 um
+
+The bars are given as the layout of release 1.0 draws them. The abstract of
+every release takes them from its own final layout, so the delivered LEF is
+the reference for their position.
+
+The block draws nothing in the keep-out below TopMetal2, so there is no cell,
+wire, via or pin of its own there. Its floorplan puts a placement blockage
+and routing obstructions on Metal1 to TopMetal1 over the keep-out. The two
+TopMetal2 bars run across it from its west edge to 2 um short of the die's
+east edge. The chip may use TopMetal2 in the keep-out only where the
+abstract leaves it open, at the kit's spacing from the bars.
+The bars are part of the block's supply grid and are not pins there, so the
+monitor must not connect to them.
+
+The monitor's supply and signals come from the chip across the die edge on
+the north and east sides of the keep-out, on Metal1 to TopMetal1, and pass
+under the TopMetal2 bars. The block has no pins there and supplies nothing
+to the monitor. Its logic borders the keep-out on the west and south, where
+the abstract obstructs every layer, so nothing reaches the monitor from
+those sides.
+
+The block's own shapes stop at the keep-out's west and south edges but come
+close to them, as the following distances from the final layout of release
+1.0 show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Closest shape outside the keep-out
+     - Distance (um)
+   * - Cells
+     - Filler in the last row of the band, west edge
+     - 0.08
+   * - Metal1
+     - ``VDD`` rail of the rows, west edge
+     - 0.22
+   * - Metal2, Metal3
+     - Signal wires, west edge
+     - 0.455, 0.415
+   * - Metal4, Metal5
+     - Signal wires, west edge
+     - 1.265, 2.465
+   * - TopMetal1
+     - End of a ``VDD`` strap, south edge
+     - 2.56
+
+Every shape of the monitor and of its wiring must therefore keep the kit's
+spacing for its layer and width from the keep-out's west and south edges. A
+halo of 2 um round the monitor inside the keep-out covers Metal1 to Metal5
+(0.60 um at most) and TopMetal1 (1.64 um).
+
+The abstract's outline is the whole die, so it still covers the keep-out.
+The monitor is therefore placed as a fixed instance that overlaps
+the block, before the chip's placement, and the chip's placement check must
+accept that overlap. The block's GDS holds no metal in the keep-out below
+TopMetal2, so the metal density of the windows over it is set by the
+monitor and the chip's fill.
+
+``make handoff`` opens the keep-out in the abstract from the final DEF and
+then checks the delivered LEF against that layout. The check fails when an
+obstruction or pin shape below TopMetal2 lies in the keep-out, when a
+TopMetal2 shape of the layout over it is not obstructed or more than the
+layout's shapes is obstructed there, and when the abstract differs from the
+one that the router wrote anywhere else. It also fails when the layout is
+not empty below TopMetal2 in the keep-out.
 
 Pins
 ----
