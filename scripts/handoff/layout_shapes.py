@@ -63,15 +63,13 @@ def uncovered(rects, cover, within):
     return area(rects, within) - area([clip(a, b) for a in rects for b in cover if overlaps(a, b)], within)
 
 
-def transform(rect, orient, width=0, height=0):
-    """A rectangle relative to an origin, turned by a DEF orientation; width and height shift a master's frame."""
+def transform(rect, orient):
+    """A rectangle relative to an origin, turned by a DEF orientation about that origin."""
     x0, y0, x1, y1 = rect
-    corners = [(x0, y0), (x1, y1)]
-    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (width - x, height - y),
-            "W": lambda x, y: (height - y, x), "E": lambda x, y: (y, width - x),
-            "FN": lambda x, y: (width - x, y), "FS": lambda x, y: (x, height - y),
-            "FW": lambda x, y: (y, x), "FE": lambda x, y: (height - y, width - x)}[orient]
-    points = [turn(x, y) for x, y in corners]
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+            "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+            "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}[orient]
+    points = [turn(x0, y0), turn(x1, y1)]
     return (min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points))
 
 
@@ -143,13 +141,10 @@ class Technology:
                     values = body[at + 1:at + 5]
                 shapes.append((layer, tuple(float(value) for value in values)))
             elif word.upper() == "POLYGON":
-                points = []
-                for value in body[at + 1:]:
-                    if value == ";":
-                        break
-                    if value.upper() != "MASK":
-                        points.append(float(value))
-                xs, ys = points[0::2], points[1::2]
+                values = body[at + 1:body.index(";", at)]
+                if values[0].upper() == "MASK":
+                    values = values[2:]
+                xs, ys = [float(value) for value in values[0::2]], [float(value) for value in values[1::2]]
                 shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
             elif word.upper() == "VIARULE":
                 raise LayoutError(f"{path}: via {name} is generated from a rule, which is not read")
@@ -180,7 +175,6 @@ class Design:
         self.cells = []
         self.shapes = []
         self.box = None
-        self.statements = 0
 
     def dbu(self, microns):
         return int(round(microns * self.unit))
@@ -210,7 +204,6 @@ class Design:
             if word != ";":
                 continue
             if section is not None:
-                self.statements += 1
                 getattr(self, "read_" + section.lower())(statement)
             else:
                 self.header(statement)
