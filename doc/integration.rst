@@ -135,14 +135,16 @@ The bars are given as the layout of release 1.0 draws them. The abstract of
 every release takes them from its own final layout, so the delivered LEF is
 the reference for their position.
 
-The block draws nothing in the keep-out below TopMetal2, so there is no cell,
-wire, via or pin of its own there. Its floorplan puts a placement blockage
-and routing obstructions on Metal1 to TopMetal1 over the keep-out. The two
-TopMetal2 bars run across it from its west edge to 2 um short of the die's
-east edge. The chip may use TopMetal2 in the keep-out only where the
-abstract leaves it open, at the kit's spacing from the bars.
-The bars are part of the block's supply grid and are not pins there, so the
-monitor must not connect to them.
+The block's floorplan puts a placement blockage and routing obstructions on
+Metal1 to TopMetal1 over the keep-out, so the block has no cell, wire, via
+or pin there below TopMetal2. Only the NWell and pSD of the cells at the
+east end of the band reach 0.16 um into it along its west edge, because the
+cells' implants extend past their outlines. These show in the GDS, not in
+the DEF or the abstract. The two TopMetal2 bars run across the keep-out from
+its west edge to 2 um short of the die's east edge. The chip may use
+TopMetal2 in the keep-out only where the abstract leaves it open, at the
+kit's spacing from the bars. The bars are part of the block's supply grid
+and are not pins there, so the monitor must not connect to them.
 
 The monitor's supply and signals come from the chip across the die edge on
 the north and east sides of the keep-out, on Metal1 to TopMetal1, and pass
@@ -159,8 +161,11 @@ close to them, as the following distances from the final layout of release
    :header-rows: 1
 
    * - Layer
-     - Closest shape outside the keep-out
-     - Distance (um)
+     - Closest shape of the block
+     - Distance from the keep-out (um)
+   * - NWell, pSD
+     - Fillers and buffers at the east end of the band, west edge
+     - 0.16 inside it
    * - Cells
      - Filler in the last row of the band, west edge
      - 0.08
@@ -180,12 +185,13 @@ close to them, as the following distances from the final layout of release
 Every shape of the monitor and of its wiring must therefore keep the kit's
 spacing for its layer and width from the keep-out's west and south edges. A
 halo of 2 um round the monitor inside the keep-out covers Metal1 to Metal5
-(0.60 um at most) and TopMetal1 (1.64 um).
+(0.60 um at most), TopMetal1 (1.64 um) and an NWell of the monitor on
+another net, which must keep 1.80 um from the block's NWell.
 
 The abstract's outline is the whole die, so it still covers the keep-out.
-The monitor is therefore placed as a fixed instance that overlaps
-the block, before the chip's placement, and the chip's placement check must
-accept that overlap. The block's GDS holds no metal in the keep-out below
+The monitor is therefore placed as a fixed instance that overlaps the block,
+before the chip's placement, and the chip's placement check must accept
+that overlap. The block's GDS holds no metal in the keep-out below
 TopMetal2, so the metal density of the windows over it is set by the
 monitor and the chip's fill.
 
