@@ -191,7 +191,9 @@ another net, which must keep 1.80 um from the block's NWell.
 The abstract's outline is the whole die, so it still covers the keep-out.
 The monitor is therefore placed as a fixed instance that overlaps the block,
 before the chip's placement, and the chip's placement check must accept
-that overlap. The block's GDS holds no metal in the keep-out below
+that overlap. The chip's placer puts nothing in the keep-out by itself, so
+every cell that the chip adds there, such as buffers of the monitor's
+signals, is placed by hand and fixed in the same way. The block's GDS holds no metal in the keep-out below
 TopMetal2, so the metal density of the windows over it is set by the
 monitor and the chip's fill.
 
