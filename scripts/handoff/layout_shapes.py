@@ -592,8 +592,9 @@ def read_layout(def_path, setup, tech_lef, lefs):
     for lef in lefs:
         tech.read(lef)
     size = float(setup_value(setup, "keepout")[0])
+    corner = lambda unit, die: (die[2] - round(size * unit), die[3] - round(size * unit), die[2], die[3])
     design = Design(tech)
-    design.read(def_path, box=lambda unit, die: (die[2] - round(size * unit), die[3] - round(size * unit), die[2], die[3]))
+    design.read(def_path, box=corner)
     box, layers = keepout(design, setup)
     crossing = open_layers(tech, layers)
     lowest = min(tech.order(layer) for layer in crossing)
