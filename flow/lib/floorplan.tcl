@@ -331,19 +331,33 @@ proc fp_region_at {x y {reach_um 20.0}} {
   return $best
 }
 
-# Cells side by side on the free row nearest a west-edge pin, from the core's edge inwards after a gap;
-# rows taken are kept in the named array. The cells are fixed there, in the region that holds the pin.
-proc fp_line_up_west {bterm insts gap taken_name} {
+# Cells side by side on the free row nearest a west or north pin, after a gap kept at the core's edge for
+# the port buffer: from the core's edge inwards beside a west pin, from the pin eastwards below a north one.
+# Rows taken are kept in the named array. The cells are fixed there, in the region that holds the pin.
+proc fp_line_up {bterm insts gap taken_name} {
   upvar $taken_name taken
   set block [fp_block]
-  set core_x0 [[$block getCoreArea] xMin]
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
   lassign [fp_pin_point $bterm] px py
   set region [fp_region_at $px $py]
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] == $core_x0} {
-      lappend rows [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+    if {[$pin xMax] <= [$core xMin]} {
+      if {[$box xMin] == [$core xMin]} {
+        lappend rows [list $row [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]]
+      }
+    } elseif {[$pin yMin] >= [$core yMax]} {
+      if {[$box yMax] <= [$core yMax] - $gap && [$box xMin] <= $px && [$box xMax] >= $px + $width} {
+        lappend rows [list $row [expr {[$core yMax] - [$box yMax]}]]
+      }
+    } else {
+      error "[$bterm getName] is on neither the west nor the north edge"
     }
   }
   foreach entry [lsort -integer -index 1 $rows] {
@@ -353,7 +367,13 @@ proc fp_line_up_west {bterm insts gap taken_name} {
       continue
     }
     set taken($y) 1
-    set x [expr {$core_x0 + $gap}]
+    if {[$pin xMax] <= [$core xMin]} {
+      set x [expr {[$core xMin] + $gap}]
+    } else {
+      set row_x [[$row getBBox] xMin]
+      set site [[$row getSite] getWidth]
+      set x [expr {$row_x + ($px - $row_x + $site - 1) / $site * $site}]
+    }
     foreach inst $insts {
       fp_join_region $region $inst
       $inst setOrient [$row getOrient]

@@ -70,7 +70,7 @@ foreach output [lsort -integer -index 1 $outputs] {
   set cells [list [scan_output_gate "scan_out\[$index\]"] [[fp_block] findInst [lindex $record end 1]] $latch \
     [[fp_block] findInst "[$latch getName]_tie"]]
   set cells [lsearch -all -inline -not -exact $cells {}]
-  fp_line_up_west [[fp_block] findBTerm "scan_out\[$index\]"] $cells $gap taken_rows
+  fp_line_up [[fp_block] findBTerm "scan_out\[$index\]"] $cells $gap taken_rows
 }
 
 place_timing_driven
