@@ -9,6 +9,15 @@ set design(scan_enable) scan_en
 set design(scan_chains) 6
 set design(place_corners) {slow fast}
 
+# port buffers and scan ends
+# Port buffering leaves out scan_en, which the functional constraints hold at 0, so repair's tree for its
+# 8,113 scan flops started on buffers 265 um from the pin: it gets a buffer of its own at the pin instead.
+set design(buffer_held_ports) 1
+set design(pin_regions) 1
+set design(scan_tail_clock) clk
+# setup slack at both ends of a register that is moved to end a scan chain beside its output pin, in ns
+set design(scan_tail_slack) 3.0
+
 # clock tree
 set design(clock_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set design(clock_cluster_size) 8
