@@ -19,7 +19,7 @@ FACING_DEPTH = 20.0
 TAPS = 5
 # A north pin's nearest row lies 42 um below it, past the supply bars, and a scan output's buffer, gate,
 # tail register, lockup latch and tie fill 34 um of a row at the west edge; 80 um holds either with room
-# for legal placement.
+# for legal placement. The partition's north pins lie 8 um above its first row and are held to the same.
 PIN_REACH = 80.0
 DIODE = re.compile(r"sg13g2_antennanp$")
 CLOCK_PINS = ("CLK", "clk", "A_CLK", "B_CLK", "GATE", "GATE_N")
@@ -758,6 +758,54 @@ def check_scan_tails(design, chains, macros, report):
                + (f"; {len(far)} beyond: {[(round(d, 1), p) for d, p, _ in far[-3:]]}" if far else ""))
 
 
+# the cells from a chain's last register to its scan output, found back from the pin through their inputs
+def cells_to_pin(design, pins_of, net, target, depth=6):
+    drivers = [instance for instance, pin in design["nets"].get(net, []) if instance != "PIN" and pin in OUTPUTS]
+    if len(drivers) != 1 or depth == 0:
+        return None
+    if drivers[0] == target:
+        return []
+    if SCAN_FLOP.match(design["components"][drivers[0]]["master"]):
+        return None
+    for pin, upstream in pins_of.get(drivers[0], []):
+        if pin in OUTPUTS or pin in CLOCK_PINS:
+            continue
+        found = cells_to_pin(design, pins_of, upstream, target, depth - 1)
+        if found is not None:
+            return [drivers[0]] + found
+    return None
+
+
+# each of the partition's chains ends on a register beside its scan output, with every cell between them
+def check_partition_scan_ends(design, chains, macros, report):
+    pins_of = {}
+    for name, members in design["nets"].items():
+        for instance, pin in members:
+            pins_of.setdefault(instance, []).append((pin, name))
+    distances = []
+    unreached = []
+    for chain in chains:
+        tail = chain["items"][-1] if chain["items"] else None
+        out_net = next((name for pin, name in pins_of.get("PIN", []) if pin == chain["out"]), None)
+        if tail is None or tail[0] != "flop" or tail[1] not in design["components"] or out_net is None:
+            unreached.append(chain["out"])
+            continue
+        cells = cells_to_pin(design, pins_of, out_net, tail[1])
+        if cells is None:
+            unreached.append(chain["out"])
+            continue
+        for instance in cells + [tail[1]]:
+            distances.append((reach(design, macros, chain["out"], instance), chain["out"], instance))
+    report(chains and not unreached, f"{len(chains) - len(unreached)} chains reach their scan output from a last "
+           "register" + (f"; not: {unreached[:5]}" if unreached else ""))
+    far = sorted(item for item in distances if item[0] > PIN_REACH)
+    if distances:
+        worst = max(distances)
+        report(not far, f"last registers and the cells after them within {PIN_REACH:.0f} um of their scan outputs, "
+               f"farthest {worst[0]:.1f} um ({worst[2]})"
+               + (f"; {len(far)} beyond: {[(round(d, 1), p, c) for d, p, c in far[-3:]]}" if far else ""))
+
+
 def read_chains(path):
     chains = []
     with open(path) as stream:
@@ -894,6 +942,8 @@ def check_level(level, build, macros, def_path=None, chains_path=None, signoff_p
             check_utilization(design, macros, settings, report)
             check_memories(design, macros, report)
             check_partition_pins(design, report)
+            check_port_buffers(design, macros, report)
+            check_partition_scan_ends(design, chains, macros, report)
         else:
             check_partitions(design, macros, report)
             check_keepout(design, macros, report)

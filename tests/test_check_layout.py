@@ -84,7 +84,8 @@ def chain_text(chains):
 
 
 # partition: the floorplan's memories, six chains of three flops, fill cells to 62% of the core less its memories
-def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=False, supply_off_grid=False):
+def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=False, supply_off_grid=False,
+              far_enable_buffer=False, far_tail=False):
     layout = Layout(PART_W, PART_H)
     core = (0.96, 3.78, 774.24, 3.78 + 597 * 3.78)
     layout.rows = [(core[0], core[1], 1613), (core[0], core[3] - 3.78, 1613)]
@@ -111,10 +112,16 @@ def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=Fals
         net = f"{buffer}_x"
         layout.connect(net, (buffer, "X"))
         items = []
-        for k in range(2 if short_chain and chain == 0 else 3):
+        count = 2 if short_chain and chain == 0 else 3
+        for k in range(count):
             name = f"f{chain}_{k}"
-            layout.component(name, "sg13g2_sdfrbp_1", 150 + 10 * k, 1000 + 10 * chain)
+            # the last register ends the chain beside its scan output
+            if k < count - 1 or (far_tail and chain == 2):
+                layout.component(name, "sg13g2_sdfrbp_1", 150 + 10 * k, 1000 + 10 * chain)
+            else:
+                layout.component(name, "sg13g2_sdfrbp_1", x_out, PART_H - 20.0 - 4 * chain)
             layout.connect(net, (name, "SCD"))
+            layout.connect("scan_en_buffer_x", (name, "SCE"))
             net = f"{name}_q"
             layout.connect(net, (name, "Q"))
             items.append(("flop", name, "clk", 0))
@@ -123,6 +130,10 @@ def partition(flip_table=False, fill_share=1.0, pin_east=False, short_chain=Fals
         layout.connect(net, (buffer, "A"))
         layout.connect(f"scan_out[{chain}]", (buffer, "X"), ("PIN", f"scan_out[{chain}]"))
         chains.append((len(items), items))
+    layout.pin("scan_en", "Metal4", 140, PART_H - 0.5)
+    layout.component("scan_en_buffer", "sg13g2_buf_4", 140, PART_H - (312.0 if far_enable_buffer else 12.0))
+    layout.connect("scan_en", ("PIN", "scan_en"), ("scan_en_buffer", "A"))
+    layout.connect("scan_en_buffer_x", ("scan_en_buffer", "X"))
     for net in ("VDD", "VSS"):
         x = 30 if net == "VDD" else 60
         if supply_off_grid and net == "VSS":
@@ -283,6 +294,10 @@ CASES = [
     ("partition at 40% utilization", "xcm_part", partition, {"fill_share": 0.6}, "utilization"),
     ("partition pin in the eastern third", "xcm_part", partition, {"pin_east": True}, "western two thirds"),
     ("partition chain short by a third", "xcm_part", partition, {"short_chain": True}, "chain lengths"),
+    ("partition scan enable buffered far from its pin", "xcm_part", partition, {"far_enable_buffer": True},
+     "port buffers within"),
+    ("partition chain ending far from its scan output", "xcm_part", partition, {"far_tail": True},
+     "last registers and the cells after them"),
     ("top as planned", "xcm_top", top, {}, None),
     ("cell in the keep-out", "xcm_top", top, {"into_keepout": True}, "no cell inside the keep-out"),
     ("TopMetal1 in the keep-out", "xcm_top", top, {"metal_in_keepout": True}, "only TopMetal2"),
@@ -329,8 +344,17 @@ def port_buffer_away(text):
                   rf"\1PLACED\2 {x} {y} \3", text, count=1)
 
 
+def enable_buffer_away(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(die.group(3)) // 2, int(die.group(4)) - 300000
+    return re.sub(r"(- port_buffer\d+ sg13g2_buf_\d+ (?:\+ SOURCE \w+ )?\+ )(?:PLACED|FIRM|FIXED)( \() -?\d+ -?\d+ (\))",
+                  rf"\1PLACED\2 {x} {y} \3", text, count=1)
+
+
 REAL_CASES = [
     ("placed partition with a table turned away", "xcm_part", turn_first_table, "faces its pins"),
+    ("placed partition with its scan enable buffer 300 um under the middle of the edge", "xcm_part",
+     enable_buffer_away, "port buffers within"),
     ("placed top with a cell in the keep-out", "xcm_top", cell_into_keepout, "no cell inside the keep-out"),
     ("placed top with a tap 2 nm off the grid", "xcm_top", tap_off_grid, "manufacturing grid"),
     ("placed top with its lockup latches in the middle of the band", "xcm_top", latches_to_middle,
