@@ -269,3 +269,13 @@ only from layout.
      - none in the route stage
      - 0
      - 564,509 in 35,502 cells, partitions apart
+   * - `place-3 <place-3.rst>`_, xcm_part
+     - 2026-12-24
+     - c20c180 on the RTL of 0d53c43 (v1.0)
+     - routed, views, GDS, sign-off's placement, electrical and slack checks
+     - 0.208 (sign-off +0.365)
+     - 0
+     - 0.112 (sign-off +0.111)
+     - 2 gcells flagged in the route stage, 23 and 25 of 28 tracks used
+     - 0
+     - 980,805 in 50,928 cells, 69.3%
