@@ -15,8 +15,9 @@ DESIGN_JSON_xcm_top = $(DESIGN_JSON)
 $(foreach level,$(LEVELS),$(eval RTL_FILES_$(level) = $$(call design_list,$$(DESIGN_JSON_$(level)),files)))
 $(foreach level,$(LEVELS),$(eval RTL_INCLUDE_$(level) = $$(call design_list,$$(DESIGN_JSON_$(level)),inc)))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) = constraints/$(level)/func.sdc))
-# every file that the level's constraints source, for the stages that read them
-$(foreach level,$(LEVELS),$(eval SDC_SOURCES_$(level) = $$(sort $$(wildcard constraints/$(level)/*.sdc))))
+# every file that the level's constraints source, for the stages that read them; the views' own is read by
+# the view step alone
+$(foreach level,$(LEVELS),$(eval SDC_SOURCES_$(level) = $$(filter-out %/views.sdc,$$(sort $$(wildcard constraints/$(level)/*.sdc)))))
 
 # the partition with its memories, the top with the partition as a block
 PART_VIEWS ?= $(BUILD)/xcm_part/views

@@ -16,12 +16,26 @@ layout_threads = $(or $(LAYOUT_THREADS_$(1)_$(2)),$(LAYOUT_THREADS_$(1)))
 LAYOUT_LEVELS := xcm_part xcm_top
 VIEW_CORNERS := slow typ fast
 
+# extraction corners
+# The kit's own corner rules give about three times the capacitance of the flow's rules, so each corner takes
+# the flow's rules with the kit's spread between its corner and nominal files, entry by entry.
+RC_CORNERS := max min
+KIT_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+FLOW_RC_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
+RC_RULES := $(BUILD)/rules
+# each view's extraction: maximum RC for the slow corner, minimum for the fast one, the flow's own for typical
+VIEW_RC_slow := max
+VIEW_RC_fast := min
+view_spef = $(1)/final$(if $(VIEW_RC_$(2)),_$(VIEW_RC_$(2))).spef
+
 NETLIST_xcm_part ?= $(BUILD)/xcm_part/synth.v
 NETLIST_xcm_top ?= $(BUILD)/xcm_top/synth.v
 SDC_xcm_part ?= constraints/xcm_part/func.sdc
 SDC_xcm_top ?= constraints/xcm_top/func.sdc
-SDC_SOURCES_xcm_part ?= $(sort $(wildcard constraints/xcm_part/*.sdc))
-SDC_SOURCES_xcm_top ?= $(sort $(wildcard constraints/xcm_top/*.sdc))
+SDC_SOURCES_xcm_part ?= $(filter-out %/views.sdc,$(sort $(wildcard constraints/xcm_part/*.sdc)))
+SDC_SOURCES_xcm_top ?= $(filter-out %/views.sdc,$(sort $(wildcard constraints/xcm_top/*.sdc)))
+# the timing views' constraints, read by the view step alone
+VIEW_SDC_xcm_part := constraints/xcm_part/views.sdc
 
 PART_VIEWS := $(BUILD)/xcm_part/views
 PART_VIEW_FILES := $(PART_VIEWS)/xcm_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART_VIEWS)/xcm_part_$(corner).lib) \
@@ -33,8 +47,9 @@ FLOW_LIBRARY_place := $(FLOW_LIBRARY) $(FLOW)/lib/place.tcl
 FLOW_LIBRARY_clock := $(FLOW_LIBRARY) $(FLOW)/lib/clock.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,clock_tree_options.tcl constraints.tcl))
 FLOW_LIBRARY_route := $(FLOW_LIBRARY) $(FLOW)/lib/route.tcl $(wildcard $(addprefix $(LAYOUT_HOOKS)/,constraints.tcl routed.tcl report.tcl))
 FLOW_LIBRARY_views := $(FLOW_LIBRARY) $(FLOW)/lib/views.tcl $(wildcard $(LAYOUT_HOOKS)/report.tcl)
+FLOW_LIBRARY_extract := $(FLOW_LIBRARY) $(FLOW)/lib/route.tcl $(FLOW)/lib/extract.tcl
 
-.PHONY: retime-xcm_part retime-xcm_top layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
+.PHONY: retime-xcm_part retime-xcm_top extract-xcm_part extract-xcm_top layout-inputs-changed floorplan-xcm_part place-xcm_part views-xcm_part floorplan-xcm_top place-xcm_top \
 	clock-xcm_part clock-xcm_top route-xcm_part route-xcm_top eco-routed-xcm_top gds-xcm_part gds-xcm_top eco-xcm_part eco-xcm_top pictures check-layout test-layout-check
 
 # a stage reruns when the content of its inputs changes: each stamp holds their hash and is
@@ -76,11 +91,12 @@ $(BUILD)/xcm_part/placed.odb $(BUILD)/xcm_part/placed.def $(PART_CHAINS) &: $(BU
 	$(call layout_run,xcm_part,place,,$(FLOW)/xcm_part/place.tcl)
 
 $(BUILD)/xcm_part/stamps/views: layout-inputs-changed
-	$(call layout_stamp,$(SDC_SOURCES_xcm_part) $(FLOW_LIBRARY_views) $(FLOW)/xcm_part/setup.tcl $(FLOW)/lib/views.tcl)
+	$(call layout_stamp,$(SDC_SOURCES_xcm_part) $(VIEW_SDC_xcm_part) $(FLOW_LIBRARY_views) $(FLOW)/xcm_part/setup.tcl)
 
-# timing views from the routed block, one corner a session
-$(PART_VIEWS)/xcm_part_%.lib: $(BUILD)/xcm_part/routed.odb $(BUILD)/xcm_part/stamps/views
-	$(call layout_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
+# timing views from the routed block and its corner's extraction, one corner a session
+$(PART_VIEWS)/xcm_part_%.lib: $(BUILD)/xcm_part/routed.odb $$(call view_spef,$(BUILD)/xcm_part,$$*) $(BUILD)/xcm_part/stamps/views
+	$(call layout_run,xcm_part,views_$*,CORNER=$* SDC_FILE=$(VIEW_SDC_xcm_part) \
+	  SPEF_FILE=$(call view_spef,$(BUILD)/xcm_part,$*),$(FLOW)/lib/views.tcl)
 
 $(PART_VIEWS)/xcm_part.lef $(PART_VIEWS)/xcm_part.latency: $(PART_VIEWS)/xcm_part_slow.lib
 
@@ -137,6 +153,32 @@ $(BUILD)/%/final.gds: $(BUILD)/%/$$(call final_stage,$$*).odb $$(GDS_BLOCKS_$$*)
 	  > $(BUILD)/$*/logs/gds_merge.log 2>&1 || { cat $(BUILD)/$*/logs/gds_merge.log; exit 1; }
 	mv $@.partial $@
 
+# corner extraction rules, each stamped with the rule files that it is derived from
+$(RC_RULES)/stamps/%: layout-inputs-changed
+	$(call layout_stamp,$(FLOW)/lib/rc_rules.py $(FLOW_RC_RULES) $(KIT_RC_RULES)/ihp-sg13g2.nom.magic.rules \
+	  $(KIT_RC_RULES)/ihp-sg13g2.$*.magic.rules)
+
+.SECONDARY: $(foreach rc,$(RC_CORNERS),$(RC_RULES)/stamps/$(rc))
+
+$(RC_RULES)/%.rules: $(RC_RULES)/stamps/%
+	$(PYTHON) $(FLOW)/lib/rc_rules.py $(FLOW_RC_RULES) $(KIT_RC_RULES)/ihp-sg13g2.nom.magic.rules \
+	  $(KIT_RC_RULES)/ihp-sg13g2.$*.magic.rules -o $@.tmp 2> $@.log || { cat $@.log; exit 1; }
+	@echo "$* rules: $$(cat $@.log)"
+	mv $@.tmp $@
+
+# each level's last database extracted at the maximum and minimum RC corners
+$(BUILD)/%/stamps/extract: layout-inputs-changed
+	$(call layout_stamp,$(FLOW_LIBRARY_extract) $(FLOW)/$*/setup.tcl)
+
+define extract_rule
+$(BUILD)/$(1)/final_$(2).spef: $(BUILD)/$(1)/$(call final_stage,$(1)).odb $(RC_RULES)/$(2).rules $(BUILD)/$(1)/stamps/extract \
+    $(if $(filter xcm_top,$(1)),$(PART_VIEWS)/xcm_part.lef $(PART_VIEWS)/xcm_part_slow.lib)
+	$$(call layout_run,$(1),extract_$(2),STAGE=$(call final_stage,$(1)) RULES=$(RC_RULES)/$(2).rules SPEF_OUT=$$@.tmp,\
+	  $(FLOW)/lib/extract.tcl)
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(foreach rc,$(RC_CORNERS),$(eval $(call extract_rule,$(level),$(rc)))))
+
 # the final reports of a routed level once more, on its last database and without any layout step
 $(foreach level,$(LAYOUT_LEVELS),retime-$(level)): retime-%:
 	$(call layout_run,$*,retime,STAGE=$(call final_stage,$*),$(FLOW)/lib/retime.tcl)
@@ -175,6 +217,7 @@ clock-xcm_top: $(BUILD)/xcm_top/clocked.odb
 route-xcm_part: $(BUILD)/xcm_part/routed.odb
 route-xcm_top: $(BUILD)/xcm_top/routed.odb
 eco-routed-xcm_top: $(BUILD)/xcm_top/eco_routed.odb
+$(foreach level,$(LAYOUT_LEVELS),extract-$(level)): extract-%: $(foreach rc,$(RC_CORNERS),$(BUILD)/%/final_$(rc).spef)
 gds-xcm_part: $(BUILD)/xcm_part/final.gds
 gds-xcm_top: $(BUILD)/xcm_top/final.gds
 pictures: $(foreach level,$(LAYOUT_LEVELS),doc/layout/$(level)_placed.png doc/layout/$(level)_routed.png)

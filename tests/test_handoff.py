@@ -10,6 +10,7 @@ import tempfile
 
 HERE = pathlib.Path(__file__).resolve().parent
 SCRIPTS = HERE.parent / "scripts" / "handoff"
+FLOW_LIB = HERE.parent / "flow" / "lib"
 CASES = HERE / "cases" / "handoff"
 
 
@@ -43,7 +44,7 @@ def supplies(name):
 
 
 def rules(corner, out):
-    return run("rc_rules.py", CASES / "base.rules", CASES / "nominal.rules", CASES / corner, "-o", out / "corner.rules")
+    return run(FLOW_LIB / "rc_rules.py", CASES / "base.rules", CASES / "nominal.rules", CASES / corner, "-o", out / "corner.rules")
 
 
 def main():

@@ -8,7 +8,8 @@ file mkdir $views
 
 flow_read_stage routed [list $corner]
 
-# the constraints leave out the driving cells, which would add the clock port's driver to every arc
+# The constraints leave out the driving cells, which would add the clock port's driver to every arc, and
+# leave the test controls free, so that the scan and test ports carry arcs for the top's test modes.
 set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc [kit_file $::env(SDC_FILE)]
@@ -18,7 +19,8 @@ unset_timing_derate
 # reads the block instead, or the top inherits the repair's pessimism inside it.
 flow_hook report required
 kit_wires [list $corner] $design(min_layer) $design(max_layer)
-read_spef [kit_corner_spef $flow(build)/final.spef $corner]
+# the corner's own extraction, maximum RC at the slow corner and minimum at the fast one
+read_spef [kit_file $::env(SPEF_FILE)]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name $design(name)_$corner -cell_name $design(name) \

@@ -10,18 +10,20 @@ HANDOFF_CHAINS_xcm_part := 6
 HANDOFF_CHAINS_xcm_top := 24
 
 # the timing corner that each extraction corner goes with
-HANDOFF_RC_CORNERS := max min
+HANDOFF_RC_CORNERS := $(RC_CORNERS)
 HANDOFF_TIMING_max := slow
 HANDOFF_TIMING_min := fast
-HANDOFF_KIT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-HANDOFF_FLOW_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
+# The partition's corner extractions are the flow's own, which its timing views were written from; the top's
+# are made here with the same rules.
+HANDOFF_FLOW_SPEFS_xcm_part := $(foreach rc,$(RC_CORNERS),$(BUILD)/xcm_part/final_$(rc).spef)
+HANDOFF_EXTRACT_LEVELS := xcm_top
 
 # what the layout left at each level
 handoff_stage = $(if $(filter xcm_top,$(1)),eco_routed,routed)
 HANDOFF_CHAIN_LIST_xcm_part := $(BUILD)/xcm_part/scan_chains.txt
 HANDOFF_CHAIN_LIST_xcm_top := $(BUILD)/xcm_top/scan_chains.txt
 handoff_inputs = $(addprefix $(BUILD)/$(1)/,final.gds final.v final.def final.spef $(call handoff_stage,$(1)).odb) \
-  $(HANDOFF_CHAIN_LIST_$(1))
+  $(HANDOFF_CHAIN_LIST_$(1)) $(HANDOFF_FLOW_SPEFS_$(1))
 
 # the layout's files are read, never made here, so that no layout stage reruns behind the hand-off
 define handoff_stamp
@@ -78,27 +80,29 @@ $(HANDOFF)/xcm_top/xcm_top_pg.v $(HANDOFF)/xcm_top/xcm_top.lef &: $(HANDOFF_WORK
 	$(PYTHON) $(HANDOFF_SCRIPTS)/pg_check.py xcm_top $(HANDOFF)/xcm_top/xcm_top.v $(HANDOFF)/xcm_top/xcm_top_pg.v.tmp
 	mv $(HANDOFF)/xcm_top/xcm_top_pg.v.tmp $(HANDOFF)/xcm_top/xcm_top_pg.v
 
-# The kit's corner rule files give about three times the capacitance of the rules that the flow extracts
-# with, so each corner takes the flow's rules with the kit's spread from its own nominal file, entry by entry.
-$(HANDOFF_WORK)/rules/%.rules: $(HANDOFF_SCRIPTS)/rc_rules.py
-	@mkdir -p $(dir $@)
-	$(PYTHON) $(HANDOFF_SCRIPTS)/rc_rules.py $(HANDOFF_FLOW_RULES) $(HANDOFF_KIT_RULES)/ihp-sg13g2.nom.magic.rules \
-	  $(HANDOFF_KIT_RULES)/ihp-sg13g2.$*.magic.rules -o $@ 2> $@.log || { cat $@.log; exit 1; }
-	@echo "$* rules: $$(cat $@.log)"
-
+# corner extractions with the flow's corner rules
 define handoff_spef_rule
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/inputs $(HANDOFF_WORK)/rules/$(2).rules $(HANDOFF_SCRIPTS)/extract.tcl \
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/inputs $(RC_RULES)/$(2).rules $(FLOW)/lib/extract.tcl \
     $(if $(filter xcm_top,$(1)),$(HANDOFF)/xcm_part/xcm_part.lef $(HANDOFF)/xcm_part/xcm_part_slow.lib)
-	$$(call handoff_run,$(1),extract_$(2),STAGE=$(call handoff_stage,$(1)) RULES=$(HANDOFF_WORK)/rules/$(2).rules \
-	  SPEF_OUT=$$@.tmp,$(HANDOFF_SCRIPTS)/extract.tcl)
+	$$(call handoff_run,$(1),extract_$(2),STAGE=$(call handoff_stage,$(1)) RULES=$(RC_RULES)/$(2).rules \
+	  SPEF_OUT=$$@.tmp,$(FLOW)/lib/extract.tcl)
 	mv $$@.tmp $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach rc,$(HANDOFF_RC_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(rc)))))
+$(foreach level,$(HANDOFF_EXTRACT_LEVELS),$(foreach rc,$(HANDOFF_RC_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(rc)))))
+
+$(HANDOFF)/xcm_part/xcm_part_%.spef: $(HANDOFF_WORK)/xcm_part/inputs
+	cp $(BUILD)/xcm_part/final_$*.spef $@
+
+# each view's extraction, as in the flow; the nominal one is the layout's own, linked with the inputs
+handoff_corner_spef = $(if $(VIEW_RC_$(2)),$(HANDOFF)/$(1)/$(1)_$(VIEW_RC_$(2)).spef)
+handoff_view_spef = $(or $(call handoff_corner_spef,$(1),$(2)),$(HANDOFF_WORK)/$(1)/final.spef)
 
 # The partition's views come from the flow's own view step on its routed database, one corner a session, and
 # must equal those that the top was built with.
-$(HANDOFF)/xcm_part/xcm_part_%.lib: $(HANDOFF_WORK)/xcm_part/inputs $(FLOW)/lib/views.tcl $(wildcard constraints/xcm_part/*.sdc)
-	$(call handoff_run,xcm_part,views_$*,CORNER=$*,$(FLOW)/lib/views.tcl)
+$(HANDOFF)/xcm_part/xcm_part_%.lib: $(HANDOFF_WORK)/xcm_part/inputs $(FLOW)/lib/views.tcl $(wildcard constraints/xcm_part/*.sdc) \
+    $$(call handoff_corner_spef,xcm_part,$$*)
+	$(call handoff_run,xcm_part,views_$*,CORNER=$* SDC_FILE=$(VIEW_SDC_xcm_part) \
+	  SPEF_FILE=$(call handoff_view_spef,xcm_part,$*),$(FLOW)/lib/views.tcl)
 	@if [ -r $(PART_VIEWS)/xcm_part_$*.lib ] && ! cmp -s $(HANDOFF_WORK)/xcm_part/views/xcm_part_$*.lib $(PART_VIEWS)/xcm_part_$*.lib; then \
 	  echo "xcm_part_$*.lib differs from the view that the top was built with, $(PART_VIEWS)/xcm_part_$*.lib"; exit 1; fi
 	cp $(HANDOFF_WORK)/xcm_part/views/xcm_part_$*.lib $@
@@ -108,14 +112,18 @@ $(HANDOFF)/xcm_part/xcm_part.lef: $(HANDOFF)/xcm_part/xcm_part_slow.lib
 	  echo "xcm_part.lef differs from the abstract that the top was built with, $(PART_VIEWS)/xcm_part.lef"; exit 1; fi
 	cp $(HANDOFF_WORK)/xcm_part/views/xcm_part.lef $@
 
-# The top's own views, one corner a session, from its written functional constraints without the driving cells.
-$(HANDOFF_WORK)/xcm_top/func_views.sdc: $(HANDOFF)/xcm_top/xcm_top_func.sdc
-	grep -v '^set_driving_cell ' $< > $@
+# The top's own views, one corner a session, from its written functional constraints without the driving cells
+# and with test_mode and scan_en free, so that the scan and test ports carry arcs. The functional mode holds no
+# other pin by case analysis, and one that appears stops the rule.
+$(HANDOFF_WORK)/xcm_top/views.sdc: $(HANDOFF)/xcm_top/xcm_top_func.sdc
+	grep -v -E '^set_driving_cell |^set_case_analysis [01] \[get_ports \{(test_mode|scan_en)\}\]$$' $< > $@.tmp
+	@if grep -n '^set_case_analysis' $@.tmp; then echo "$@: case analysis left on another pin"; exit 1; fi
+	mv $@.tmp $@
 
-$(HANDOFF)/xcm_top/xcm_top_%.lib: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_WORK)/xcm_top/func_views.sdc $(HANDOFF_SCRIPTS)/liberty.tcl \
-    $(HANDOFF)/xcm_part/xcm_part_%.lib $(HANDOFF)/xcm_part/xcm_part.lef
-	$(call handoff_run,xcm_top,views_$*,CORNER=$* STAGE=$(call handoff_stage,xcm_top) SDC_FILE=$(HANDOFF_WORK)/xcm_top/func_views.sdc \
-	  SPEF=$(HANDOFF_WORK)/xcm_top/final.spef LIB_OUT=$@.tmp,$(HANDOFF_SCRIPTS)/liberty.tcl)
+$(HANDOFF)/xcm_top/xcm_top_%.lib: $(HANDOFF_WORK)/xcm_top/inputs $(HANDOFF_WORK)/xcm_top/views.sdc $(HANDOFF_SCRIPTS)/liberty.tcl \
+    $(HANDOFF)/xcm_part/xcm_part_%.lib $(HANDOFF)/xcm_part/xcm_part.lef $$(call handoff_corner_spef,xcm_top,$$*)
+	$(call handoff_run,xcm_top,views_$*,CORNER=$* STAGE=$(call handoff_stage,xcm_top) SDC_FILE=$(HANDOFF_WORK)/xcm_top/views.sdc \
+	  SPEF=$(call handoff_view_spef,xcm_top,$*) LIB_OUT=$@.tmp,$(HANDOFF_SCRIPTS)/liberty.tcl)
 	mv $@.tmp $@
 
 # Each mode's constraints, read on the final netlist with both extraction corners and written out whole.
