@@ -231,13 +231,15 @@ test-layout-check:
 	$(PYTHON) tests/test_check_layout.py
 
 # flat timing of the whole chip: the partition's netlist and parasitics in all four places, every mode and
-# corner in a session of its own; FLAT_SPEF_xcm_top_slow and the like take sign-off's extractions instead
+# corner in a session of its own, the slow corner with the maximum-RC extractions and the fast one with the
+# minimum-RC ones, as the views; FLAT_SPEF_xcm_top_slow and the like take sign-off's extractions instead
 FLAT_MODES := func shift capture bist
 FLAT_CORNERS := slow fast
 FLAT_OUT := $(BUILD)/flat
 FLAT_NETLIST_xcm_top ?= $(BUILD)/xcm_top/final.v
 FLAT_NETLIST_xcm_part ?= $(BUILD)/xcm_part/final.v
-$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(FLAT_CORNERS),$(eval FLAT_SPEF_$(level)_$(corner) ?= $(BUILD)/$(level)/final.spef)))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval FLAT_SPEF_$(level)_$(corner) ?= $(call view_spef,$(BUILD)/$(level),$(corner)))))
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).rpt))
 
 define flat_rule
