@@ -260,3 +260,32 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing: $(FLAT_REPORTS)
 	$(PYTHON) scripts/flat_summary.py $(FLAT_OUT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) | tee $(FLAT_OUT)/summary.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# worst slack at every partition pin through the views against flat timing, on the same extractions, by mode
+# and corner; measured, not judged
+BOUNDARY_OUT := $(BUILD)/boundary
+BOUNDARY_KINDS := views flat
+BOUNDARY_REPORTS := $(foreach kind,$(BOUNDARY_KINDS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(BOUNDARY_OUT)/$(kind)_$(mode)_$(corner).txt)))
+
+define boundary_rule
+$(BOUNDARY_OUT)/$(1)_$(2)_$(3).txt: $(FLAT_NETLIST_xcm_top) $(FLAT_NETLIST_xcm_part) $(FLAT_SPEF_xcm_top_$(3)) $(FLAT_SPEF_xcm_part_$(3)) \
+    $(PART_VIEWS)/xcm_part_$(3).lib constraints/xcm_top/$(2).sdc scripts/boundary_timing.tcl
+	@mkdir -p $(BOUNDARY_OUT)
+	env MODE=$(2) CORNER=$(3) SDC=constraints/xcm_top/$(2).sdc PLATFORM=$(KIT_PLATFORM) SRAM_DIR=$(KIT_REF)/sg13g2_sram \
+	  VIEWS=$(if $(filter views,$(1)),1,0) PART_LIB=$(PART_VIEWS)/xcm_part_$(3).lib \
+	  TOP_NETLIST=$(FLAT_NETLIST_xcm_top) PART_NETLIST=$(FLAT_NETLIST_xcm_part) \
+	  TOP_SPEF=$(FLAT_SPEF_xcm_top_$(3)) PART_SPEF=$(FLAT_SPEF_xcm_part_$(3)) OUT=$$@.tmp \
+	  $(PNR) $(PNR_OPTIONS) -threads $(THREADS) scripts/boundary_timing.tcl > $(BOUNDARY_OUT)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 20 $(BOUNDARY_OUT)/$(1)_$(2)_$(3).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach kind,$(BOUNDARY_KINDS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call boundary_rule,$(kind),$(mode),$(corner))))))
+
+.PHONY: boundary-timing
+boundary-timing: $(BOUNDARY_REPORTS) scripts/boundary_compare.py
+	$(PYTHON) scripts/boundary_compare.py $(BOUNDARY_OUT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  > $(BOUNDARY_OUT)/summary.txt
+	@sed -n '1,/^$$/p' $(BOUNDARY_OUT)/summary.txt
+	@grep '^pins whose' $(BOUNDARY_OUT)/summary.txt
