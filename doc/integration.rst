@@ -77,6 +77,80 @@ first shows that an SDC with the hold uncertainty of ``clk`` raised to
 0.15 ns fails. It also reads each written SDC in sessions of one corner,
 and measures its slacks there against the project's constraints.
 
+Timing views
+------------
+
+Both levels have Liberty views at three corners, ``xcm_top_slow.lib``,
+``_typ.lib`` and ``_fast.lib`` for the block and the same for the
+partition. Each view is written from the routed database in a session that
+holds its corner alone, without input drivers and without derates. Each
+corner takes the cells and the wires of that corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - Wires
+   * - slow
+     - 1.08 V, 125 C
+     - Maximum-RC extraction (``_max.spef``)
+   * - typ
+     - 1.20 V, 25 C
+     - The flow's nominal extraction
+   * - fast
+     - 1.32 V, -40 C
+     - Minimum-RC extraction (``_min.spef``)
+
+The slow and fast views are written from the same extractions that the
+hand-off delivers, so timing through the views and flat timing on the SPEF
+see the same wires. The top was built on the partition's views of release
+1.1 (run record views-1).
+
+The views are written with ``test_mode`` and ``scan_en`` free, so the scan
+and test ports carry arcs at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``xcm_top``
+     - ``xcm_part``
+   * - ``scan_in``
+     - Setup and hold to ``clk``
+     - Setup and hold to ``clk``
+   * - ``scan_out``
+     - From ``clk``, and from ``test_mode``, which gates them
+     - From ``clk``
+   * - ``scan_en``
+     - Setup and hold to ``clk``, ``ring_clk`` and ``tck``
+     - Setup and hold to ``clk``
+   * - ``test_mode``
+     - Setup and hold to ``clk`` and ``ring_clk``
+     - None, because the partition does not use it
+
+A view cannot tie an arc to one value of the test controls, so every arc
+is the worse of both. The recovery arcs of ``rst_n`` and ``ring_rst_n``
+include the direct path that ``test_mode`` opens past the synchronizers.
+At the slow corner and the smallest transitions ``rst_n`` needs 4.63 ns
+before ``clk`` (-2.09 ns through the synchronizers alone) and
+``ring_rst_n`` 1.07 ns before ``ring_clk`` (0.29 ns). In functional mode
+both are released through synchronizers, so the chip may time their
+release as asynchronous (see Resets). The other functional arcs are within
+8 ps of views written with the test controls held low, apart from the
+partition's ``pop_valid`` hold (36 ps) and ``root_due`` output (21 ps)
+arcs.
+
+The setup, hold and recovery arcs of an input include the block's own
+clock tree and input logic. A derate set at the chip applies to the delay
+arcs of a view but not to these check arcs. With 5% derates, flat timing
+reads the partition's inputs 36 to 289 ps worse than the top reads them
+through the partition's views, and its outputs within 20 ps. A bound set
+with ``-ignore_clock_latency`` cannot remove the block's clock latency
+from an input's arc either: into the partition's ``scan_in[0]`` to
+``scan_in[2]`` from the ``tck`` lockup latch, flat timing reads up to
+1.7 ns less slack, with 6.3 ns left.
+
 Placement and keep-out
 ----------------------
 
