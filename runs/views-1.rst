@@ -184,5 +184,10 @@ Open
   289 ps (setup) and 150 ps (hold, slow) optimistic against flat timing.
   The worst boundary paths of func, capture and bist are outputs, which
   agree.
+* Sign-off extracts the top itself and takes its maximum and minimum RC as
+  the flow's nominal capacitance times 1.12 and 0.88 (its corners check
+  says so), while the partition's views and flat timing take the derived
+  rules, which also scale resistance. The boundary table is on the flow's
+  extractions, so the top's side of it differs from sign-off's by that.
 * The whole sign-off runs, the record and the layout, gate-level and
   equivalence checks were not run on this build.
