@@ -272,6 +272,24 @@ proc grid_tap {net_name box} {
   $bpin setPlacementStatus FIRM
 }
 
+# a bar's parts outside the gaps, each gap a span in x
+proc grid_cut {bar gaps} {
+  lassign $bar x0 y0 x1 y1
+  set pieces {}
+  set start $x0
+  foreach gap [lsort -real -index 0 $gaps] {
+    lassign $gap low high
+    if {$low > $start} {
+      lappend pieces [list $start $y0 [expr {min($low, $x1)}] $y1]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $x1} {
+    lappend pieces [list $start $y0 $x1 $y1]
+  }
+  return $pieces
+}
+
 proc grid_band {settings pitch top1_width top1_spacing offset} {
   dict with settings {}
   define_pdn_grid -name band -voltage_domains CORE
@@ -287,7 +305,7 @@ proc grid_band {settings pitch top1_width top1_spacing offset} {
 
 # the band's grid, its stripes in line with the partitions' TopMetal1 pins; over the partitions,
 # north-south TopMetal2 straps on those pins; TopMetal2 bars in the south and north margins,
-# reached by TopMetal1 where a strap of the other supply would cross a bar
+# reached by TopMetal1 where a strap of the other supply would cross a bar; taps on tabs at the die edge
 proc grid_top {settings partitions band keepout keepout_layers} {
   dict with settings {}
   lassign $band bx0 by0 bx1 by1
@@ -343,9 +361,46 @@ proc grid_top {settings partitions band keepout keepout_layers} {
   set north(VSS) [list [expr {$dx0 + 2}] [expr {$dy1 - $bar_gap - $bar_width}] [expr {$dx1 - 2}] [expr {$dy1 - $bar_gap}]]
   set north(VDD) [list [expr {$dx0 + 2}] [expr {$dy1 - 2 * $bar_gap - 2 * $bar_width}] [expr {$dx1 - 2}] \
     [expr {$dy1 - 2 * $bar_gap - $bar_width}]]
-  foreach net {VDD VSS} {
-    grid_wire $net TopMetal2 $south($net)
-    grid_wire $net TopMetal2 $north($net)
+
+  # taps in pairs about even shares of the width, power to the west
+  foreach net {VDD VSS} side {-1 1} {
+    set tap_x($net) {}
+    for {set i 0} {$i < $taps} {incr i} {
+      set center [grid_snap [expr {$dx0 + ($i + 0.5) * ($dx1 - $dx0) / $taps}]]
+      lappend tap_x($net) [expr {$center + $side * $tap_pair / 2.0}]
+    }
+  }
+
+  # The ground bars break where a power tab passes them to the die edge. Each piece must then reach
+  # the grid by vias of its own: the north piece east of the last power tab has one stub only, west of
+  # the keep-out, which a power tab further east would cut off.
+  set gaps {}
+  foreach x $tap_x(VDD) {
+    lappend gaps [list [expr {$x - $tab_width / 2.0 - $tab_space}] [expr {$x + $tab_width / 2.0 + $tab_space}]]
+  }
+  set held [dict create]
+  foreach edge {south north} {
+    set pieces($edge,VDD) [list [set ${edge}(VDD)]]
+    set pieces($edge,VSS) [grid_cut [set ${edge}(VSS)] $gaps]
+    foreach net {VDD VSS} {
+      foreach piece $pieces($edge,$net) {
+        grid_wire $net TopMetal2 $piece
+        dict set held $piece 0
+      }
+    }
+  }
+  foreach edge {south north} {
+    foreach x $tap_x(VSS) {
+      set carried 0
+      foreach piece $pieces($edge,VSS) {
+        if {[lindex $piece 0] <= $x - $tab_width / 2.0 && [lindex $piece 2] >= $x + $tab_width / 2.0} {
+          set carried 1
+        }
+      }
+      if {!$carried} {
+        error "the $edge VSS tab at x $x falls into a gap of the ground bar"
+      }
+    }
   }
 
   # straps over the partitions, and TopMetal1 down to the south bars
@@ -370,7 +425,12 @@ proc grid_top {settings partitions band keepout keepout_layers} {
         set stub [list $px0 [lindex $south(VSS) 1] $px1 $py0]
         grid_wire $net TopMetal1 $stub
         grid_top_vias $net [grid_overlap $stub $strap]
-        grid_top_vias $net [grid_overlap $stub $south($net)]
+        foreach piece $pieces(south,$net) {
+          set overlap [grid_overlap $stub $piece]
+          if {$overlap ne {}} {
+            dict incr held $piece [grid_top_vias $net $overlap]
+          }
+        }
         incr straps
       }
       if {!$joined} {
@@ -391,18 +451,30 @@ proc grid_top {settings partitions band keepout keepout_layers} {
         continue
       }
       grid_wire $net TopMetal1 $stub
-      grid_top_vias $net [grid_overlap $stub $north($net)]
+      foreach piece $pieces(north,$net) {
+        set overlap [grid_overlap $stub $piece]
+        if {$overlap ne {}} {
+          dict incr held $piece [grid_top_vias $net $overlap]
+        }
+      }
+    }
+  }
+  dict for {piece vias} $held {
+    if {!$vias} {
+      error "a supply bar piece at $piece has no via to the grid"
     }
   }
 
-  # taps at even shares of the width, each centre taken to the nearest grid point
+  # tabs from each bar out to the die edge; a pin is a tab's outer end, as deep as the ground bar's far side
+  set depth [expr {$bar_gap + $bar_width}]
   foreach net {VDD VSS} {
-    for {set i 0} {$i < $taps} {incr i} {
-      set center [grid_snap [expr {$dx0 + ($i + 0.5) * ($dx1 - $dx0) / $taps}]]
-      foreach bar [list $south($net) $north($net)] {
-        lassign $bar x0 y0 x1 y1
-        grid_tap $net [list [expr {$center - $tap_length / 2.0}] $y0 [expr {$center + $tap_length / 2.0}] $y1]
-      }
+    foreach x $tap_x($net) {
+      set x0 [expr {$x - $tab_width / 2.0}]
+      set x1 [expr {$x + $tab_width / 2.0}]
+      grid_wire $net TopMetal2 [list $x0 $dy0 $x1 [lindex $south($net) 3]]
+      grid_wire $net TopMetal2 [list $x0 [lindex $north($net) 1] $x1 $dy1]
+      grid_tap $net [list $x0 $dy0 $x1 [expr {$dy0 + $depth}]]
+      grid_tap $net [list $x0 [expr {$dy1 - $depth}] $x1 $dy1]
     }
   }
   return $straps

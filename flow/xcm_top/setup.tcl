@@ -86,9 +86,10 @@ set design(west_order) {
   tck trst_n tms tdi tdo test_mode scan_en scan_in scan_out
 }
 
-# grid: band stripes continue the partitions' TopMetal1 pins; TopMetal2 bars along both edges
+# grid: band stripes continue the partitions' TopMetal1 pins; TopMetal2 bars along both edges, and
+# each tap a tab from its bar to the die edge, power's through a gap in the ground bar
 set design(grid) [dict create \
   band_multiple 4 \
   top2_width 6.0 top2_spacing 6.0 top2_pitch 40.0 top2_offset 30.0 \
   strap_width 4.8 strap_overlap 12.0 strap_south 4.0 \
-  bar_width 10.0 bar_gap 6.0 taps 5 tap_length 20.0]
+  bar_width 10.0 bar_gap 6.0 taps 5 tap_pair 40.0 tab_width 10.0 tab_space 6.0]
