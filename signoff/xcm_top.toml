@@ -20,14 +20,16 @@ max_delay_ns = 8.0
 
 # trst_n is released against tck, at half its period like tms
 # The supply enters at five TopMetal2 taps a rail on each of the north and south
-# edges: tap centres at (i + 0.5) / 5 of the 3441.12 um die width, each taken to
-# the nearest point of the 5 nm manufacturing grid, on the middle lines of the
-# bars that the grid draws 6 um (ground) and 22 um (power) inside the die edges,
-# each 10 um wide.
+# die edges. The taps stand in pairs about the centres (i + 0.5) / 5 of the
+# 3441.12 um die width, each centre taken to the nearest point of the 5 nm
+# manufacturing grid, VDD 20 um west and VSS 20 um east of it. Each tap pin is
+# 10 um wide and reaches 16 um in from the edge, on a tab that runs from the
+# rail's bar (VSS 6 um, VDD 22 um inside the edge) out to the edge, VDD's through
+# a gap in the VSS bar. A source sits at the centre of each pin.
 [power]
 workload = "$power_run"
-sources.VDD = [["TopMetal2", 344.11, 27.0], ["TopMetal2", 1032.335, 27.0], ["TopMetal2", 1720.56, 27.0], ["TopMetal2", 2408.785, 27.0], ["TopMetal2", 3097.01, 27.0], ["TopMetal2", 344.11, 2725.68], ["TopMetal2", 1032.335, 2725.68], ["TopMetal2", 1720.56, 2725.68], ["TopMetal2", 2408.785, 2725.68], ["TopMetal2", 3097.01, 2725.68]]
-sources.VSS = [["TopMetal2", 344.11, 11.0], ["TopMetal2", 1032.335, 11.0], ["TopMetal2", 1720.56, 11.0], ["TopMetal2", 2408.785, 11.0], ["TopMetal2", 3097.01, 11.0], ["TopMetal2", 344.11, 2741.68], ["TopMetal2", 1032.335, 2741.68], ["TopMetal2", 1720.56, 2741.68], ["TopMetal2", 2408.785, 2741.68], ["TopMetal2", 3097.01, 2741.68]]
+sources.VDD = [["TopMetal2", 324.11, 8.0], ["TopMetal2", 1012.335, 8.0], ["TopMetal2", 1700.56, 8.0], ["TopMetal2", 2388.785, 8.0], ["TopMetal2", 3077.01, 8.0], ["TopMetal2", 324.11, 2744.68], ["TopMetal2", 1012.335, 2744.68], ["TopMetal2", 1700.56, 2744.68], ["TopMetal2", 2388.785, 2744.68], ["TopMetal2", 3077.01, 2744.68]]
+sources.VSS = [["TopMetal2", 364.11, 8.0], ["TopMetal2", 1052.335, 8.0], ["TopMetal2", 1740.56, 8.0], ["TopMetal2", 2428.785, 8.0], ["TopMetal2", 3117.01, 8.0], ["TopMetal2", 364.11, 2744.68], ["TopMetal2", 1052.335, 2744.68], ["TopMetal2", 1740.56, 2744.68], ["TopMetal2", 2428.785, 2744.68], ["TopMetal2", 3117.01, 2744.68]]
 
 [[timing.port]]
 name = ["trst_n"]
