@@ -504,6 +504,96 @@ def check_taps(design, report):
                f"{net}: {len(north)} TopMetal2 taps at the north edge, {len(south)} at the south")
 
 
+# special wires as (net, layer, rectangle in um), and vias as (net, ("via", name), their point twice);
+# a special wire ends at its end points
+def special_wires(path):
+    words = tokens(path)
+    units = next((float(words[i + 3]) for i in range(len(words)) if words[i] == "UNITS"), 1000.0)
+    wires = []
+    for parts in statements(section(words, "SPECIALNETS")):
+        if len(parts) < 2 or parts[0] != "-":
+            continue
+        net = parts[1]
+        layer = None
+        width = 0.0
+        i = 2
+        while i < len(parts):
+            word = parts[i]
+            if word == "RECT" and i + 8 < len(parts) and parts[i + 2] == "(":
+                x0, y0, x1, y1 = (float(parts[i + k]) / units for k in (3, 4, 7, 8))
+                wires.append((net, parts[i + 1], [min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)]))
+                i += 10
+            elif word in ("ROUTED", "NEW", "FIXED", "COVER") and i + 2 < len(parts) and parts[i + 1] not in ("+", "("):
+                layer = parts[i + 1]
+                width = float(parts[i + 2]) / units
+                i += 3
+            elif word == "(" and layer is not None:
+                points = []
+                while i < len(parts) and parts[i] == "(":
+                    x, y = parts[i + 1], parts[i + 2]
+                    last = points[-1] if points else (0.0, 0.0)
+                    points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+                    i += 4 if parts[i + 3] == ")" else 5
+                if i < len(parts) and parts[i] not in ("NEW", "+"):
+                    wires.append((net, ("via", parts[i]), [points[-1][0], points[-1][1]] * 2))
+                    i += 1
+                half = width / 2.0
+                for (ax, ay), (bx, by) in zip(points, points[1:]):
+                    if ay == by:
+                        rect = [min(ax, bx), ay - half, max(ax, bx), ay + half]
+                    elif ax == bx:
+                        rect = [ax - half, min(ay, by), ax + half, max(ay, by)]
+                    else:
+                        rect = [min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half]
+                    wires.append((net, layer, rect))
+            else:
+                i += 1
+    return wires
+
+
+def pin_rects(pin):
+    return [(port["layer"], [port["place"][0] + port["rect"][0], port["place"][1] + port["rect"][1],
+                             port["place"][0] + port["rect"][2], port["place"][1] + port["rect"][3]])
+            for port in pin["ports"] if port["place"] is not None]
+
+
+# every supply tap touches the die edge, and no shape of another net on its layer lies between it and the
+# edge, where the chip's wire comes in; a via counts by its centre
+def check_tap_edges(design, wires, report):
+    x0, y0, x1, y1 = design["die"]
+    shapes = list(wires)
+    for pin in design["pins"].values():
+        shapes += [(pin["net"], layer, rect) for layer, rect in pin_rects(pin)]
+    for net in ("VDD", "VSS"):
+        taps = [(layer, rect) for pin in design["pins"].values() if pin["net"] == net
+                and pin["use"] in ("POWER", "GROUND") for layer, rect in pin_rects(pin)]
+        inside = []
+        cut = []
+        for layer, rect in taps:
+            centre = (round((rect[0] + rect[2]) / 2, 3), round((rect[1] + rect[3]) / 2, 3))
+            gaps = {"south": rect[1] - y0, "north": y1 - rect[3], "west": rect[0] - x0, "east": x1 - rect[2]}
+            edge = min(gaps, key=gaps.get)
+            if abs(gaps[edge]) > 1e-6 or min(gaps.values()) < -1e-6:
+                inside.append((centre, round(gaps[edge], 3)))
+            way = {"south": [rect[0], y0, rect[2], rect[3]], "north": [rect[0], rect[1], rect[2], y1],
+                   "west": [x0, rect[1], rect[2], rect[3]], "east": [rect[0], rect[1], x1, rect[3]]}[edge]
+            for other, other_layer, shape in shapes:
+                if other == net:
+                    continue
+                if isinstance(other_layer, tuple):
+                    hit = layer in design["vias"].get(other_layer[1], {layer}) \
+                        and way[0] < shape[0] < way[2] and way[1] < shape[1] < way[3]
+                else:
+                    hit = other_layer == layer and overlaps(shape, way)
+                if hit:
+                    cut.append((centre, other, [round(value, 3) for value in shape]))
+                    break
+        report(taps and not inside, f"{net}: {len(taps) - len(inside)} of {len(taps)} tap pins touch the die edge"
+               + (f"; inside it by: {inside[:3]}" if inside else ""))
+        report(taps and not cut, f"{net}: {len(taps) - len(cut)} of {len(taps)} tap pins clear of other nets out to "
+               "the die edge" + (f"; cut off from it by: {cut[:3]}" if cut else ""))
+
+
 # DEF orientations as the signs and swap that they apply to a pin's own coordinates
 ORIENT = {"N": (1, 1, False), "S": (-1, -1, False), "FN": (-1, 1, False), "FS": (1, -1, False),
           "W": (-1, 1, True), "E": (1, -1, True), "FW": (1, 1, True), "FE": (-1, -1, True)}
@@ -899,6 +989,7 @@ def check_level(level, build, macros, def_path=None, chains_path=None, signoff_p
             check_keepout(design, macros, report)
             check_top_pins(design, settings, report)
             check_taps(design, report)
+            check_tap_edges(design, special_wires(def_path), report)
             check_sources(design, signoff_path, report)
             check_port_buffers(design, macros, report)
             check_scan_tails(design, chains, macros, report)

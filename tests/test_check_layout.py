@@ -148,7 +148,7 @@ def top_height():
 def sources_text(stray=False):
     lines = ["[power]"]
     for net in ("VDD", "VSS"):
-        points = [[tap_x(net, index), y] for index in range(5) for y in (20.0, top_height() - 20.0)]
+        points = [[tap_x(net, index), y] for index in range(5) for y in (5.0, top_height() - 5.0)]
         if stray and net == "VSS":
             points[0][0] += 15.0
         lines.append(f"sources.{net} = [" + ", ".join(f'["TopMetal2", {x:.3f}, {y:.3f}]' for x, y in points) + "]")
@@ -193,7 +193,7 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
         layout.pin(name, "Metal3", 0.5, band_y + 10 + 5 * index)
     for net in ("VDD", "VSS"):
         for index in range(5):
-            for y in (20.0, height - 20.0):
+            for y in (5.0, height - 5.0):
                 x = tap_x(net, index) + (0.002 if tap_off_grid and index == 1 else 0.0)
                 layout.pin(f"{net}.{index}.{int(y)}", "TopMetal2", x, y,
                            net=net, use="POWER" if net == "VDD" else "GROUND", size=(20.0, 10.0))
@@ -255,6 +255,18 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
     return layout, chains
 
 
+# the top with its second south power tap moved in behind a ground bar, or with a ground wire across it
+def top_tap_blocked(behind=False):
+    layout, chains = top()
+    x = tap_x("VDD", 1)
+    if behind:
+        layout.pins = [pin[:5] + (27.0,) + pin[6:] if pin[0] == "VDD.1.5" else pin for pin in layout.pins]
+        layout.special.append(("VSS", "TopMetal2", 10.0, (x - 30.0, 11.0), (x + 30.0, 11.0)))
+    else:
+        layout.special.append(("VSS", "TopMetal2", 2.0, (x - 30.0, 4.0), (x + 30.0, 4.0)))
+    return layout, chains
+
+
 def run(level, layout, chains, build, stray_source=False):
     folder = os.path.join(build, level)
     os.makedirs(folder, exist_ok=True)
@@ -292,6 +304,8 @@ CASES = [
     ("segment left without lockup latch", "xcm_top", top, {"drop_exit_latch": True}, "without a lockup latch"),
     ("partition supply pin off the grid", "xcm_part", partition, {"supply_off_grid": True}, "manufacturing grid"),
     ("tap 2 nm off the grid", "xcm_top", top, {"tap_off_grid": True}, "manufacturing grid"),
+    ("power tap behind a ground bar", "xcm_top", top_tap_blocked, {"behind": True}, "touch the die edge"),
+    ("ground wire across a power tap at the edge", "xcm_top", top_tap_blocked, {}, "cut off"),
     ("supply stripe 3 nm off the grid", "xcm_top", top, {"wire_off_grid": True}, "manufacturing grid"),
     ("power source beside its tap", "xcm_top", top, {"stray_source": True}, "power sources"),
     ("scan input buffered far from its pin", "xcm_top", top, {"far_buffer": True}, "port buffers within"),
@@ -315,6 +329,11 @@ def tap_off_grid(text):
                   lambda match: f"{match.group(1)}{int(match.group(2)) + 2}", text, count=1)
 
 
+def tap_in_from_edge(text):
+    port = r"(- VDD \+ NET VDD .*?\+ LAYER TopMetal2 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s+\+ (?:FIXED|FIRM|PLACED) \( -?\d+ )(\d+)"
+    return re.sub(port, lambda match: f"{match.group(1)}{int(match.group(2)) + 22000}", text, count=1, flags=re.S)
+
+
 def latches_to_middle(text):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     x, y = int(die.group(3)) // 2, int(die.group(4)) - 200000
@@ -333,6 +352,7 @@ REAL_CASES = [
     ("placed partition with a table turned away", "xcm_part", turn_first_table, "faces its pins"),
     ("placed top with a cell in the keep-out", "xcm_top", cell_into_keepout, "no cell inside the keep-out"),
     ("placed top with a tap 2 nm off the grid", "xcm_top", tap_off_grid, "manufacturing grid"),
+    ("placed top with a power tap 22 um in from the die edge", "xcm_top", tap_in_from_edge, "touch the die edge"),
     ("placed top with its lockup latches in the middle of the band", "xcm_top", latches_to_middle,
      "tail registers and lockup latches"),
     ("placed top with an input buffer in the middle of the band", "xcm_top", port_buffer_away, "port buffers within"),
