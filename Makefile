@@ -85,6 +85,12 @@ $(foreach level,$(LEVELS),power-bist-$(level)): power-bist-%:
 $(foreach level,$(LEVELS),ir-margin-$(level)): ir-margin-%:
 	$(PYTHON) scripts/ir_margin.py --limits signoff/$*.limits.toml $(BUILD)/signoff/$* $(BUILD)/signoff_bist/$*
 
+# each supply tap's largest current at 1.25 times the heavier power, against its pin's width on TopMetal2
+.PHONY: tap-currents-xcm_top
+tap-currents-xcm_top:
+	$(PYTHON) scripts/tap_currents.py --def $(BUILD)/xcm_top/final.def --tech-lef $(KIT_TECH_LEF) \
+	  $(BUILD)/signoff/xcm_top $(BUILD)/signoff_bist/xcm_top
+
 # The top's layout and the whole-chip checks run beside the partition's whole run, which they leave alone
 # because they only read the partition's files. The top's whole run needs the partition's report.
 .PHONY: signoff-beside
@@ -98,7 +104,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j 3 whole-xcm_part power-bist-xcm_part signoff-beside || status=1; \
 	$(MAKE) -k -j 2 whole-xcm_top power-bist-xcm_top || status=1; \
-	$(MAKE) -k ir-margin-xcm_part ir-margin-xcm_top || status=1; \
+	$(MAKE) -k ir-margin-xcm_part ir-margin-xcm_top tap-currents-xcm_top || status=1; \
 	exit $$status
 
 # release: everything that make signoff does, the hand-off with its check and tests, then the release run of
@@ -120,6 +126,7 @@ flat-timing-ci:
 # the project's own checks of reports, each against inputs that must fail
 test-scripts:
 	$(PYTHON) tests/test_ir_margin.py
+	$(PYTHON) tests/test_tap_currents.py
 	$(PYTHON) tests/test_flat_summary.py
 	$(PYTHON) tests/test_gds_merge.py
 
