@@ -216,9 +216,14 @@ rises.
 Supply
 ------
 
-The block has one supply, ``VDD`` at 1.2 V, with ground ``VSS``. Both enter
-on TopMetal2 taps on bars that run along the north and south edges. Each bar
-is 10 um wide, ``VSS`` 6 um inside the edge and ``VDD`` 22 um inside it.
+The block has one supply, ``VDD`` at 1.2 V, with ground ``VSS``. Both
+enter on TopMetal2 at five taps per rail on each of the north and south
+edges. Along each of these edges the block draws a 10 um TopMetal2 bar per
+rail, ``VSS`` 6 um and ``VDD`` 22 um inside the edge. Every tap is a pin on
+the die edge, at the outer end of a 10 um tab that runs from its rail's bar
+out to the edge. The ``VDD`` tabs pass through 22 um gaps in the ``VSS``
+bar, so the chip reaches every tap on TopMetal2 from outside the outline
+without crossing the other rail.
 
 .. list-table::
    :header-rows: 1
@@ -226,20 +231,83 @@ is 10 um wide, ``VSS`` 6 um inside the edge and ``VDD`` 22 um inside it.
    * - Net
      - Tap centres, x (um)
      - Tap centres, y (um)
-     - Tap size
+     - Pin size
    * - ``VDD``
-     - 344.11, 1,032.335, 1,720.56, 2,408.785, 3,097.01
-     - 27.00 (south), 2,725.68 (north)
-     - 20 x 10 um
+     - 324.11, 1,012.335, 1,700.56, 2,388.785, 3,077.01
+     - 8.00 (south), 2,744.68 (north)
+     - 10 x 16 um
    * - ``VSS``
-     - the same
-     - 11.00 (south), 2,741.68 (north)
-     - 20 x 10 um
+     - 364.11, 1,052.335, 1,740.56, 2,428.785, 3,117.01
+     - 8.00 (south), 2,744.68 (north)
+     - 10 x 16 um
 
-Each tap centre lies on the 5 nm manufacturing grid. Every tap must be
-connected, because the drop figures below assume all ten
+The taps stand in pairs 40 um apart, ``VDD`` to the west, about the points
+at (i + 0.5) / 5 of the width, each taken to the 5 nm manufacturing grid.
+A pin reaches 16 um in from the edge, to the far side of the ``VSS`` bar.
+Every tap must be connected, because the drop figures below assume all ten
 taps of each rail. Inside the block TopMetal2 straps run north to south over
-each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power).
+each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power), and
+TopMetal1 stubs join the straps and the band's stripes to the bars. Each
+piece of a broken ``VSS`` bar has stubs of its own.
+
+Figures marked edge-1 come from the top rebuilt with these taps on the
+release 1.0 partition, with sign-off's power and drop checks for the
+sustained workload and for memory BIST (run record edge-1). Each tap's
+current below is the largest one in the drop analysis in a TopMetal2
+segment on its pin, scaled to 1.25 times the heavier power (180.66 mW, the
+workload), from whichever of the two runs gives more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap pair, x of ``VDD`` (um)
+     - ``VDD`` south (mA)
+     - ``VSS`` south (mA)
+     - ``VDD`` north (mA)
+     - ``VSS`` north (mA)
+     - Width needed (um)
+   * - 324.11
+     - 32.03
+     - 22.40
+     - 8.57
+     - 5.82
+     - 2.00
+   * - 1,012.335
+     - 26.77
+     - 23.19
+     - 8.70
+     - 5.53
+     - 1.67
+   * - 1,700.56
+     - 25.97
+     - 16.72
+     - 8.94
+     - 5.15
+     - 1.62
+   * - 2,388.785
+     - 29.79
+     - 18.33
+     - 8.87
+     - 5.07
+     - 1.86
+   * - 3,077.01
+     - 33.65
+     - 25.32
+     - 6.30
+     - 2.38
+     - 2.10
+
+The width needed is the pair's largest current over TopMetal2's average
+current density of 16 mA per um, from the technology LEF
+(``DCCURRENTDENSITY``). The largest tap current, 33.65 mA, so needs 2.10 um.
+The tabs are drawn 10 um wide, as wide as the bars, and carry 160 mA. That
+is 4.75 times the largest tap current, and more than the 148.2 mA that all
+five south ``VDD`` taps draw together. A ``VDD`` tab keeps 6 um from the
+``VSS`` bar on each side of its gap, which is three times the kit's least
+TopMetal2 space of 2 um and above its recommended 5 um beside lines wider
+than 5 um (TM2.b and TM2.bR). The south taps carry about four fifths of
+each rail's current, because the partitions take their supply from the
+south bars.
 
 .. list-table::
    :header-rows: 1
@@ -247,36 +315,38 @@ each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power).
    * - Rule or figure
      - Value
    * - TopMetal2 width and space, least
-     - 2 um and 2 um
+     - 2 um and 2 um; 5 um space beside a line wider than 5 um over more
+       than 50 um (recommended)
    * - TopMetal2 density
      - 25% to 70% in 200 um windows
    * - TopMetal2 current density, average
-     - 16 mA per um of width, so 160 mA on a 10 um bar
+     - 16 mA per um of width, so 160 mA on a 10 um tab or bar
    * - TopVia2 cut, space and current
      - 0.9 um, 1.06 um, 10 mA per cut
    * - Block power, sustained workload
-     - 180.85 mW, 150.7 mA at 1.2 V, each partition counted at its own
-       run's 37.34 mW (signoff-3)
+     - 180.66 mW, 150.6 mA at 1.2 V, each partition counted at its own
+       run's 37.34 mW (edge-1)
    * - Block power, memory BIST
-     - 175.91 mW (signoff-3)
+     - 175.90 mW (edge-1)
    * - Partition power
      - 37.34 mW at the sustained workload, 42.32 mW at memory BIST
        (signoff-3)
-   * - Current per tap
-     - 15.1 mA if shared evenly over ten taps; largest current in one grid
-       segment 13.8 mA on the layout before the final one (final-2), not
-       measured again
+   * - Largest tap current
+     - 33.65 mA at 1.25 times 180.66 mW, ``VDD`` south at x = 3,077.01 um
+       (edge-1)
    * - Drop in the block
-     - 0.379% (4.54 mV) at the workload and 0.374% at BIST; 0.481% at 1.25
+     - 0.410% (4.92 mV) at the workload and 0.405% at BIST; 0.520% at 1.25
        times the heavier power (the BIST distribution scaled to 1.25 times
-       180.85 mW), limit 1.0% (signoff-3)
+       180.66 mW), limit 1.0% (edge-1)
    * - Drop in a partition
      - 0.017% at the workload and 0.016% at BIST; 0.024% at 1.25 times the
        heavier power, limit 0.6% (signoff-3)
 
 The plan's limit of 2% per rail at 1.25 times the larger of workload and
 BIST power is shared as 0.6% in the partition and 1.0% in the block
-(Barathea-XCM plan, Power), which leaves 0.4% to the chip's own grid.
+(Barathea-XCM plan, Power), which leaves 0.4% to the chip's own grid. The
+block's drop rose from 0.481% to 0.520% at that power when the taps moved
+to the edge, since the current now also crosses each tab.
 
 Port budgets
 ------------
@@ -574,11 +644,6 @@ Known limitations
   unplaced via cells beside ``xcm_part``, so it has 84 top cells; take
   ``xcm_part`` as its top cell. They draw nothing. The block's GDS
   (``xcm_top``) has one top cell.
-- The abstract blocks TopMetal2 over the whole outline, and each ``VDD``
-  tap lies behind the ``VSS`` bar on the same layer. How the chip reaches
-  the ``VDD`` taps (a pad opening over each tap, or a lower layer under the
-  ``VSS`` bar, which the abstract does not offer) must be agreed before
-  the chip's floorplan.
 - Deadlines are kept in deadline order after an expiry-link stall of less
   than 2^31 ticks. After a longer stall a root can read as not due
   (Barathea-XCM interface, Deadlines).
