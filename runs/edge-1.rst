@@ -148,6 +148,6 @@ What failed or went unchecked
   counted the partitions only from their timing views (26.5 mW for the
   whole top); the figures above come from the run through the ``build/``
   link, which took each partition's own run as in signoff-3.
-- The top's recorded hold slack (0.059974 ns) is 6% below this layout's,
-  more than sign-off's record check allows, so the next whole run needs the
-  record renewed; its wire length moved by 0.5%.
+- The top's recorded hold slack (0.059974 ns) differs by 6% from this
+  layout's, more than sign-off's record check allows, so the next whole run
+  needs the record renewed. Its wire length moved by 0.5%.
