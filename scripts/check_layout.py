@@ -532,7 +532,8 @@ def special_wires(path):
                 while i < len(parts) and parts[i] == "(":
                     x, y = parts[i + 1], parts[i + 2]
                     last = points[-1] if points else (0.0, 0.0)
-                    points.append((last[0] if x == "*" else float(x) / units, last[1] if y == "*" else float(y) / units))
+                    points.append((last[0] if x == "*" else float(x) / units,
+                                   last[1] if y == "*" else float(y) / units))
                     i += 4 if parts[i + 3] == ")" else 5
                 if i < len(parts) and parts[i] not in ("NEW", "+"):
                     wires.append((net, ("via", parts[i]), [points[-1][0], points[-1][1]] * 2))

@@ -82,7 +82,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the routed layout's DEF")
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("runs", nargs="+", type=pathlib.Path, help="sign-off run folders with power and ir, one per workload")
+    parser.add_argument("runs", nargs="+", type=pathlib.Path,
+                        help="sign-off run folders with power and ir, one per workload")
     args = parser.parse_args()
 
     try:

@@ -330,7 +330,8 @@ def tap_off_grid(text):
 
 
 def tap_in_from_edge(text):
-    port = r"(- VDD \+ NET VDD .*?\+ LAYER TopMetal2 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s+\+ (?:FIXED|FIRM|PLACED) \( -?\d+ )(\d+)"
+    port = (r"(- VDD \+ NET VDD .*?\+ LAYER TopMetal2 \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)\s+"
+            r"\+ (?:FIXED|FIRM|PLACED) \( -?\d+ )(\d+)")
     return re.sub(port, lambda match: f"{match.group(1)}{int(match.group(2)) + 22000}", text, count=1, flags=re.S)
 
 
