@@ -21,6 +21,7 @@ set design(repair_modes) {capture}
 # the flat timing's difference in hand.
 set design(hold_modes) {shift}
 set design(mode_hold_margin) 0.2
+set design(port_hold_cell) sg13g2_dlygate4sd3_1
 set design(block_clock) clk
 set design(block_clock_buffer) sg13g2_buf_8
 set design(block_clock_step) 0.12
