@@ -33,12 +33,15 @@ inside.
    * - File
      - Contents
    * - ``xcm_top.gds``
-     - Layout with the cells', SRAMs' and partitions' own layouts
+     - Layout with the cells', SRAMs' and partitions' own layouts, under the
+       one top cell ``xcm_top``
    * - ``xcm_top.lef``
-     - Abstract, every layer blocked over the outline
+     - Abstract, every layer blocked over the outline but the keep-out, where
+       only the block's own TopMetal2 shapes are blocked (Process monitor)
    * - ``xcm_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, one corner
-       written per session, without input drivers and without derates
+     - Timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each from
+       its corner's extraction, with the scan and test ports' arcs (Timing
+       views)
    * - ``xcm_top.v``
      - Final netlist, as the router wrote it (no fill cells, no antenna
        diodes)
@@ -67,8 +70,7 @@ On average that is 1.07 and 0.93 on coupling, 1.15 and 0.86 on ground
 capacitance and 1.19 and 0.81 on wire resistance. The kit's corner files
 cannot be used as they stand, because their nominal set gives 2.9 times the
 capacitance of the flow's rules on the partition. The timing views are
-written with the flow's nominal extraction at every corner, as the top
-itself was built.
+written from the same extractions.
 
 ``make handoff-check`` reads every written SDC and the project's own
 constraints afresh on the hand-off netlist and extractions, with both
@@ -815,20 +817,16 @@ Known limitations
   signoff-3). Sign-off's drc did not check density, and in its release
   runs did not run the kit's extra rules (its whole runs did); the chip's
   own density fill and checks must cover the block.
-- The partition's GDS (``build/handoff/xcm_part/xcm_part.gds``) holds 83
-  unplaced via cells beside ``xcm_part``, so it has 84 top cells; take
-  ``xcm_part`` as its top cell. They draw nothing. The block's GDS
-  (``xcm_top``) has one top cell.
 - Deadlines are kept in deadline order after an expiry-link stall of less
   than 2^31 ticks. After a longer stall a root can read as not due
   (Barathea-XCM interface, Deadlines).
-- The timing views are written from the nominal extraction at every corner.
-  The maximum- and minimum-RC parasitics come from the flow's rules scaled
-  by the kit's spread, not from a calibrated corner deck.
-- The timing views are written in func mode, where ``test_mode`` low holds
-  ``scan_out`` constant, so the views give ``scan_out`` no arc. Shift and
-  capture timing at the block's ports need the netlist, the parasitics and
-  the mode's SDC.
+- The maximum- and minimum-RC parasitics, and the slow and fast timing
+  views written from them, come from the flow's rules scaled by the kit's
+  spread, not from a calibrated corner deck. Sign-off times the block's own
+  wires at 1.12 and 0.88 times the nominal capacitance instead.
+- The timing views carry the worse of both values of the test controls, so
+  the recovery arcs of ``rst_n`` and ``ring_rst_n`` are pessimistic in
+  functional mode, and their check arcs carry no derate (Timing views).
 - The hand-off SDC chooses its reference registers with the slow and fast
   corners loaded together. Read one corner at a time, the project's own
   constraints choose another register near the mean. On the final layouts
