@@ -289,3 +289,23 @@ only from layout.
      - 2 gcells flagged in the route stage, 23 and 25 of 28 tracks used
      - 0
      - 980,805 in 50,928 cells, 69.3%
+   * - `views-1 <views-1.rst>`_, xcm_top
+     - 2026-12-24
+     - e6ab797, top rebuilt on the corner-true partition views
+     - routed ECO, GDS, sign-off's slack, electrical and corners checks, flat timing
+     - 0.161 (sign-off +0.196)
+     - 0
+     - 0.113 (sign-off +0.002)
+     - none in the route stage
+     - 0
+     - n/a
+   * - `edge-1 <edge-1.rst>`_, xcm_top
+     - 2026-12-24
+     - 22c3395, top with its supply taps on the die edge, on release 1.0's partition
+     - routed ECO, GDS, sign-off's power, ir, grid, routing, antenna, macros, slack, drc and lvs checks
+     - -0.000 (sign-off 0.000)
+     - 0
+     - sign-off +0.064
+     - none in the route stage
+     - 0
+     - n/a
