@@ -9,6 +9,10 @@ needs to place, supply, time and test the block. Behaviour at the ports is
 defined in the Barathea-XCM interface, and the architecture in the
 Barathea-XCM plan.
 
+This document describes release 1.1 (commit d2ec18d). Figures marked
+signoff-4 come from its ``make release``, run from a clean checkout of that
+commit (run record signoff-4); figures marked with earlier runs are of
+release 1.0 or of the steps between, and say so where they differ.
 Figures marked signoff-1 come from ``make signoff`` run from a clean
 checkout of commit 5b2b6d5, whose layouts equal those of run final-3 byte for
 byte (run record signoff-1). Figures marked signoff-3 come from ``make
@@ -146,12 +150,14 @@ arcs.
 The setup, hold and recovery arcs of an input include the block's own
 clock tree and input logic. A derate set at the chip applies to the delay
 arcs of a view but not to these check arcs. With 5% derates, flat timing
-reads the partition's inputs 36 to 289 ps worse than the top reads them
+reads the partition's inputs 47 to 333 ps worse (release 1.1) than the top reads them
 through the partition's views, and its outputs within 20 ps. A bound set
 with ``-ignore_clock_latency`` cannot remove the block's clock latency
-from an input's arc either: into the partition's ``scan_in[0]`` to
-``scan_in[2]`` from the ``tck`` lockup latch, flat timing reads up to
-1.7 ns less slack, with 6.3 ns left.
+from an input's arc either. Into the partition's ``scan_in`` pins from the
+``tck`` lockup latches, flat timing reads up to 2.0 ns less slack at the
+slow corner, with 1.3 ns left. In capture mode, where ``test_mode`` takes
+``rst_n`` past the synchronizer, the bound on ``rst_n`` reads up to 2.15 ns
+less flat, with 1.80 ns left (release 1.1, run record signoff-4).
 
 Placement and keep-out
 ----------------------
@@ -427,12 +433,12 @@ each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power), and
 TopMetal1 stubs join the straps and the band's stripes to the bars. Each
 piece of a broken ``VSS`` bar has stubs of its own.
 
-Figures marked edge-1 come from the top rebuilt with these taps on the
-release 1.0 partition, with sign-off's power and drop checks for the
-sustained workload and for memory BIST (run record edge-1). Each tap's
-current below is the largest one in the drop analysis in a TopMetal2
-segment on its pin, scaled to 1.25 times the heavier power (180.66 mW, the
-workload), from whichever of the two runs gives more.
+Figures marked signoff-4 come from release 1.1's ``make release`` (run
+record signoff-4), with sign-off's power and drop checks for the sustained
+workload and for memory BIST. Each tap's current below is the largest one
+in the drop analysis in a TopMetal2 segment on its pin, scaled to 1.25
+times the heavier power (179.26 mW, the workload), from whichever of the
+two runs gives more (``make tap-currents-xcm_top``).
 
 .. list-table::
    :header-rows: 1
@@ -444,41 +450,41 @@ workload), from whichever of the two runs gives more.
      - ``VSS`` north (mA)
      - Width needed (um)
    * - 324.11
-     - 32.03
-     - 22.40
-     - 8.57
-     - 5.82
-     - 2.00
+     - 31.76
+     - 22.21
+     - 8.49
+     - 5.76
+     - 1.99
    * - 1,012.335
-     - 26.77
-     - 23.19
-     - 8.70
-     - 5.53
-     - 1.67
+     - 26.55
+     - 23.00
+     - 8.59
+     - 5.47
+     - 1.66
    * - 1,700.56
-     - 25.97
-     - 16.72
-     - 8.94
-     - 5.15
-     - 1.62
-   * - 2,388.785
-     - 29.79
-     - 18.33
+     - 25.78
+     - 16.60
      - 8.87
-     - 5.07
-     - 1.86
+     - 5.10
+     - 1.61
+   * - 2,388.785
+     - 29.58
+     - 18.20
+     - 8.84
+     - 5.06
+     - 1.85
    * - 3,077.01
-     - 33.65
-     - 25.32
-     - 6.30
-     - 2.38
-     - 2.10
+     - 33.38
+     - 25.12
+     - 6.26
+     - 2.36
+     - 2.09
 
 The width needed is the pair's largest current over TopMetal2's average
 current density of 16 mA per um, from the technology LEF
-(``DCCURRENTDENSITY``). The largest tap current, 33.65 mA, so needs 2.10 um.
+(``DCCURRENTDENSITY``). The largest tap current, 33.38 mA, so needs 2.09 um.
 The tabs are drawn 10 um wide, as wide as the bars, and carry 160 mA. That
-is 4.75 times the largest tap current, and more than the 148.2 mA that all
+is 4.8 times the largest tap current, and more than the 147.1 mA that all
 five south ``VDD`` taps draw together. A ``VDD`` tab keeps 6 um from the
 ``VSS`` bar on each side of its gap, which is three times the kit's least
 TopMetal2 space of 2 um and above its recommended 5 um beside lines wider
@@ -501,29 +507,31 @@ south bars.
    * - TopVia2 cut, space and current
      - 0.9 um, 1.06 um, 10 mA per cut
    * - Block power, sustained workload
-     - 180.66 mW, 150.6 mA at 1.2 V, each partition counted at its own
-       run's 37.34 mW (edge-1)
+     - 179.26 mW, 149.4 mA at 1.2 V, each partition counted at its own
+       run's 37.08 mW (signoff-4)
    * - Block power, memory BIST
-     - 175.90 mW (edge-1)
+     - 174.72 mW (signoff-4)
    * - Partition power
-     - 37.34 mW at the sustained workload, 42.32 mW at memory BIST
-       (signoff-3)
+     - 37.08 mW at the sustained workload, 42.07 mW at memory BIST
+       (signoff-4)
    * - Largest tap current
-     - 33.65 mA at 1.25 times 180.66 mW, ``VDD`` south at x = 3,077.01 um
-       (edge-1)
+     - 33.38 mA at 1.25 times 179.26 mW, ``VDD`` south at x = 3,077.01 um
+       (signoff-4)
    * - Drop in the block
-     - 0.410% (4.92 mV) at the workload and 0.405% at BIST; 0.520% at 1.25
-       times the heavier power (the BIST distribution scaled to 1.25 times
-       180.66 mW), limit 1.0% (edge-1)
+     - 0.477% at the workload and 0.471% at BIST; 0.605% at 1.25 times the
+       heavier power (the BIST distribution scaled to 1.25 times
+       179.26 mW), limit 1.0% (signoff-4)
    * - Drop in a partition
-     - 0.017% at the workload and 0.016% at BIST; 0.024% at 1.25 times the
-       heavier power, limit 0.6% (signoff-3)
+     - 0.022% at the workload and 0.020% at BIST; 0.031% at 1.25 times the
+       heavier power, limit 0.6% (signoff-4)
 
 The plan's limit of 2% per rail at 1.25 times the larger of workload and
 BIST power is shared as 0.6% in the partition and 1.0% in the block
 (Barathea-XCM plan, Power), which leaves 0.4% to the chip's own grid. The
-block's drop rose from 0.481% to 0.520% at that power when the taps moved
-to the edge, since the current now also crosses each tab.
+block's drop at that power was 0.481% in release 1.0, 0.520% with the taps
+on the edge on release 1.0's partition (edge-1), and 0.605% in release 1.1,
+with the top rebuilt on the new partition. The rise between the last two
+was not traced to its cause.
 
 Port budgets
 ------------
@@ -613,7 +621,7 @@ leaves Test-Logic-Reset.
 
 With the hand-off netlist and extractions, ``make handoff-check`` reads the
 following worst slacks, equal for the written and the project's
-constraints (handoff-2). Setup is 0 ns at both corners where the lockup
+constraints (signoff-4). Setup is 0 ns at both corners where the lockup
 latches borrow time, and no path misses.
 
 .. list-table::
@@ -627,13 +635,13 @@ latches borrow time, and no path misses.
    * - func, capture, bist
      - 0.000
      - 0.000
-     - 0.417
-     - 0.142
+     - 0.433
+     - 0.146
    * - shift
      - 0.000
      - 0.000
-     - 0.275
-     - 0.061
+     - 0.328
+     - 0.105
 
 Scan
 ----
@@ -813,8 +821,9 @@ with ``ERROR``.
 Known limitations
 -----------------
 
-- Release 1.0 (commit 0d53c43) is signed off at both levels (run
-  signoff-3). Sign-off's drc did not check density, and in its release
+- Release 1.1 (commit d2ec18d) is signed off at both levels (run
+  signoff-4), as release 1.0 (commit 0d53c43) was (run signoff-3).
+  Sign-off's drc did not check density, and in its release
   runs did not run the kit's extra rules (its whole runs did); the chip's
   own density fill and checks must cover the block.
 - Deadlines are kept in deadline order after an expiry-link stall of less

@@ -309,3 +309,23 @@ only from layout.
      - none in the route stage
      - 0
      - n/a
+   * - `signoff-4 <signoff-4.rst>`_, xcm_part
+     - 2026-12-25
+     - d2ec18d (v1.1), make release from a clean checkout
+     - whole and release sign-off runs, hand-off
+     - 0.208 (sign-off +0.365)
+     - 0
+     - 0.112 (sign-off +0.111)
+     - 2 gcells flagged in the route stage, as in place-3
+     - 0
+     - 980,805 in 50,928 cells, 69.3%
+   * - `signoff-4 <signoff-4.rst>`_, xcm_top
+     - 2026-12-25
+     - d2ec18d (v1.1), make release from a clean checkout
+     - whole and release sign-off runs, hand-off
+     - -0.000 (sign-off 0.000, borrowed)
+     - 0
+     - 0.146 (sign-off +0.107)
+     - none in the route stage
+     - 0
+     - 552,860 in 34,917 cells, partitions apart

@@ -22,41 +22,43 @@ recorded in `runs/`.
 
 ## Targets and results
 
-Figures come from run signoff-3 (`runs/signoff-3.rst`): `make release
-THREADS=3 SIGNOFF_JOBS=6` in a clean checkout of commit 0d53c43, the
-release commit, tagged v1.0. Its layouts equal those of run final-3
-(`runs/final-3.rst`, commit 7a9ca12) byte for byte in DEF and netlist; its
-GDS merges each memory and the partition without repeated cells
-(`runs/signoff-2.rst`). Both levels give SIGNOFF PASS in their whole
-sign-off runs and in their release runs; excerpts of the four reports are
-in `runs/signoff-3/`.
+Release 1.1 is commit d2ec18d, tagged v1.1. Its figures come from run
+signoff-4 (`runs/signoff-4.rst`): `make release THREADS=3 SIGNOFF_JOBS=6`
+in a clean checkout of that commit. Both levels give SIGNOFF PASS in their
+whole sign-off runs and in their release runs; excerpts of the four reports
+are in `runs/signoff-4/`. Release 1.0 is commit 0d53c43, tagged v1.0, with
+its figures in `runs/signoff-3.rst`; it stays buildable from that commit.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check 84 of 84 items met: setup +0.308 ns, hold +0.111 ns; the flow's own timing after routing +0.185 ns, hold +0.111 ns | signoff-3, final-3 |
-| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check 96 of 96 items met: setup 0.000 ns at the lockup latches (time borrowed), hold +0.060 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.139 ns | signoff-3, final-3 |
-| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.216 ns slow and +0.100 ns fast in func, capture and bist, +0.079 ns slow and +0.083 ns fast in shift | signoff-3, `make flat-timing` |
-| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | final-3 |
-| DRC of the GDS | clean | sign-off's drc 3 of 3 at both levels (the memories and, at the top, the partition as black boxes passed at their own level); density not checked | signoff-3 |
-| LVS of the GDS | clean | sign-off's lvs 12 of 12 at the partition and 10 of 10 at the top | signoff-3 |
-| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | signoff-3 bench, `test=basic` |
-| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | signoff-3 bench, `test=workload`, `test=backpressure` |
-| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | signoff-3 bench, `test=random` |
-| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | signoff-3 bench and `make gates` |
+| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check 84 of 84 items met: setup +0.365 ns, hold +0.111 ns; the flow's own timing after routing +0.208 ns, hold +0.112 ns | signoff-4 |
+| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check 96 of 96 items met: setup 0.000 ns at the lockup latches (time borrowed), hold +0.107 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.146 ns | signoff-4 |
+| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.303 ns slow and +0.112 ns fast in func, capture and bist, +0.303 ns slow and +0.103 ns fast in shift | signoff-4, `make flat-timing` |
+| Partition boundary, views against flat timing | measured; every difference over 20 ps explained | worst slack at the partition's pins within 2 ps in func, capture and bist and within 87 ps in shift (over 13 ns of slack); single inputs read 47 to 333 ps better through the views, since their check arcs carry no derate, and up to 2.15 ns better under bounds that ignore clock latency (`runs/signoff-4.rst`) | signoff-4, `make boundary-timing` |
+| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | signoff-4 |
+| DRC of the GDS | clean | sign-off's drc 3 of 3 at both levels (the memories and, at the top, the partition as black boxes passed at their own level); density not checked | signoff-4 |
+| LVS of the GDS | clean | sign-off's lvs 12 of 12 at the partition and 10 of 10 at the top | signoff-4 |
+| GDS | one top cell, the same bytes from the same database | one top cell at each level; two builds of each level's GDS equal by SHA-256 (`runs/gds-1.rst`) | signoff-4, gds-1 |
+| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | signoff-4 bench, `test=basic` |
+| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | signoff-4 bench, `test=workload`, `test=backpressure` |
+| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | signoff-4 bench, `test=random` |
+| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | signoff-4 bench and `make gates` |
 | Expiry after a link stall | every overdue event leaves at once, in deadline order | met after a 40,000-tick stall with two partitions overdue behind their roots | bench, `test=stall +long_stall` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | signoff-3 |
-| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | signoff-3 |
-| Partition cells, synthesized | planned 28,000 | 36,532 (8,113 registers), `EXCHANGES` = 256 | signoff-3 |
-| Top's own cells, synthesized | planned 22,000 | 17,552 (3,749 registers) | signoff-3 |
-| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.18% in the frozen outline (62.3% by the layout check); 69.5% routed, with tree, hold and repair cells | final-3, signoff-3 |
-| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2); sign-off's goals pass | signoff-3 |
-| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 52 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists (1,765 shifts) | signoff-3, `make gates` |
-| Port buffers and scan tails | beside their pins | every port buffer, scan tail and exit latch of the top within 80 um of its pin (farthest 53.8 um); port buffers fixed once placed | signoff-3, `make check-layout` |
-| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid (110,789 and 57,283) | signoff-3, `make check-layout` |
-| Reset from X | no unknown control output after reset | none, on the routed netlists | signoff-3, `make gates` |
-| Equivalence of the routed netlists with the RTL | proved | sign-off's equiv and rtl checks at both levels, and the project's equivalence check at both levels | signoff-3 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition 0.017% at the workload and 0.016% at BIST, 0.024% at 1.25 times the heavier power; top 0.379% and 0.374%, 0.481% at 1.25 times the heavier power | signoff-3, `make signoff` |
-| Power | recorded | partition 37.34 mW at the sustained workload, 42.32 mW at concurrent BIST; top 180.85 mW at the workload (each partition at its own run's power), 175.91 mW at BIST | signoff-3 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | signoff-4 |
+| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | signoff-4 |
+| Partition cells, synthesized | planned 28,000 | 36,532 (8,113 registers), `EXCHANGES` = 256 | signoff-4 |
+| Top's own cells, synthesized | planned 22,000 | 17,556 (3,749 registers) | signoff-4 |
+| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.3% by the layout check in the frozen outline; 69.3% routed, with tree, hold and repair cells | signoff-4 |
+| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2); sign-off's goals pass | signoff-4 |
+| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 52 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists (1,765 shifts) | signoff-4, `make gates` |
+| Port buffers and scan ends | beside their pins | every port buffer of both levels within 80 um of its pin (farthest 21.8 um in the partition, 55.3 um at the top); each chain's last register and the cells after it within 80 um of its scan output (46.4 um and 52.3 um) | signoff-4, `make check-layout` |
+| Supply taps | five TopMetal2 taps a rail on each of the north and south edges | 20 of 20 tap pins on the die edge, each reached on TopMetal2 from outside without crossing the other rail; the largest tap current at 1.25 times the heavier power, 33.4 mA, needs 2.1 um of the 10 um tab | signoff-4, `make check-layout`, tap currents |
+| Abstract over the keep-out | the keep-out open to the chip | the top's LEF leaves the 250 x 250 um keep-out open below TopMetal2 and blocks there only the two supply bars on TopMetal2 | signoff-4, `make handoff` |
+| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid (110,789 and 57,308) | signoff-4, `make check-layout` |
+| Reset from X | no unknown control output after reset | none, on the routed netlists | signoff-4, `make gates` |
+| Equivalence of the routed netlists with the RTL | proved | sign-off's equiv and rtl checks at both levels, and the project's equivalence check at both levels | signoff-4 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition 0.022% at the workload, 0.020% at BIST and 0.031% at 1.25 times the heavier power; top 0.477% at the workload, 0.471% at BIST and 0.605% at 1.25 times the heavier power | signoff-4, `make signoff` |
+| Power | recorded | partition 37.08 mW at the sustained workload, 42.07 mW at concurrent BIST; top 179.26 mW at the workload (each partition at its own run's power), 174.72 mW at BIST | signoff-4 |
 
 ## Closed and open
 
@@ -66,50 +68,75 @@ after the freeze (the 32-bit tick count and root times, the response queues
 at the crossbar, the handle-state memory at the depth that `EXCHANGES`
 needs), the faulty-memory BIST case, the bench checks behind every timing
 exception, scan chains ordered and ended by placement, port buffers and
-scan tails at their pins, the supply grid on the manufacturing grid, clock
-trees at both levels with the top balanced against the partition's
-measured register latency, routing and GDS at both levels with the
-partition's LEF, GDS and timing views feeding the top, the flow's own
-timing read as sign-off reads it (`runs/timing-1.rst`), flat timing of
-every mode and corner, the gate-level scan, reset and BIST checks, the
-hand-off views with their check, and SIGNOFF PASS at both levels from a
-clean-checkout `make signoff` (signoff-3).
+scan ends at their pins at both levels, the supply grid on the
+manufacturing grid with every supply tap on the die edge, clock trees at
+both levels with the top balanced against the partition's measured register
+latency, routing and GDS at both levels with one top cell and repeatable
+bytes, the partition's LEF, GDS and corner-true timing views feeding the
+top, the flow's own timing read as sign-off reads it (`runs/timing-1.rst`),
+flat timing of every mode and corner and the boundary comparison with the
+views, the gate-level scan, reset and BIST checks, the hand-off views with
+their check and the abstract's open keep-out, and SIGNOFF PASS at both
+levels from a clean-checkout `make release` (signoff-4).
+
+Release 1.1 changed, against release 1.0:
+- Supply taps: each of the 20 taps is a 10 x 16 um TopMetal2 pin on the
+  north or south die edge, the `VDD` tabs reaching the edge through gaps in
+  the outer `VSS` bar; sign-off's power sources stand at the pins
+  (`runs/edge-1.rst`). The layout check fails a tap that does not touch
+  the edge or that another net cuts off from it, and a new check gives each
+  tap's current against its tab's width.
+- The top's abstract leaves the keep-out open below TopMetal2 and blocks
+  there only the block's own TopMetal2 bars; a check of the written LEF
+  against the final DEF runs in `make handoff` (`doc/integration.rst`,
+  Process monitor).
+- The GDS merge writes one top cell and no time stamps (`runs/gds-1.rst`).
+- The timing views of both levels are written from the maximum-RC, nominal
+  and minimum-RC extractions at the slow, typical and fast corners, with
+  the test controls free so that the scan and test ports carry arcs; the
+  top was rebuilt on the partition's new views (`runs/views-1.rst`).
+  Rebuilt so, the top's shift-mode hold repair reached its buffer limit and
+  left the `rst_n` removal at the core reset synchronizer +0.002 ns in
+  sign-off; the clock stage now pads each end that an input port reaches
+  short of that mode's margin with a delay cell (`runs/signoff-4.rst`).
+- The partition's `scan_en` has a buffer of its own at its pin, every port
+  buffer is fixed beside its pin, each chain ends on a register under its
+  scan output, and the layout check holds the partition's as it holds the
+  top's (`runs/place-3.rst`).
+- Report excerpts give paths relative to the project's root.
 
 Open:
-- Nothing blocks the release: release 1.0 is commit 0d53c43, tagged v1.0.
-  From a clean checkout of it, `make release` gave SIGNOFF PASS in the
-  whole runs of both levels (30 and 31 checks), passed the project's
-  checks, built and checked the hand-off, and gave SIGNOFF PASS in
-  `signoff run --release` at both levels (`runs/signoff-3.rst`). Later
-  commits change only records, documents, the report excerpt script and
-  the layout pictures' script and rule. The items below are weaknesses
-  that the release carries.
-- The shift-mode hold repair with 0.2 ns in hand leaves 6,089 hold cells at
-  the top (425 in final-2) to mend one reset removal path; a narrower fix
-  was not tried. The route stage's capture-mode repair reads the capture
-  constraints in the same session as the functional ones, so they add up
-  for the rest of that stage (`runs/final-3.rst`).
-- The partition's `scan_en` port buffer stands on a repair buffer about
-  300 um from its pin (place-2); the layout check holds only the top's.
+- Nothing blocks the release. Release 1.1 is commit d2ec18d, tagged v1.1;
+  release 1.0 is commit 0d53c43, tagged v1.0. Later commits change only
+  records and documents. The items below are weaknesses that the release
+  carries.
+- The shift-mode hold repair with 0.2 ns in hand leaves 6,136 hold cells at
+  the top (6,089 in release 1.0) for the sake of one reset removal path,
+  which the delay cells at input ports now mend; the repair's settings were
+  left as they were for this release. The route stage's capture-mode repair reads the
+  capture constraints in the same session as the functional ones, so they
+  add up for the rest of that stage (`runs/final-3.rst`).
+- Timing views: a view cannot tie an arc to one value of the test controls,
+  so the recovery arcs of the top's `rst_n` and `ring_rst_n` take the
+  test-mode path past the synchronizers and are pessimistic in functional
+  mode. The views' check arcs carry no derate, and bounds that ignore clock
+  latency cannot remove the block's clock latency from an input arc, so
+  the top reads the partition's inputs up to 333 ps, and under such bounds
+  up to 2.15 ns, better than flat timing does; flat timing passes in every
+  mode and corner (`runs/signoff-4.rst`, `runs/views-1.rst`).
+- Sign-off times each level's own wires at 1.12 and 0.88 times the nominal
+  capacitance, while the views and the hand-off SPEF take the flow's rules
+  scaled by the kit's corner spread (resistance too); neither is a
+  calibrated corner deck.
+- The monitor's keep-out: the layout's cells beside it reach 0.16 um into
+  it on NWell and pSD, which the DEF and the abstract do not show; the
+  halo given in `doc/integration.rst` covers it.
 - Mutant survivors: partition 3 of 30 (and 3 of 20 in control), top 4 of
   30 (and 4 of 20). They were read, not proved (`runs/faults-1.rst`,
   `runs/mutants-1.rst`).
 - The register file's read data crossing into `ring_clk` rests on the
   structural proof of sign-off's crossings check only; no bench check can
   see it at the ports.
-- Hand-off: the SPEF corners are the flow's extraction rules scaled by the
-  kit's own corner files, not a calibrated deck; the Liberty views take the
-  nominal extraction at every corner; the top's views give `scan_out` no
-  timing arc; the top's abstract covers every layer up to TopMetal2, so the
-  chip reaches the supply taps only from above (`doc/integration.rst`).
-- The partition's GDS, and so its hand-off copy, holds 83 unplaced cells
-  beside `xcm_part` (84 top cells): vias that the kit's 256x16 memory
-  places from its control cell under names of its own, copied by the merge
-  step before it took the equal control cell of the 256x64 instead. They
-  draw nothing in the layout and the top's GDS has none, but the merge step
-  should drop them, and it should not write the time into the GDS, which
-  makes two builds differ in those bytes (`runs/signoff-3.rst`). Either
-  change moves the partition's GDS and needs new whole runs.
 - Sign-off's rtl check at the partition rests 3 of 26,256 compare points on
   20,000 random cycles rather than a proof (its note).
 - Sign-off's drc did not check density at either level (its note), and
@@ -117,19 +144,12 @@ Open:
   passed at their own level. In the release runs it did not run the kit's
   extra rules either (its rule for a release of over 10,000 cells); the
   whole runs ran and passed them.
+- The excerpts of run signoff-3 were written before report excerpts took
+  relative paths, and the top's names the partition's report by an
+  absolute path; that run's reports are no longer at hand to write them
+  again.
 - `EXCHANGES` = 512 is run only in the simulator (`make bench-512`), since
   sign-off runs the design at its own parameters.
-
-Found and fixed on the way: the GDS stream's merge of several files by
-cell name repeated the contents of every cell they share once for each
-file and again at each level below, up to 102 times a memory's shapes on
-one layer; sign-off's drc spent hours flattening those memories with its
-other checks waiting, which is why the whole runs of final-2 and signoff-1
-took hours or did not end. Each level's GDS now holds each memory and the
-partition exactly as its own file (`runs/signoff-2.rst`), and the
-partition's whole run takes about 35 minutes. The drop margin now scales
-each workload's drop to 1.25 times the heavier power, as the specification
-states; it had scaled each run by its own power.
 
 ## Hand-off
 
@@ -164,9 +184,8 @@ equivalence of each routed netlist with the RTL, the gate-level scan, reset
 and BIST checks with their broken-input tests, flat timing, the tests of
 the project's report checks, and the hand-off with its tests and check. Its
 last line counts the steps that passed and failed. A fresh clone of
-51ba8a6 (the GDS merge) with an empty home passed all 29 steps in 40
-minutes beside two whole sign-off runs. A fresh clone of 0d53c43, the release commit,
-passed all 29 in 44 minutes beside `make release`.
+d2ec18d, the commit of release 1.1, with an empty home passed all 29 steps
+in 40 minutes beside `make release` (run signoff-4).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition beside its BIST power run, the top's
@@ -174,15 +193,16 @@ layout and the project's layout, gate-level, equivalence and flat timing
 checks, then the top's whole run (whose drc, lvs and levels need the
 partition's report) beside its BIST power run, and the drop margin at 1.25
 times the heavier workload. `SIGNOFF_JOBS` sets the whole runs' parallel
-jobs (signoff-3 used `THREADS=3 SIGNOFF_JOBS=6`; both whole runs then
-took about 35 and 45 minutes). Each whole run compares its main figures
+jobs (signoff-4 used `THREADS=3 SIGNOFF_JOBS=6`). Each whole run compares its main figures
 with `runs/signoff.csv`, which sign-off writes with `signoff run
 signoff/LEVEL.toml --record`; after a change that moves them, record both
 levels and commit the file. `make release` runs `make
 signoff`, `make handoff` with its check and tests, and then `signoff run
 --release` of each level into `build/release/`. Other targets: `make synth`, `make
-route-xcm_part`, `make gds-xcm_top`, `make flat-timing`, `make gates`, `make
-equiv`, `make handoff`, `make pictures`. Unit benches of the heap, the
+route-xcm_part`, `make gds-xcm_top`, `make flat-timing`, `make boundary-timing`
+(worst slack at the partition's pins through the views and flat), `make
+tap-currents-xcm_top`, `make gates`, `make equiv`, `make handoff`, `make
+pictures`. Unit benches of the heap, the
 partition and the top's units are in `tests/unit/`, the gate-level benches
 in `tests/gates/`, and the test inputs that the project writes in
 `tests/cases/`. No test input was taken from elsewhere, so there is no
