@@ -766,6 +766,92 @@
     quiet_check();
   endtask
 
+  // After a completed run in which macro 2 failed, a capture of BIST_STATUS or BIST_RESULT meets a core reset of
+  // the minimum length that fell 5 to 125 ns before the capturing edge of tck. The TAP sees done through a
+  // synchronizer, so up to two edges after the reset it may still read the run; it must read the run's own
+  // result or no result, never a mix, and no result once the reset has passed.
+  task automatic bist_capture_reset();
+    localparam real TCK_PERIOD = 50.14;
+    int        length;
+    int        width;
+    int        own = 0;
+    int        none = 0;
+    bit        sample;
+    bit [63:0] captured;
+
+    for (int point = 0; point < 7; point++) begin
+      bit  result_register = point % 2;
+      real lead = 5.0 + 20.0 * point;
+      bit  done;
+      bit  running;
+      bit  [15:0] reported;
+      bit  [1:0] result;
+
+      hold_stuck_bit(2, 10, 0);
+      run_bist(length, 0);
+      if (result_register) begin
+        tap_ir(4'hA);
+        tap_dr(5, 2, captured);
+        tap_ir(4'hB);
+        width = 2;
+      end else begin
+        tap_ir(4'h9);
+        width = 18;
+      end
+
+      // from Run-Test/Idle: Select-DR, Capture-DR, and the capturing edge three tck periods on
+      captured = 0;
+      fork
+        begin
+          tap_step(1, 0, sample);
+          tap_step(0, 0, sample);
+          tap_step(0, 0, sample);
+          for (int i = 0; i < width; i++) begin
+            tap_step(i == width - 1, 0, sample);
+            captured[i] = sample;
+          end
+          tap_step(1, 0, sample);
+          tap_step(0, 0, sample);
+        end
+        begin
+          #(3.0 * TCK_PERIOD - 1.0 - lead);
+          core_reset(80.0);
+        end
+      join
+
+      if (result_register) begin
+        if (captured[1:0] == 2'b11)
+          own++;
+        else if (captured[1:0] == 2'b00)
+          none++;
+        else
+          fail($sformatf("BIST_RESULT of failed macro 2 captured %b with a core reset %0.0f ns before",
+                         captured[1:0], lead));
+      end else begin
+        if (captured[17:0] == {2'b10, 16'(length)})
+          own++;
+        else if (captured[17:0] == 0)
+          none++;
+        else
+          fail($sformatf("BIST_STATUS captured done %0d running %0d length %0d with a core reset %0.0f ns before, the run %0d",
+                         captured[17], captured[16], captured[15:0], lead, length));
+      end
+
+      // once the reset has passed, the completed run reads as not done
+      wait_ready();
+      bist_status(done, running, reported);
+      bist_result(2, result);
+      if (done || running || reported != 0 || result != 2'b00)
+        fail($sformatf("after a core reset BIST_STATUS gives done %0d running %0d length %0d and BIST_RESULT %b",
+                       done, running, reported, result));
+    end
+    $display("FIGURE bist_capture_reset own %0d none %0d", own, none);
+    if (own == 0 || none == 0)
+      fail($sformatf("BIST capture under a core reset: %0d own and %0d empty results, the sweep missed the window",
+                     own, none));
+    ready_free = 1;
+  endtask
+
   task automatic test_bist();
     int        length;
     bit        seen;
@@ -999,6 +1085,61 @@
       settle();
       check_registers();
     end
+
+    // a core reset against a capture of a completed run's results
+    bist_capture_reset();
+    quiet_check();
+  endtask
+
+  // A read of ID met by a core reset of the minimum length, started at each point of the access in 2 ns steps
+  // from the data word's entry to the answer. The read data crosses into ring_clk under the acknowledge, which
+  // the node may still see high for two ring_clk edges after the reset; only ERROR with data zero or OK with
+  // the register's value may come back.
+  task automatic crossing_read_reset();
+    bit [15:0]   data;
+    bit          lost;
+    int          id;
+    int          steps;
+    int          answered_ok = 0;
+    int          answered_error = 0;
+    realtime     entry;
+    ring_check_t check = register_check(8'h00, 0, 0);
+    check.allow_error = 1;
+
+    ready_free = 0;
+    ring_ready_percent = 100;
+    ring_gap_percent = 0;
+
+    // the access's span without a reset
+    id = ring_send({RING_NODE, 1'b0, 1'b0, 2'b00, 8'h00}, 0, check);
+    while (ring_words.size() != 0)
+      @(posedge ring_clk);
+    entry = $realtime;
+    ring_wait(id, data, lost);
+    steps = int'(($realtime - entry) / 2.0) + 1;
+
+    for (int step = 0; step <= steps; step++) begin
+      id = ring_send({RING_NODE, 1'b0, 1'b0, 2'b00, 8'h00}, 0, check);
+      while (ring_words.size() != 0)
+        @(posedge ring_clk);
+      #(2.0 * step);
+      core_reset(80.0);
+      ring_wait(id, data, lost);
+      if (lost)
+        return;
+      if (ring_status[id] == 2'd0)
+        answered_ok++;
+      else
+        answered_error++;
+      // the node sees the core up again before the next read
+      #200;
+    end
+    $display("FIGURE ring_read_reset_steps %0d ok %0d error %0d", steps + 1, answered_ok, answered_error);
+    if (answered_ok == 0 || answered_error == 0)
+      fail($sformatf("ring read under a core reset: %0d OK and %0d ERROR answers, the sweep missed the access",
+                     answered_ok, answered_error));
+    wait_ready();
+    ready_free = 1;
   endtask
 
   task automatic test_crossings();
@@ -1153,6 +1294,9 @@
       ready_free = 1;
       single(1, OP_OPEN, key_in(2), 0);
     end
+
+    // core reset at each point of a register read's handshake
+    crossing_read_reset();
     quiet_check();
   endtask
 
