@@ -645,7 +645,7 @@ captures ``0001``. There is no boundary register.
    * - 0x9
      - ``BIST_STATUS``
      - 18 bits captured: bit 17 done, bit 16 running, bits 15:0 the last
-       run's length in ``clk`` cycles.
+       run's length in ``clk`` cycles, zero unless done.
    * - 0xA
      - ``BIST_SELECT``
      - 5 bits. Update-DR selects macro ``7p + m`` for reading.

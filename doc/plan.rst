@@ -445,8 +445,9 @@ Crossings
        with the address and data held stable while the request is high.
    * - ``clk`` register file
      - ``ring_clk`` ring node
-     - Acknowledge level through ``sync_2ff``, with read data held stable.
-       The core's reset state crosses through ``sync_2ff`` too.
+     - Acknowledge level through ``sync_2ff``, with read data held stable
+       while the ring node can see it high; the core reset leaves the read
+       data. The core's reset state crosses through ``sync_2ff`` too.
    * - ``tck`` TAP
      - ``clk`` BIST sequencer
      - Start request level through ``sync_2ff``. The sequencer starts on a
@@ -454,8 +455,9 @@ Crossings
    * - ``clk`` BIST sequencer
      - ``tck`` TAP
      - Running and done levels through ``sync_2ff``. Results and cycle count
-       are held stable while the run is not in progress, and captured only
-       then.
+       change only as done rises at the end of a run, and the core reset
+       leaves them, so they are stable while the TAP sees done; it captures
+       them only while it sees done and no run, and zero otherwise.
 
 Latency and throughput
 ----------------------

@@ -56,8 +56,6 @@ module bist_seq (
       count         <= 16'd0;
       run_flag      <= 1'b0;
       done_flag     <= 1'b0;
-      length_result <= 16'd0;
-      fail_result   <= 28'd0;
     end else begin
       request_last <= request_seen;
       start_pulse  <= 1'b0;
@@ -90,12 +88,20 @@ module bist_seq (
             state         <= IDLE;
             run_flag      <= 1'b0;
             done_flag     <= 1'b1;
-            length_result <= count_next;
-            fail_result   <= part_bist_fail;
           end
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The TAP reads the results while it sees done high, which it may still do for two tck edges after the core
+  // reset has cleared done. So the core reset leaves them, and they change only at the end of a run, when done
+  // rises; a run that is abandoned leaves them too, and done low hides them.
+  always @(posedge clk) begin
+    if (state == RUN && finished) begin
+      length_result <= count_next;
+      fail_result   <= part_bist_fail;
     end
   end
 

@@ -106,11 +106,12 @@ module jtag_tap (
     end
   end
 
-  // results are read only while no run is in progress, when the core holds them still
+  // results are read only while a completed run is seen and none in progress; the core holds them still then,
+  // through its own reset too, and a result that is not done reads as zero
   reg  [4:0]  select;
-  wire        settled = ~running_seen;
+  wire        settled = ~running_seen & done_seen;
   wire        macro_exists = (select < 5'd28);
-  wire        tested = settled & done_seen & macro_exists;
+  wire        tested = settled & macro_exists;
   wire [31:0] fail_by_select = {4'd0, bist_fail};
   wire        failed = tested & fail_by_select[select];
   wire [15:0] length = settled ? bist_length : 16'd0;

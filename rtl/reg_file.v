@@ -106,19 +106,25 @@ module reg_file (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= 1'b0;
-      rdata   <= 16'd0;
-      no_reg  <= 1'b0;
       clear   <= 8'd0;
     end else begin
       clear <= 8'd0;
       if (access) begin
-        no_reg <= ~found;
-        rdata  <= ~found ? 16'd0 : access_write ? written : value;
         if (access_write && access_address == 8'h04)
           control <= access_wdata[0];
         if (access_write && access_address[7:2] == 6'h07)
           clear <= {6'd0, access_wdata[1:0]} << (2*index);
       end
+    end
+  end
+
+  // The ring node takes the read data and its status while it sees the acknowledge high, which it may still do
+  // for two ring_clk edges after the core reset has cleared the acknowledge. So the core reset leaves them, and
+  // they change only at the next access, which starts only after the node has seen the acknowledge fall.
+  always @(posedge clk) begin
+    if (access) begin
+      no_reg <= ~found;
+      rdata  <= ~found ? 16'd0 : access_write ? written : value;
     end
   end
 

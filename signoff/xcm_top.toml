@@ -113,12 +113,12 @@ reason = "address, write bit and data stay still while the ring request is high"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.rdata*", "u_reg_file.no_reg"]
-reason = "read data and status stay still while the acknowledge is high"
+reason = "read data and status change only at an access and are left by the core reset, so they stay still while the ring node can see the acknowledge high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_seq.length_result*", "u_bist_seq.fail_result*"]
-reason = "results and cycle count change only during a run, and the tap reads them only when it sees none"
+reason = "results and cycle count change only as done rises at the end of a run and are left by the core reset, and the tap reads them only while it sees done and no run"
 
 [[crossing]]
 scheme = "reset"

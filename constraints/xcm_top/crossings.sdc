@@ -8,9 +8,10 @@
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# register file acknowledge, read data held with it, and the core's reset state
+# register file acknowledge and alive levels, and the read data that the acknowledge qualifies, which the
+# core reset leaves so that it stays still while the ring node may still see the acknowledge high
 # proof: crossings check, synchroniser u_reg_file.ack and qualified u_reg_file.rdata*
-# the read data's stability is not seen at the ports, so no bench check covers it
+# bench: test=ring, a read of ID met by a core reset at each 2 ns of its access (crossing_read_reset)
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
@@ -20,9 +21,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# bist running and done levels, with the results held still while no run is in progress
+# bist running and done levels, and the results that done qualifies, which change only as done rises and
+# which the core reset leaves, so that they stay still while the tap may still see done high
 # proof: crossings check, synchroniser u_bist_seq.run_flag and qualified u_bist_seq.length_result*
-# bench: test=bist, check bist_results_gated and the results read after each run
+# bench: test=bist, check bist_results_gated and the results read after each run; test=resets, a capture
+# met by a core reset 5 to 125 ns before its edge (bist_capture_reset)
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
