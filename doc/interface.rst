@@ -106,7 +106,10 @@ A reset of one domain alone leaves the other domains running:
   register in the register file. Responses and events in flight are lost.
   A ring access that arrives while the core is in reset is answered with
   status ``ERROR``. A BIST run in progress is abandoned and its results
-  read as not done.
+  read as not done, and the results of a completed run read as not done
+  too. The TAP sees this from the fourth rising edge of ``tck`` after
+  ``rst_n`` falls; a capture before then reads not done or the completed
+  run's results whole.
 * ``ring_rst_n`` alone clears the ring node. A frame in flight on the ring
   is lost. A register write whose handshake had reached the core completes
   there. The core and the exchanges are not affected.
@@ -535,9 +538,9 @@ two, a header and a data word.
 A request frame addressed to node 1 is consumed, the register access is
 made in the ``clk`` domain, and a response frame takes its place in the
 stream: the same header with the response bit and status set, followed by
-the register's value (after the write, for a write). Every other frame is
-passed on unchanged. Frames leave in the order they arrived. While
-``rst_n`` holds the core in reset, requests to node 1 are answered with
+the register's value (after the write, for a write). A ``NO_REG`` answer
+carries data zero. Every other frame is passed on unchanged. Frames leave
+in the order they arrived. While ``rst_n`` holds the core in reset, requests to node 1 are answered with
 ``ERROR`` and data zero, and nothing is written.
 
 Registers
@@ -569,7 +572,8 @@ Writes to read-only registers are ignored and answered ``OK``.
      - RO
      - 0x0000
      - Bits 3:0 partition ready, bit 4 BIST running, bit 5 BIST done,
-       bit 6 BIST failed (any macro).
+       bit 6 BIST failed (any macro). A BIST run clears bits 3:0 when it
+       starts in the partitions, after the port queues have drained.
    * - 0x03
      - ``NOW``
      - RO
@@ -665,8 +669,8 @@ level 8.
 Memory BIST
 ~~~~~~~~~~~
 
-A BIST run first holds every port's request ready low and lets the
-partitions finish the operations they hold. It then runs March C- with the
+A BIST run first holds every port's request ready low and lets every
+request already accepted at a port finish. It then runs March C- with the
 backgrounds ``0x...00`` and ``0x...55`` on all 28 SRAMs at once through
 their BIST ports, each over its own depth, within 20,000 ``clk`` cycles from the start request to
 done. BIST destroys the memories' contents, so every partition then starts
@@ -736,7 +740,8 @@ its handle-state memory. Its default is
      - in, out
      - 1
      - Request handshake. Ready is low until the partition has cleared its
-       memories, and while a BIST run holds it.
+       memories, and while a BIST run holds it. Ready first rises after the
+       512th rising edge of ``clk`` with ``rst_n`` high.
    * - ``req_data``
      - in
      - 64
@@ -769,7 +774,8 @@ its handle-state memory. Its default is
    * - ``root_due``
      - out
      - 1
-     - The root is due, as defined under `Deadlines`_.
+     - The registered root is due, as defined under `Deadlines`_. Low for
+       the three slots after a pop is accepted.
    * - ``root_deadline``
      - out
      - 32
