@@ -73,7 +73,7 @@
       "+test=ring",
       "+test=bist",
       "+test=race",
-      "+test=resets"
+      "+test=resets +limit_us=2000"
     ]
   },
   "spec": "doc/interface.rst",
