@@ -845,7 +845,7 @@
         fail($sformatf("after a core reset BIST_STATUS gives done %0d running %0d length %0d and BIST_RESULT %b",
                        done, running, reported, result));
     end
-    $display("FIGURE bist_capture_reset own %0d none %0d", own, none);
+    $display("BIST capture under a core reset: %0d of the run's own result, %0d of none", own, none);
     if (own == 0 || none == 0)
       fail($sformatf("BIST capture under a core reset: %0d own and %0d empty results, the sweep missed the window",
                      own, none));
@@ -1134,7 +1134,7 @@
       // the node sees the core up again before the next read
       #200;
     end
-    $display("FIGURE ring_read_reset_steps %0d ok %0d error %0d", steps + 1, answered_ok, answered_error);
+    $display("ring read under a core reset: %0d points, %0d OK, %0d ERROR", steps + 1, answered_ok, answered_error);
     if (answered_ok == 0 || answered_error == 0)
       fail($sformatf("ring read under a core reset: %0d OK and %0d ERROR answers, the sweep missed the access",
                      answered_ok, answered_error));
