@@ -47,7 +47,7 @@ def read_lef(path, macros):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "block": False, "pins": []}
+                macros[name] = {"size": (0.0, 0.0), "block": False, "pins": [], "pin_rects": {}}
             elif name is None:
                 continue
             elif words[0] == "CLASS" and words[1] == "BLOCK":
@@ -60,6 +60,7 @@ def read_lef(path, macros):
                 pin = None
             elif words[0] == "RECT" and pin:
                 macros[name]["pins"].append([float(value) for value in words[1:5]])
+                macros[name]["pin_rects"].setdefault(pin, []).append([float(value) for value in words[1:5]])
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -826,6 +827,48 @@ def check_port_buffers(design, macros, report):
                f"({worst[1]})" + (f"; {len(far)} beyond: {[(round(d, 1), p) for d, p, _ in far[-3:]]}" if far else ""))
 
 
+# a pin of a placed block, at the centre of its first shape, in the block's orientation
+def block_pin_point(component, macros, pin):
+    x, y, orient = component["place"]
+    width, height = macros[component["master"]]["size"]
+    x0, y0, x1, y1 = macros[component["master"]]["pin_rects"][pin][0]
+    px, py = (x0 + x1) / 2.0, (y0 + y1) / 2.0
+    flips = {"N": (False, False), "S": (True, True), "FN": (True, False), "FS": (False, True)}
+    if orient not in flips:
+        raise Failure(f"block {component['master']} turned {orient}")
+    flip_x, flip_y = flips[orient]
+    return x + (width - px if flip_x else px), y + (height - py if flip_y else py)
+
+
+# the buffer that the flow gives a partition output with a far reach, beside the output's pin
+def check_block_output_buffers(design, macros, report):
+    net_of_member = {}
+    for name, members in design["nets"].items():
+        for member in members:
+            net_of_member[tuple(member)] = name
+    distances = []
+    for name, component in design["components"].items():
+        if not re.match(r"block_output\d+$", name) or not REPEATER.match(component["master"]):
+            continue
+        net = net_of_member.get((name, "A"))
+        blocks = [m for m in design["nets"].get(net, []) if m[0] in PARTITIONS]
+        if len(blocks) != 1:
+            report(False, f"block output buffer {name} reads {len(blocks)} partition pins")
+            continue
+        block, pin = blocks[0]
+        bx, by = block_pin_point(design["components"][block], macros, pin)
+        cx, cy = cell_center(component, macros)
+        distances.append((abs(bx - cx) + abs(by - cy), f"{block}/{pin}", name))
+    if not distances:
+        report(False, "buffers at partition outputs: none found")
+        return
+    far = sorted(item for item in distances if item[0] > PIN_REACH)
+    worst = max(distances)
+    report(not far, f"{len(distances)} partition output buffers within {PIN_REACH:.0f} um of their pins, farthest "
+           f"{worst[0]:.1f} um ({worst[1]})"
+           + (f"; {len(far)} beyond: {[(round(d, 1), p) for d, p, _ in far[-3:]]}" if far else ""))
+
+
 # each chain that ends on a register after its segment ends beside its scan output, its latch too
 def check_scan_tails(design, chains, macros, report):
     distances = []
@@ -1043,6 +1086,7 @@ def check_level(level, build, macros, def_path=None, chains_path=None, signoff_p
             check_tap_edges(design, special_wires(def_path), report)
             check_sources(design, signoff_path, report)
             check_port_buffers(design, macros, report)
+            check_block_output_buffers(design, macros, report)
             check_scan_tails(design, chains, macros, report)
         check_scan(design, chains, level, report)
     except (OSError, KeyError, IndexError, ValueError, Failure) as error:

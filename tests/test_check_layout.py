@@ -14,6 +14,7 @@ FLOP_AREA = 68.9472
 FILL_AREA = 45.36
 PART_W = 775.2
 PART_H = 2264.22
+PART_OUTPUT_X = 100.0
 
 
 def um(value):
@@ -168,7 +169,8 @@ def sources_text(stray=False):
 
 # top: four partitions, a band above them, the keep-out, pins on their sides, taps, and 24 chains
 def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch=False, open_layer=None,
-        drop_exit_latch=False, tap_off_grid=False, far_buffer=False, far_tail=False, wire_off_grid=False):
+        drop_exit_latch=False, tap_off_grid=False, far_buffer=False, far_tail=False, wire_off_grid=False,
+        far_output_buffer=False):
     side, channel, south, band_gap, band = 62.4, 20.0, 40.0, 10.0, 320.0
     height = top_height()
     width = height * 1.25
@@ -261,6 +263,14 @@ def top(into_keepout=False, metal_in_keepout=False, swap_ports=False, drop_latch
         layout.component(f"out_buffer{chain}", "sg13g2_buf_4", 10.0, out_y)
         layout.connect(f"scan_out[{chain}]", (f"out_buffer{chain}", "X"), ("PIN", f"scan_out[{chain}]"))
         chains.append((1003, items))
+    # each partition's root_valid behind a buffer beside its pin, 0.5 um above the partition's north edge
+    for index in range(4):
+        buffer = f"block_output{index}"
+        x = side + index * (PART_W + channel) + PART_OUTPUT_X
+        layout.component(buffer, "sg13g2_buf_1", x + (400.0 if far_output_buffer and index == 2 else 0.0),
+                         south + PART_H + band_gap)
+        layout.connect(f"u_part{index}_root_valid", (f"u_part{index}", "root_valid"), (buffer, "A"))
+        layout.connect(f"{buffer}_x", (buffer, "X"))
     if into_keepout:
         layout.component("stray", "sg13g2_buf_1", width - 100, height - 100)
     return layout, chains
@@ -297,7 +307,10 @@ def partition_lef(build):
     folder = os.path.join(build, "xcm_part", "views")
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "xcm_part.lef"), "w") as out:
-        out.write(f"MACRO xcm_part\n  CLASS BLOCK ;\n  SIZE {PART_W} BY {PART_H} ;\nEND xcm_part\nEND LIBRARY\n")
+        out.write(f"MACRO xcm_part\n  CLASS BLOCK ;\n  SIZE {PART_W} BY {PART_H} ;\n"
+                  f"  PIN root_valid\n    DIRECTION OUTPUT ;\n    PORT\n      LAYER Metal4 ;\n"
+                  f"        RECT {PART_OUTPUT_X} {PART_H - 1.0} {PART_OUTPUT_X + 0.4} {PART_H} ;\n    END\n"
+                  f"  END root_valid\nEND xcm_part\nEND LIBRARY\n")
 
 
 CASES = [
@@ -325,6 +338,8 @@ CASES = [
     ("power source beside its tap", "xcm_top", top, {"stray_source": True}, "power sources"),
     ("scan input buffered far from its pin", "xcm_top", top, {"far_buffer": True}, "port buffers within"),
     ("chain tail far from its scan output", "xcm_top", top, {"far_tail": True}, "tail registers and lockup latches"),
+    ("partition output buffered far from its pin", "xcm_top", top, {"far_output_buffer": True},
+     "partition output buffers within"),
 ]
 
 
@@ -371,6 +386,13 @@ def enable_buffer_away(text):
                   rf"\1PLACED\2 {x} {y} \3", text, count=1)
 
 
+def block_output_buffer_away(text):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    x, y = int(die.group(3)) // 2, int(die.group(4)) - 100000
+    return re.sub(r"(- block_output\d+ sg13g2_buf_\d+ (?:\+ SOURCE \w+ )?\+ )(?:PLACED|FIRM|FIXED)( \() -?\d+ -?\d+ (\))",
+                  rf"\1PLACED\2 {x} {y} \3", text, count=1)
+
+
 REAL_CASES = [
     ("placed partition with a table turned away", "xcm_part", turn_first_table, "faces its pins"),
     ("placed partition with its scan enable buffer 300 um under the middle of the edge", "xcm_part",
@@ -381,6 +403,8 @@ REAL_CASES = [
     ("placed top with its lockup latches in the middle of the band", "xcm_top", latches_to_middle,
      "tail registers and lockup latches"),
     ("placed top with an input buffer in the middle of the band", "xcm_top", port_buffer_away, "port buffers within"),
+    ("placed top with a partition output's buffer in the middle of the band", "xcm_top", block_output_buffer_away,
+     "partition output buffers within"),
 ]
 
 

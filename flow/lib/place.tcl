@@ -89,7 +89,9 @@ proc place_buffers_to_pins {} {
 }
 
 # A hardened block's output whose net reaches farther than the given span gets a buffer beside the pin:
-# the block's timing view gives its output drivers a steep slope with load.
+# the block's timing view gives its output drivers a steep slope with load. Like a port's buffer, each joins
+# the region that holds its pin, or the legalizer keeps it out of that region: such buffers had stood up to
+# 850 um from their pins, and one partition output drove 0.31 pF against its view's limit of 0.30.
 proc place_block_output_buffers {buffer_cell reach_um} {
   set added 0
   foreach inst [[fp_block] getInsts] {
@@ -122,7 +124,22 @@ proc place_block_output_buffers {buffer_cell reach_um} {
       incr added
     }
   }
+  foreach inst [place_block_output_buffer_list] {
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    fp_join_region [fp_region_at $x $y] $inst
+  }
   return $added
+}
+
+# the buffers at the blocks' outputs, by the name that they were given
+proc place_block_output_buffer_list {} {
+  set found {}
+  foreach inst [[fp_block] getInsts] {
+    if {[string match block_output* [$inst getName]] && [place_is_buffer $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
 }
 
 # a buffer at every port, which sign-off asks for, then repair and legal placement
@@ -146,6 +163,9 @@ proc place_repair {} {
   if {[info exists design(pin_regions)] && $design(pin_regions)} {
     foreach pair [place_port_buffer_list] {
       [lindex $pair 1] setPlacementStatus FIRM
+    }
+    foreach inst [place_block_output_buffer_list] {
+      $inst setPlacementStatus FIRM
     }
   }
   estimate_parasitics -placement
