@@ -37,51 +37,18 @@ proc clock_build {} {
   # checks that the functional constraints do not have. Constraints read in a session only add to those
   # before, so this comes last, after the stage's reports; the next stage reads the functional ones afresh.
   if {[info exists design(hold_modes)]} {
-    set constraints [file dirname $::env(SDC_FILE)]
     foreach mode $design(hold_modes) {
-      read_sdc [kit_file $constraints/$mode.sdc]
-      flow_hook constraints
+      flow_read_mode_constraints $mode
       estimate_parasitics -placement
+      # the ports' ends first, so that each gets its own delay rather than a share of a trunk's
+      flow_pad_port_ends $design(port_hold_margin) $design(port_hold_cell) -placement port_hold
       repair_timing -hold -hold_margin $design(mode_hold_margin)
-      clock_pad_port_ends $design(mode_hold_margin) $design(port_hold_cell)
+      flow_pad_port_ends $design(port_hold_margin) $design(port_hold_cell) -placement port_hold_after
     }
     detailed_placement
     check_placement
   }
   flow_write clocked
-}
-
-# Hold repair in a test mode reaches its buffer limit while thousands of ends miss only the margin, and then
-# leaves some short of it: the rst_n removal at the core reset synchronizer kept 0.036 ns at the tree and
-# 0.002 ns after routing. Each end that an input port reaches short of the margin gets a delay cell at its pin,
-# a round at a time.
-proc clock_pad_port_ends {margin cell {rounds 4}} {
-  set index 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    set names {}
-    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
-        -group_path_count 1000 -endpoint_path_count 1] {
-      lappend names [get_full_name [$path pin]]
-    }
-    set names [lsort -unique $names]
-    puts "port ends short of the $margin ns hold margin, round $round: [llength $names]"
-    if {$names eq {}} {
-      return $index
-    }
-    foreach name $names {
-      set slash [string last / $name]
-      set inst [[fp_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL" || $inst eq ""} {
-        error "port end $name: no instance"
-      }
-      lassign [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getAvgXY] found x y
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [fp_um $x] [fp_um $y]] \
-        -buffer_name port_hold_$index -net_name port_hold_$index
-      incr index
-    }
-    estimate_parasitics -placement
-  }
-  error "port ends still short of the $margin ns hold margin after $rounds rounds"
 }
 
 # The tree builder takes a block's insertion delay from its timing view at a slew well above the one that

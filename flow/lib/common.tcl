@@ -37,6 +37,53 @@ proc flow_hook {name {need optional}} {
   }
 }
 
+# A test mode's own constraints, read over the functional ones. Constraints read in a session only add to
+# those before, so the functional exceptions would stay too, and their hold false paths from the reset ports
+# and between the clocks hid the very checks that a hold mode's repair is for: each is taken back first.
+# Every exception of the functional constraints starts at a port or a clock.
+proc flow_read_mode_constraints {mode} {
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -from [all_clocks]
+  read_sdc [kit_file [file dirname $::env(SDC_FILE)]/$mode.sdc]
+  flow_hook constraints
+}
+
+# Hold repair in a test mode reaches its buffer limit while thousands of ends miss only the margin, and then
+# leaves some short of it: the rst_n removal at the core reset synchronizer kept 0.036 ns at the tree and
+# 0.002 ns after routing. Each end that an input port reaches short of the margin gets a delay cell at its pin,
+# a round at a time, on parasitics estimated as given. A delay cell on a shared trunk does not last: the
+# route stage's capture-mode setup repair took the hold repair's two off rst_n's and left the core reset
+# synchronizer's removal 0.09 ns short in flat timing, so each cell here serves one end alone and is kept from
+# later repair, which works under constraints that do not see its purpose.
+proc flow_pad_port_ends {margin cell parasitics prefix {rounds 4}} {
+  set index 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend names [get_full_name [$path pin]]
+    }
+    set names [lsort -unique $names]
+    puts "port ends short of the $margin ns hold margin, round $round: [llength $names]"
+    if {$names eq {}} {
+      return $index
+    }
+    foreach name $names {
+      set slash [string last / $name]
+      set inst [[fp_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        error "port end $name: no instance"
+      }
+      lassign [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getAvgXY] found x y
+      set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location [list [fp_um $x] [fp_um $y]] -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+      incr index
+    }
+    estimate_parasitics $parasitics
+  }
+  error "port ends still short of the $margin ns hold margin after $rounds rounds"
+}
+
 proc flow_libraries {corners} {
   global design flow
   set lefs {}

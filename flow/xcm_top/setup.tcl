@@ -22,6 +22,10 @@ set design(repair_modes) {capture}
 set design(hold_modes) {shift}
 set design(mode_hold_margin) 0.2
 set design(port_hold_cell) sg13g2_dlygate4sd3_1
+# Flat timing counts the port budgets from the mean clock arrival over every register, which the partitions'
+# registers, 0.1 to 0.3 ns ahead of the top's own after routing, pull 0.23 to 0.31 ns earlier than the top's
+# own mean that the flow and sign-off take: the ends that input ports reach keep that much more in hand.
+set design(port_hold_margin) 0.4
 set design(block_clock) clk
 set design(block_clock_buffer) sg13g2_buf_8
 set design(block_clock_step) 0.12
