@@ -329,3 +329,23 @@ only from layout.
      - none in the route stage
      - 0
      - 552,860 in 34,917 cells, partitions apart
+   * - `crossing-1 <crossing-1.rst>`_, xcm_top
+     - 2026-12-25
+     - dd6b2c6 and a64c3f1
+     - simulation: sign-off's bench before and after the core reset change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `ports-1 <ports-1.rst>`_, xcm_top
+     - 2026-12-25
+     - 0c590d3 to fe90ea8, five builds
+     - routed, flat timing, sign-off slack and electrical
+     - -0.000 (sign-off 0.000)
+     - 0
+     - 0.131 (sign-off +0.130)
+     - 1 gcell edge over by one track at the last global route
+     - 0
+     - 555,078 in 34,910 cells, partitions apart
