@@ -690,7 +690,8 @@ BIST). The instruction register is 4 bits wide.
      - 1 bit; Update-DR with 1 starts a run
    * - 0x9
      - ``BIST_STATUS``
-     - 18 bits; bit 17 done, bit 16 running, bits 15:0 cycles of the last run
+     - 18 bits; bit 17 done, bit 16 running, bits 15:0 cycles of the last run,
+       zero unless done
    * - 0xA
      - ``BIST_SELECT``
      - 5 bits; selects macro ``7p + m``
@@ -710,7 +711,11 @@ final netlists (signoff-1 and handoff-2). Each macro is then read with
 ``BIST_SELECT`` followed by ``BIST_RESULT``. A pass reads 10 and a fail
 11, and bit 1 clear marks a macro that was not tested. BIST destroys the memories' contents, and the
 partitions start again as after reset. ``STATUS`` in the register ring shows
-the same run in bits 4 to 6.
+the same run in bits 4 to 6. A core reset alone (``rst_n``) clears the
+results of a completed run too: the TAP reads not done, with length zero,
+from the fourth rising edge of ``tck`` after ``rst_n`` falls, and a capture
+before then reads not done or the run's results whole, so the results are
+read before the core is reset.
 
 .. list-table::
    :header-rows: 1
