@@ -21,17 +21,17 @@ xcm_top,bench_lookup_latency_cycles,11
 xcm_top,bench_partition_ops_per_kcycle,500
 xcm_top,bench_random_ops_per_kcycle,1791
 xcm_top,bench_unstalled_partition_ops_per_kcycle,500
-xcm_top,cell_area_um2,552860
+xcm_top,cell_area_um2,555078
 xcm_top,core_area_um2,1.00892e+06
 xcm_top,die_area_um2,9.4723e+06
-xcm_top,excepted_endpoints,1399
+xcm_top,excepted_endpoints,1277
 xcm_top,exceptions,25
-xcm_top,hold_slack_ns,0.106692
+xcm_top,hold_slack_ns,0.130294
 xcm_top,max_delays_ns,8
 xcm_top,multicycles,3
 xcm_top,period_ns,8
-xcm_top,power_mw,179.262
+xcm_top,power_mw,178.642
 xcm_top,setup_slack_ns,0
-xcm_top,synth_cells,17556
-xcm_top,timed_endpoints,34644
-xcm_top,wire_length_um,3.59091e+06
+xcm_top,synth_cells,17658
+xcm_top,timed_endpoints,34396
+xcm_top,wire_length_um,3.41304e+06
