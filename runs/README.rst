@@ -349,3 +349,23 @@ only from layout.
      - 1 gcell edge over by one track at the last global route
      - 0
      - 555,078 in 34,910 cells, partitions apart
+   * - `signoff-5 <signoff-5.rst>`_, xcm_part
+     - 2026-12-25
+     - 0755631 (v1.2), make release from a clean checkout
+     - whole and release sign-off runs, hand-off
+     - 0.208 (sign-off +0.365)
+     - 0
+     - 0.112 (sign-off +0.111)
+     - 2 gcells flagged in the route stage, as in place-3
+     - 0
+     - 980,805 in 50,928 cells, 69.3%
+   * - `signoff-5 <signoff-5.rst>`_, xcm_top
+     - 2026-12-25
+     - 0755631 (v1.2), make release from a clean checkout
+     - whole and release sign-off runs, hand-off
+     - -0.000 (sign-off 0.000, borrowed)
+     - 0
+     - 0.131 (sign-off +0.130)
+     - 1 gcell edge over by one track at the last global route
+     - 0
+     - 555,078 in 34,910 cells, partitions apart
