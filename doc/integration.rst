@@ -9,10 +9,10 @@ needs to place, supply, time and test the block. Behaviour at the ports is
 defined in the Barathea-XCM interface, and the architecture in the
 Barathea-XCM plan.
 
-This document describes release 1.1 (commit d2ec18d). Figures marked
-signoff-4 come from its ``make release``, run from a clean checkout of that
-commit (run record signoff-4); figures marked with earlier runs are of
-release 1.0 or of the steps between, and say so where they differ.
+This document describes release 1.2 (commit 0755631). Figures marked
+signoff-5 come from its ``make release``, run from a clean checkout of that
+commit (run record signoff-5); figures marked with earlier runs are of
+earlier releases or of the steps between, and say so where they differ.
 Figures marked signoff-1 come from ``make signoff`` run from a clean
 checkout of commit 5b2b6d5, whose layouts equal those of run final-3 byte for
 byte (run record signoff-1). Figures marked signoff-3 come from ``make
@@ -150,14 +150,14 @@ arcs.
 The setup, hold and recovery arcs of an input include the block's own
 clock tree and input logic. A derate set at the chip applies to the delay
 arcs of a view but not to these check arcs. With 5% derates, flat timing
-reads the partition's inputs 47 to 333 ps worse (release 1.1) than the top reads them
+reads the partition's inputs 49 to 307 ps worse (release 1.2) than the top reads them
 through the partition's views, and its outputs within 20 ps. A bound set
 with ``-ignore_clock_latency`` cannot remove the block's clock latency
 from an input's arc either. Into the partition's ``scan_in`` pins from the
 ``tck`` lockup latches, flat timing reads up to 2.0 ns less slack at the
 slow corner, with 1.3 ns left. In capture mode, where ``test_mode`` takes
 ``rst_n`` past the synchronizer, the bound on ``rst_n`` reads up to 2.15 ns
-less flat, with 1.80 ns left (release 1.1, run record signoff-4).
+less flat, with 1.05 ns left (release 1.2, run record signoff-5).
 
 Placement and keep-out
 ----------------------
@@ -433,11 +433,11 @@ each partition's TopMetal1 supply stripes (Barathea-XCM plan, Power), and
 TopMetal1 stubs join the straps and the band's stripes to the bars. Each
 piece of a broken ``VSS`` bar has stubs of its own.
 
-Figures marked signoff-4 come from release 1.1's ``make release`` (run
-record signoff-4), with sign-off's power and drop checks for the sustained
+Figures marked signoff-5 come from release 1.2's ``make release`` (run
+record signoff-5), with sign-off's power and drop checks for the sustained
 workload and for memory BIST. Each tap's current below is the largest one
 in the drop analysis in a TopMetal2 segment on its pin, scaled to 1.25
-times the heavier power (179.26 mW, the workload), from whichever of the
+times the heavier power (178.64 mW, the workload), from whichever of the
 two runs gives more (``make tap-currents-xcm_top``).
 
 .. list-table::
@@ -450,41 +450,41 @@ two runs gives more (``make tap-currents-xcm_top``).
      - ``VSS`` north (mA)
      - Width needed (um)
    * - 324.11
-     - 31.76
-     - 22.21
-     - 8.49
-     - 5.76
-     - 1.99
+     - 31.62
+     - 22.11
+     - 8.40
+     - 5.69
+     - 1.98
    * - 1,012.335
-     - 26.55
-     - 23.00
-     - 8.59
+     - 26.48
+     - 22.93
+     - 8.57
      - 5.47
-     - 1.66
+     - 1.65
    * - 1,700.56
-     - 25.78
-     - 16.60
-     - 8.87
-     - 5.10
+     - 25.71
+     - 16.56
+     - 8.78
+     - 5.07
      - 1.61
    * - 2,388.785
-     - 29.58
-     - 18.20
-     - 8.84
-     - 5.06
-     - 1.85
+     - 29.51
+     - 18.15
+     - 8.81
+     - 5.01
+     - 1.84
    * - 3,077.01
-     - 33.38
-     - 25.12
-     - 6.26
-     - 2.36
-     - 2.09
+     - 33.29
+     - 25.04
+     - 6.20
+     - 2.33
+     - 2.08
 
 The width needed is the pair's largest current over TopMetal2's average
 current density of 16 mA per um, from the technology LEF
-(``DCCURRENTDENSITY``). The largest tap current, 33.38 mA, so needs 2.09 um.
+(``DCCURRENTDENSITY``). The largest tap current, 33.29 mA, so needs 2.08 um.
 The tabs are drawn 10 um wide, as wide as the bars, and carry 160 mA. That
-is 4.8 times the largest tap current, and more than the 147.1 mA that all
+is 4.8 times the largest tap current, and more than the 146.6 mA that all
 five south ``VDD`` taps draw together. A ``VDD`` tab keeps 6 um from the
 ``VSS`` bar on each side of its gap, which is three times the kit's least
 TopMetal2 space of 2 um and above its recommended 5 um beside lines wider
@@ -507,31 +507,32 @@ south bars.
    * - TopVia2 cut, space and current
      - 0.9 um, 1.06 um, 10 mA per cut
    * - Block power, sustained workload
-     - 179.26 mW, 149.4 mA at 1.2 V, each partition counted at its own
-       run's 37.08 mW (signoff-4)
+     - 178.64 mW, 148.9 mA at 1.2 V, each partition counted at its own
+       run's 37.08 mW (signoff-5)
    * - Block power, memory BIST
-     - 174.72 mW (signoff-4)
+     - 174.32 mW (signoff-5)
    * - Partition power
      - 37.08 mW at the sustained workload, 42.07 mW at memory BIST
-       (signoff-4)
+       (signoff-5)
    * - Largest tap current
-     - 33.38 mA at 1.25 times 179.26 mW, ``VDD`` south at x = 3,077.01 um
-       (signoff-4)
+     - 33.29 mA at 1.25 times 178.64 mW, ``VDD`` south at x = 3,077.01 um
+       (signoff-5)
    * - Drop in the block
-     - 0.477% at the workload and 0.471% at BIST; 0.605% at 1.25 times the
-       heavier power (the BIST distribution scaled to 1.25 times
-       179.26 mW), limit 1.0% (signoff-4)
+     - 0.362% at the workload and 0.345% at BIST; 0.453% at 1.25 times the
+       heavier power (the workload's distribution scaled to 1.25 times
+       178.64 mW), limit 1.0% (signoff-5)
    * - Drop in a partition
      - 0.022% at the workload and 0.020% at BIST; 0.031% at 1.25 times the
-       heavier power, limit 0.6% (signoff-4)
+       heavier power, limit 0.6% (signoff-5)
 
 The plan's limit of 2% per rail at 1.25 times the larger of workload and
 BIST power is shared as 0.6% in the partition and 1.0% in the block
 (Barathea-XCM plan, Power), which leaves 0.4% to the chip's own grid. The
 block's drop at that power was 0.481% in release 1.0, 0.520% with the taps
-on the edge on release 1.0's partition (edge-1), and 0.605% in release 1.1,
-with the top rebuilt on the new partition. The rise between the last two
-was not traced to its cause.
+on the edge on release 1.0's partition (edge-1), 0.605% in release 1.1,
+with the top rebuilt on the new partition, and 0.453% in release 1.2, with
+the top rebuilt again. Neither of the last two changes was traced to its
+cause.
 
 Port budgets
 ------------
@@ -621,8 +622,8 @@ leaves Test-Logic-Reset.
 
 With the hand-off netlist and extractions, ``make handoff-check`` reads the
 following worst slacks, equal for the written and the project's
-constraints (signoff-4). Setup is 0 ns at both corners where the lockup
-latches borrow time, and no path misses.
+constraints (signoff-5). Setup is 0 ns at the slow corner where the
+lockup latches borrow time, and no path misses.
 
 .. list-table::
    :header-rows: 1
@@ -634,14 +635,14 @@ latches borrow time, and no path misses.
      - Hold, fast
    * - func, capture, bist
      - 0.000
-     - 0.000
-     - 0.433
-     - 0.146
+     - 2.250
+     - 0.412
+     - 0.132
    * - shift
-     - 0.000
-     - 0.000
-     - 0.328
-     - 0.105
+     - 12.412
+     - 16.895
+     - 0.412
+     - 0.132
 
 Scan
 ----
@@ -826,8 +827,9 @@ with ``ERROR``.
 Known limitations
 -----------------
 
-- Release 1.1 (commit d2ec18d) is signed off at both levels (run
-  signoff-4), as release 1.0 (commit 0d53c43) was (run signoff-3).
+- Release 1.2 (commit 0755631) is signed off at both levels (run
+  signoff-5), as releases 1.1 (commit d2ec18d, run signoff-4) and 1.0
+  (commit 0d53c43, run signoff-3) were.
   Sign-off's drc did not check density, and in its release
   runs did not run the kit's extra rules (its whole runs did); the chip's
   own density fill and checks must cover the block.

@@ -22,43 +22,44 @@ recorded in `runs/`.
 
 ## Targets and results
 
-Release 1.1 is commit d2ec18d, tagged v1.1. Its figures come from run
-signoff-4 (`runs/signoff-4.rst`): `make release THREADS=3 SIGNOFF_JOBS=6`
+Release 1.2 is commit 0755631, tagged v1.2. Its figures come from run
+signoff-5 (`runs/signoff-5.rst`): `make release THREADS=3 SIGNOFF_JOBS=6`
 in a clean checkout of that commit. Both levels give SIGNOFF PASS in their
 whole sign-off runs and in their release runs; excerpts of the four reports
-are in `runs/signoff-4/`. Release 1.0 is commit 0d53c43, tagged v1.0, with
-its figures in `runs/signoff-3.rst`; it stays buildable from that commit.
+are in `runs/signoff-5/`. Release 1.1 is commit d2ec18d, tagged v1.1
+(`runs/signoff-4.rst`), and release 1.0 is commit 0d53c43, tagged v1.0
+(`runs/signoff-3.rst`); each stays buildable from its commit.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check 84 of 84 items met: setup +0.365 ns, hold +0.111 ns; the flow's own timing after routing +0.208 ns, hold +0.112 ns | signoff-4 |
-| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check 96 of 96 items met: setup 0.000 ns at the lockup latches (time borrowed), hold +0.107 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.146 ns | signoff-4 |
-| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.303 ns slow and +0.112 ns fast in func, capture and bist, +0.303 ns slow and +0.103 ns fast in shift | signoff-4, `make flat-timing` |
-| Partition boundary, views against flat timing | measured; every difference over 20 ps explained | worst slack at the partition's pins within 2 ps in func, capture and bist and within 87 ps in shift (over 13 ns of slack); single inputs read 47 to 333 ps better through the views, since their check arcs carry no derate, and up to 2.15 ns better under bounds that ignore clock latency (`runs/signoff-4.rst`) | signoff-4, `make boundary-timing` |
-| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | signoff-4 |
-| DRC of the GDS | clean | sign-off's drc 3 of 3 at both levels (the memories and, at the top, the partition as black boxes passed at their own level); density not checked | signoff-4 |
-| LVS of the GDS | clean | sign-off's lvs 12 of 12 at the partition and 10 of 10 at the top | signoff-4 |
-| GDS | one top cell, the same bytes from the same database | one top cell at each level; two builds of each level's GDS equal by SHA-256 (`runs/gds-1.rst`) | signoff-4, gds-1 |
-| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | signoff-4 bench, `test=basic` |
-| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | signoff-4 bench, `test=workload`, `test=backpressure` |
-| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | signoff-4 bench, `test=random` |
-| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | signoff-4 bench and `make gates` |
+| Core clock, partition | 8 ns, no negative slack in any mode or corner | sign-off's slack check 84 of 84 items met: setup +0.365 ns, hold +0.111 ns; the flow's own timing after routing +0.208 ns, hold +0.112 ns | signoff-5 |
+| Core clock, top (partitions by their timing views) | 8 ns, no negative slack in any mode or corner | sign-off's slack check 96 of 96 items met: setup 0.000 ns at the lockup latches (time borrowed), hold +0.130 ns; the flow's own timing after the routed ECO reads WNS -0.000 ns, TNS 0, hold +0.131 ns | signoff-5 |
+| Flat timing of the whole chip, every mode and corner | no negative slack | met everywhere: setup 0.000 ns at the lockup latches (time borrowed); hold +0.321 ns slow and +0.112 ns fast in every mode | signoff-5, `make flat-timing` |
+| Partition boundary, views against flat timing | measured; every difference over 20 ps explained | worst slack at the partition's pins within 2 ps in func, capture and bist and within 183 ps in shift (over 12 ns of slack); every pin that differs by over 20 ps is a partition input: inputs read 49 to 307 ps better through the views, since their check arcs carry no derate, and `rst_n` in capture mode and `scan_in` from the `tck` lockups up to 2.15 ns and 2.0 ns better, under bounds that ignore clock latency (`runs/signoff-5.rst`) | ports-1 build E, `make boundary-timing` |
+| Router DRC, opens | none | 0 markers, 0 wiring faults at both levels | signoff-5 |
+| DRC of the GDS | clean | sign-off's drc 3 of 3 at both levels (the memories and, at the top, the partition as black boxes passed at their own level); density not checked | signoff-5 |
+| LVS of the GDS | clean | sign-off's lvs 12 of 12 at the partition and 10 of 10 at the top | signoff-5 |
+| GDS | one top cell, the same bytes from the same database | one top cell at each level; two builds of each level's GDS equal by SHA-256 (`runs/gds-1.rst`) | signoff-5, gds-1 |
+| Lookup latency, port 0 to partition 3 | 12 cycles or fewer | 11 | signoff-5 bench, `test=basic` |
+| Sustained operations per partition | 495 per 1000 cycles or more | 500; 500 for an unstalled partition beside one whose ports stall | signoff-5 bench, `test=workload`, `test=backpressure` |
+| Random-key operations, whole block | about 1,800 per 1000 cycles (stated) | 1,791 | signoff-5 bench, `test=random` |
+| Concurrent BIST of 28 SRAMs | 20,000 cycles or fewer | 10,763; a stuck read data bit in two memories is reported on exactly those two, on the RTL and the routed netlists | signoff-5 bench and `make gates` |
 | Expiry after a link stall | every overdue event leaves at once, in deadline order | met after a 40,000-tick stall with two partitions overdue behind their roots | bench, `test=stall +long_stall` |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 16 of 20 | signoff-4 |
-| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | signoff-4 |
-| Partition cells, synthesized | planned 28,000 | 36,532 (8,113 registers), `EXCHANGES` = 256 | signoff-4 |
-| Top's own cells, synthesized | planned 22,000 | 17,556 (3,749 registers) | signoff-4 |
-| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.3% by the layout check in the frozen outline; 69.3% routed, with tree, hold and repair cells | signoff-4 |
-| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2); sign-off's goals pass | signoff-4 |
-| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 52 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists (1,765 shifts) | signoff-4, `make gates` |
-| Port buffers and scan ends | beside their pins | every port buffer of both levels within 80 um of its pin (farthest 21.8 um in the partition, 55.3 um at the top); each chain's last register and the cells after it within 80 um of its scan output (46.4 um and 52.3 um) | signoff-4, `make check-layout` |
-| Supply taps | five TopMetal2 taps a rail on each of the north and south edges | 20 of 20 tap pins on the die edge, each reached on TopMetal2 from outside without crossing the other rail; the largest tap current at 1.25 times the heavier power, 33.4 mA, needs 2.1 um of the 10 um tab | signoff-4, `make check-layout`, tap currents |
-| Abstract over the keep-out | the keep-out open to the chip | the top's LEF leaves the 250 x 250 um keep-out open below TopMetal2 and blocks there only the two supply bars on TopMetal2 | signoff-4, `make handoff` |
-| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid (110,789 and 57,308) | signoff-4, `make check-layout` |
-| Reset from X | no unknown control output after reset | none, on the routed netlists | signoff-4, `make gates` |
-| Equivalence of the routed netlists with the RTL | proved | sign-off's equiv and rtl checks at both levels, and the project's equivalence check at both levels | signoff-4 |
-| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition 0.022% at the workload, 0.020% at BIST and 0.031% at 1.25 times the heavier power; top 0.477% at the workload, 0.471% at BIST and 0.605% at 1.25 times the heavier power | signoff-4, `make signoff` |
-| Power | recorded | partition 37.08 mW at the sustained workload, 42.07 mW at concurrent BIST; top 179.26 mW at the workload (each partition at its own run's power), 174.72 mW at BIST | signoff-4 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 of 30 and 17 of 20, top 26 of 30 and 17 of 20 | signoff-5 |
+| Coverage, lines and branches | 90% | partition 99.6% and 99.3%, top 99.2% and 96.6% | signoff-5 |
+| Partition cells, synthesized | planned 28,000 | 36,532 (8,113 registers), `EXCHANGES` = 256 | signoff-5 |
+| Top's own cells, synthesized | planned 22,000 | 17,658 (3,749 registers) | signoff-5 |
+| Partition utilization | 62% of core less SRAMs at the floorplan, within a point | 62.3% by the layout check in the frozen outline; 69.3% routed, with tree, hold and repair cells | signoff-5 |
+| Outline | frozen: die 9,472,400 um2 or less, partition 1,973,200 um2 or less, 1.25:1 | die 3,441.12 x 2,752.68 um (9,472,302 um2, 1.2501), partition 835.20 x 2,362.50 um (1,973,160 um2); sign-off's goals pass | signoff-5 |
+| Scan chains | 24 within 2%, lockups at every clock change and partition boundary | 24 of 1,508 or 1,509 flops, 51 lockup latches; partition 6 of 1,352 or 1,353; every chain shifted on the routed netlists (1,765 shifts) | signoff-5, `make gates` |
+| Port buffers and scan ends | beside their pins | every port buffer of both levels within 80 um of its pin (farthest 21.8 um in the partition, 52.9 um at the top), and the top's 446 buffers at partition outputs within 28.3 um of theirs; each chain's last register and the cells after it within 80 um of its scan output (46.4 um and 52.3 um) | signoff-5, `make check-layout` |
+| Supply taps | five TopMetal2 taps a rail on each of the north and south edges | 20 of 20 tap pins on the die edge, each reached on TopMetal2 from outside without crossing the other rail; the largest tap current at 1.25 times the heavier power, 33.3 mA, needs 2.1 um of the 10 um tab | signoff-5, `make check-layout`, tap currents |
+| Abstract over the keep-out | the keep-out open to the chip | the top's LEF leaves the 250 x 250 um keep-out open below TopMetal2 and blocks there only the two supply bars on TopMetal2 | signoff-5, `make handoff` |
+| Supply shapes | on the 5 nm manufacturing grid | every supply shape and pin of both levels on the grid (110,789 and 57,308) | signoff-5, `make check-layout` |
+| Reset from X | no unknown control output after reset | none, on the routed netlists | signoff-5, `make gates` |
+| Equivalence of the routed netlists with the RTL | proved | sign-off's equiv and rtl checks at both levels, and the project's equivalence check at both levels | signoff-5 |
+| IR drop | 0.6% (partition), 1.0% (top) at 1.25 times the heavier of workload and BIST power | partition 0.022% at the workload, 0.020% at BIST and 0.031% at 1.25 times the heavier power; top 0.362% at the workload, 0.345% at BIST and 0.453% at 1.25 times the heavier power | signoff-5, `make signoff` |
+| Power | recorded | partition 37.08 mW at the sustained workload, 42.07 mW at concurrent BIST; top 178.64 mW at the workload (each partition at its own run's power), 174.32 mW at BIST | signoff-5 |
 
 ## Closed and open
 
@@ -76,54 +77,59 @@ bytes, the partition's LEF, GDS and corner-true timing views feeding the
 top, the flow's own timing read as sign-off reads it (`runs/timing-1.rst`),
 flat timing of every mode and corner and the boundary comparison with the
 views, the gate-level scan, reset and BIST checks, the hand-off views with
-their check and the abstract's open keep-out, and SIGNOFF PASS at both
-levels from a clean-checkout `make release` (signoff-4).
+their check and the abstract's open keep-out, the core reset against the
+crossings that leave `clk` under a synchronized qualifier, and SIGNOFF PASS
+at both levels from a clean-checkout `make release` (signoff-5).
 
-Release 1.1 changed, against release 1.0:
-- Supply taps: each of the 20 taps is a 10 x 16 um TopMetal2 pin on the
-  north or south die edge, the `VDD` tabs reaching the edge through gaps in
-  the outer `VSS` bar; sign-off's power sources stand at the pins
-  (`runs/edge-1.rst`). The layout check fails a tap that does not touch
-  the edge or that another net cuts off from it, and a new check gives each
-  tap's current against its tab's width.
-- The top's abstract leaves the keep-out open below TopMetal2 and blocks
-  there only the block's own TopMetal2 bars; a check of the written LEF
-  against the final DEF runs in `make handoff` (`doc/integration.rst`,
-  Process monitor).
-- The GDS merge writes one top cell and no time stamps (`runs/gds-1.rst`).
-- The timing views of both levels are written from the maximum-RC, nominal
-  and minimum-RC extractions at the slow, typical and fast corners, with
-  the test controls free so that the scan and test ports carry arcs; the
-  top was rebuilt on the partition's new views (`runs/views-1.rst`).
-  Rebuilt so, the top's shift-mode hold repair reached its buffer limit and
-  left the `rst_n` removal at the core reset synchronizer +0.002 ns in
-  sign-off; the clock stage now pads each end that an input port reaches
-  short of that mode's margin with a delay cell (`runs/signoff-4.rst`).
-- The partition's `scan_en` has a buffer of its own at its pin, every port
-  buffer is fixed beside its pin, each chain ends on a register under its
-  scan output, and the layout check holds the partition's as it holds the
-  top's (`runs/place-3.rst`).
-- Report excerpts give paths relative to the project's root.
+Release 1.2 changed, against release 1.1:
+- A core reset no longer clears data that leaves `clk` under a synchronized
+  qualifier: the register file's read data and `NO_REG` flag, which the
+  ring node takes under the acknowledge, and the BIST length and failure
+  bits, which the TAP reads under done. The TAP reads the length and the
+  macro results only while it sees done and no run, and zero otherwise.
+  A ring read met by a core reset now answers `ERROR` with zero or `OK`
+  with the register's value, and a capture met by one reads the run's own
+  results or none. The bench meets a read of `ID` with a core reset at each
+  2 ns of its access (`test=ring`) and a capture of the results with one 5
+  to 125 ns before its edge (`test=resets`); both failed on release 1.1's
+  RTL (`runs/crossing-1.rst`). The partition did not change.
+- The specification states six points that it had left open or false: a
+  `NO_REG` answer's data, `STATUS` bits 3:0 during a run's start, the
+  partition's `root_due` hold after a pop, the requests that a BIST run
+  lets finish, the partition's first ready cycle, and a completed run's
+  results after `rst_n` alone.
+- The top was laid out again (`runs/ports-1.rst`). The clock stage reads a
+  hold mode's constraints with the functional exceptions taken back, and
+  gives each input port's end short of 0.4 ns in shift mode a delay cell
+  of its own before the hold repair, kept from later repair; the top's
+  buffers at partition outputs join the region at their pin, and the
+  layout check holds them within 80 um of it.
 
 Open:
-- Nothing blocks the release. Release 1.1 is commit d2ec18d, tagged v1.1;
-  release 1.0 is commit 0d53c43, tagged v1.0. Later commits change only
-  records and documents. The items below are weaknesses that the release
-  carries.
-- The shift-mode hold repair with 0.2 ns in hand leaves 6,136 hold cells at
-  the top (6,089 in release 1.0) for the sake of one reset removal path,
-  which the delay cells at input ports now mend; the repair's settings were
-  left as they were for this release. The route stage's capture-mode repair reads the
-  capture constraints in the same session as the functional ones, so they
-  add up for the rest of that stage (`runs/final-3.rst`).
+- Nothing blocks the release. Release 1.2 is commit 0755631, tagged v1.2;
+  later commits change only records and documents. The items below are
+  weaknesses that the release carries.
+- The top carries 6,588 hold cells: 5,467 from the shift-mode hold repair
+  with 0.2 ns in hand and 1,121 delay cells at the ends of input ports with
+  0.4 ns in hand (6,136 in release 1.1). The route stage's capture-mode
+  repair still reads the capture constraints over the functional ones in
+  one session, so they add up for the rest of that stage
+  (`runs/final-3.rst`); only the clock stage's hold modes are read alone.
+- After routing, the partitions' registers are clocked 0.1 to 0.3 ns
+  before the top's own (slow corner), since the top balances them against
+  its own registers' estimated latency at the clock tree. Flat timing
+  counts port budgets from the mean over every register and so reads input
+  ports' hold about 0.23 to 0.31 ns tighter than the flow and sign-off do;
+  the 0.4 ns kept at those ends covers it, and the balance was not mended
+  (`runs/ports-1.rst`).
 - Timing views: a view cannot tie an arc to one value of the test controls,
   so the recovery arcs of the top's `rst_n` and `ring_rst_n` take the
   test-mode path past the synchronizers and are pessimistic in functional
   mode. The views' check arcs carry no derate, and bounds that ignore clock
   latency cannot remove the block's clock latency from an input arc, so
-  the top reads the partition's inputs up to 333 ps, and under such bounds
+  the top reads the partition's inputs up to 307 ps, and under such bounds
   up to 2.15 ns, better than flat timing does; flat timing passes in every
-  mode and corner (`runs/signoff-4.rst`, `runs/views-1.rst`).
+  mode and corner (`runs/signoff-5.rst`, `runs/views-1.rst`).
 - Sign-off times each level's own wires at 1.12 and 0.88 times the nominal
   capacitance, while the views and the hand-off SPEF take the flow's rules
   scaled by the kit's corner spread (resistance too); neither is a
@@ -132,11 +138,11 @@ Open:
   it on NWell and pSD, which the DEF and the abstract do not show; the
   halo given in `doc/integration.rst` covers it.
 - Mutant survivors: partition 3 of 30 (and 3 of 20 in control), top 4 of
-  30 (and 4 of 20). They were read, not proved (`runs/faults-1.rst`,
-  `runs/mutants-1.rst`).
-- The register file's read data crossing into `ring_clk` rests on the
-  structural proof of sign-off's crossings check only; no bench check can
-  see it at the ports.
+  30 (and 3 of 20). They were read, not proved (`runs/faults-1.rst`,
+  `runs/mutants-1.rst`). One of the top's is in release 1.2's new code: bit
+  9 of the BIST length held at 1 while no run ends. A completed run's
+  length always has that bit set (10,762 or 10,763 cycles), and the TAP
+  shows zero until a run completes, so no port shows it (signoff-5).
 - Sign-off's rtl check at the partition rests 3 of 26,256 compare points on
   20,000 random cycles rather than a proof (its note).
 - Sign-off's drc did not check density at either level (its note), and
@@ -184,8 +190,8 @@ equivalence of each routed netlist with the RTL, the gate-level scan, reset
 and BIST checks with their broken-input tests, flat timing, the tests of
 the project's report checks, and the hand-off with its tests and check. Its
 last line counts the steps that passed and failed. A fresh clone of
-d2ec18d, the commit of release 1.1, with an empty home passed all 29 steps
-in 40 minutes beside `make release` (run signoff-4).
+0755631, the commit of release 1.2, with an empty home passed all 29 steps
+in 46 minutes beside `make release` (run signoff-5).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole `signoff run` of the partition beside its BIST power run, the top's
@@ -193,7 +199,7 @@ layout and the project's layout, gate-level, equivalence and flat timing
 checks, then the top's whole run (whose drc, lvs and levels need the
 partition's report) beside its BIST power run, and the drop margin at 1.25
 times the heavier workload. `SIGNOFF_JOBS` sets the whole runs' parallel
-jobs (signoff-4 used `THREADS=3 SIGNOFF_JOBS=6`). Each whole run compares its main figures
+jobs (signoff-5 used `THREADS=3 SIGNOFF_JOBS=6`). Each whole run compares its main figures
 with `runs/signoff.csv`, which sign-off writes with `signoff run
 signoff/LEVEL.toml --record`; after a change that moves them, record both
 levels and commit the file. `make release` runs `make
