@@ -107,7 +107,8 @@ Release 1.2 changed, against release 1.1:
 
 Open:
 - Nothing blocks the release. Release 1.2 is commit 0755631, tagged v1.2;
-  later commits change only records and documents. The items below are
+  later commits change only records, documents and the grouping that `make
+  boundary-timing` prints, which no release step runs. The items below are
   weaknesses that the release carries.
 - The top carries 6,588 hold cells: 5,467 from the shift-mode hold repair
   with 0.2 ns in hand and 1,121 delay cells at the ends of input ports with
